@@ -52,7 +52,8 @@ A word moves on ``rx`` and ``tx`` at a rising edge of ``clk_core`` where both
 driven from registers. ``rxN_pause`` is advisory: the PCS should finish the
 packet it is sending and then hold off until pause falls.
 
-``rst_pcs_n`` is low while the core is in reset, including the two release
+``rst_pcs_n`` is on the south edge with the other resets, and the chip routes
+it to the PCS blocks on both sides. It is low while the core is in reset, including the two release
 cycles of its synchronizer. While it is low the PCS must discard any transmit
 packet that it has not finished, and it must restart its receive side at a
 header. This keeps a packet that was cut by a core reset from being joined to
@@ -252,20 +253,20 @@ and errors. ``htrans`` BUSY and IDLE are answered OKAY with no wait.
 Register map
 ~~~~~~~~~~~~
 
-===================== ======== ======= ======== ============================================
-Offset                Name     Access  Side     Fields
-===================== ======== ======= ======== ============================================
-0x000                 ENABLE   RW      core     [7:0] port enables, reset 0
-0x004                 STATUS   RO      fabric   [0] core ready, [1] transfer busy
-0x020 + 4N            THRESH_N RW      core     [9:0] word threshold, reset 384;
-                                                [21:16] descriptor threshold, reset 12
-0x100 + 4N            RX_GOOD_N RO     core     good packets received on port N
-0x120 + 4N            RX_CRC_N RO      core     packets dropped on CRC
-0x140 + 4N            RX_LEN_N RO      core     packets dropped on length
-0x160 + 4N            TX_SENT_N RO     core     packets sent on port N
-0x180                 STALLS   RO      core     cycles with a valid enabled head and no room
-0x184                 SEQUENCE RO      core     next sequence number
-===================== ======== ======= ======== ============================================
+============ ============ ====== ====== ==================================================
+Offset       Name         Access Side   Fields
+============ ============ ====== ====== ==================================================
+0x000        ENABLE       RW     core   [7:0] port enables, reset 0
+0x004        STATUS       RO     fabric [0] core ready, [1] transfer busy
+0x020 + 4N   THRESH_N     RW     core   [9:0] word threshold, reset 384; [21:16]
+                                        descriptor threshold, reset 3/4 of DESC_DEPTH
+0x100 + 4N   RX_GOOD_N    RO     core   Good packets received on port N
+0x120 + 4N   RX_CRC_N     RO     core   Packets dropped on CRC
+0x140 + 4N   RX_LEN_N     RO     core   Packets dropped on length
+0x160 + 4N   TX_SENT_N    RO     core   Packets sent on port N
+0x180        STALLS       RO     core   Cycles with a valid enabled head and no room
+0x184        SEQUENCE     RO     core   Next sequence number
+============ ============ ====== ====== ==================================================
 
 Unused bits read 0 and are ignored on write. Statistics are 32-bit counters in
 the core domain that wrap. They are cleared by a core reset only. ``core
@@ -288,6 +289,8 @@ completed:
   request, so a counter read as it increments returns either the old or the
   new value, never a mix.
 
+The fabric copy takes a written value only when the core acknowledges the
+transfer, so a write that ends with ERROR leaves no trace in either copy.
 Because the bus stalls, a second write can never overtake the first. While the
 core is in reset, as seen by the fabric, an access to a core-side register gets
 an ERROR response, and a transfer under way at that moment is abandoned and
@@ -333,7 +336,8 @@ Two or more heads valid at one decision                     Round-robin from the
                                                             one chosen
 A head valid while an enabled egress queue lacks room       No decision; the cycle counts in STALLS
 An enable change during a packet                            The packet keeps the enables sampled at its
-                                                            decision; the next decision uses the new ones
+                                                            decision; a decision one edge or more after
+                                                            the change uses the new ones
 A threshold change during a packet                          Pause follows the new threshold within two
                                                             cycles; the packet is not affected
 AHB write while a transfer is pending                       Impossible: the bus is stalled
@@ -341,8 +345,7 @@ Counter read as it increments                               Old or new value, wh
 Fabric reset during a transfer                              The core completes its side; the fabric
                                                             reloads after release
 Core reset during a transfer                                The access ends with ERROR
-Access in the first fabric cycle after ``rst_fabric_n``     Held with ``hreadyout`` low, then done
-rises
+First fabric cycle after ``rst_fabric_n`` rises             Held with ``hreadyout`` low, then done
 Access in the first cycle after ``rst_core_n`` rises        ERROR until the fabric sees the core ready,
                                                             then normal
 Disabled port with queued packets                           Ingress kept, egress drained

@@ -15,7 +15,7 @@ package rmh_pkg;
 
   // CONFIGURATION RESET VALUES
   localparam logic [9:0] WORD_THR_RESET = 10'd384;
-  localparam logic [5:0] DESC_THR_RESET = 6'd12;
+  localparam logic [5:0] DESC_THR_RESET = 6'(DESC_DEPTH * 3 / 4);
 
   // CRC-32, reflected 0xEDB88320, one 32-bit word least significant bit first
   function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [31:0] word);

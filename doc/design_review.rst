@@ -1,0 +1,205 @@
+Dochart-RMH design review
+=========================
+
+The plan of Dochart-RMH was reviewed before design work, against the
+requirements and the plan alone. Every finding below is a concrete case worked
+through the plan that fails, with the fix now in the specification or the
+reason for leaving it. No requirement was eased. Runs named in the last
+column are bench runs (``+test=NAME``) or the project's own scripts, named by
+what they measure.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - After an idle spell the ingress unit's gate is still closed when the
+       first header arrives, so the header is never registered. The checker
+       takes the address as the header and drops a good packet as a length
+       or CRC error. The first broadcast header after idle is lost the same
+       way in every partition. The framers lose packet alignment, the credits
+       taken for the packet never come back, and the sequencer finally stops.
+     - serious
+     - Boundary input registers run freely, or sit behind a gate enabled by
+       their own valid pin, and every unit gate is enabled from them.
+     - ``idle_spells`` on RTL and on the routed netlist, ``idle``
+   * - O2
+     - With ``tx_ready`` only registered, the framer sees a one-cycle ready
+       drop an edge late. It overwrites the word that was not taken and sends
+       the next one twice, so the far node drops the packet on CRC and its
+       memory diverges. A registered ``rx_ready`` lags the same way.
+     - serious
+     - ``tx_ready`` and ``gnt_`` pass one level of select logic before a
+       register, the framer holds its word while ready is low, and
+       ``rx_ready`` is registered behind a two-word skid buffer.
+     - ``backpressure``
+   * - O3
+     - The stamp latency was counted to the header write at T3. The sequence
+       word is written at T4, so two repeater stages would give 6 cycles.
+       The counter also advanced before the stamp, so the first packet after
+       reset carried 1.
+     - minor
+     - The latency counts to the sequence word's write (4 cycles, at most one
+       repeater stage), and the stamp is the value before the increment.
+     - Latency script. Reference model in every bench run (numbering from 0
+       after a core reset, no gap)
+   * - L1
+     - After a fabric reset with enables resetting to 0, every write is
+       stamped and counted but reaches no egress queue. With enables
+       resetting to 1, a port that software had disabled for a dead link
+       fills and stalls all eight nodes within about 4 us. After a core reset
+       alone, the first decision (about 9 cycles after release) races the
+       first configuration transfer.
+     - serious
+     - The live configuration is held in the core. A core reset disables
+       every port and blocks decisions until the first transfer after it has
+       landed. A fabric reset alone leaves the core as it is and reloads the
+       fabric copy from the core. No decision is made while no port is
+       enabled.
+     - ``reset_core``, ``reset_fabric``, ``reset_both``
+   * - L2
+     - A second AHB write to ENABLE with no wait state can change a bit while
+       the core captures it, so a metastable enable reaches the one-cycle
+       decision. A core reset in the cycle in which the fabric captures a
+       statistic clears the holding register under it, and a mix of old and
+       new bits is returned with OKAY.
+     - serious
+     - Each direction has a holding register without reset, loaded only while
+       its handshake is idle. The receiver captures only on a synchronized
+       request, and every AHB access to a core-side register stalls the bus
+       until its transfer has completed.
+     - ``ahb`` (back-to-back writes), ``reset_core``, ``reset_fabric`` and
+       ``reset_both`` (a reset in each cycle of a transfer), sign-off
+       crossing check
+   * - L3
+     - The pause threshold counted words while the queue fills by
+       descriptors. Sixteen one-word packets fill the descriptor FIFO with 16
+       words stored, so a word threshold above 17 never raises
+       ``rxN_pause`` before ``rxN_ready`` falls.
+     - serious
+     - Pause is raised on a word threshold or a descriptor threshold, both
+       set per port.
+     - ``thresholds``
+   * - L4
+     - An AHB access whose address phase ends in the first fabric cycle after
+       reset meets slave flops that are still in reset, so it cannot be
+       given an ERROR response.
+     - minor
+     - The specification states the release edge and the outcome on each
+       side of it. R3 below later replaced the outcome for transfers before
+       that edge.
+     - ``reset_fabric``, ``directed``
+   * - L5
+     - Six scan chains per partition are full at ``DESC_DEPTH`` 32 (about
+       5,800 to 5,970 flops against 6,000 places), and chains stitched by
+       placement are never equal.
+     - minor
+     - Eight chains per partition, ``scan_in[34:0]`` at the top.
+     - Chain-length check, scan shift simulation
+   * - B1
+     - Two SRAMs lie end to end in each partition, so the die is about
+       2,960 um wide whatever the cell area. If the first netlist needs 42 to
+       46% of the planned band, resizing to 52% gives a die 1,830 to 1,920 um
+       high, which is 1.54 to 1.62:1.
+     - serious
+     - The die height is at least the width over 1.5, and height that the
+       partitions do not take goes to the top's south band.
+     - Floorplan check (aspect, utilization, channels)
+   * - B2
+     - Idle power came to 18 to 21% of full load (estimate). About 1,300
+       flops of control state sat on free-running branches, about 58 pJ a
+       cycle at idle against 270 to 330 pJ at full load.
+     - serious
+     - Each unit gate also covers the unit's control state. Only boundary
+       inputs, gate enables, pause registers and synchronizers run freely
+       (672 flops in the present estimate, 986 at most for 14%).
+     - Idle-power script on the routed netlist with the ``idle`` and
+       ``workload`` activity
+   * - B3
+     - The top's core registers had no latency target. Partition leaves sit
+       about 2.3 ns (slow corner) after the split and the top's registers at
+       the split, which costs 600 to 900 hold cells in the centre column and
+       misses reset removal.
+     - minor
+     - A fifth branch for the top's registers, balanced to the partition
+       leaf latency from the partition's timing view.
+     - Flat timing script, sign-off hold at the fast corner
+   * - B4
+     - The SRAM clock advance was derived from address hold. Data-in hold is
+       about 1.0 ns at the slow corner, so a 0.4 ns advance left every data
+       and address pin about 0.5 ns short.
+     - minor
+     - An advance of 1.0 ns derived from data-in hold, which still leaves
+       1.8 ns of setup slack on the read path.
+     - Sign-off hold at both corners, hold cells at the SRAM pins in the run
+       record
+   * - B5
+     - Of the banned cells only the two-input AND-OR-invert has a drive-2
+       variant, so the ECO cannot simply upsize most banned instances inside
+       a frozen placement.
+     - minor
+     - Banning the cells from the first synthesis was not taken, because the
+       kit update is to be applied to the closed design by ECO. The 52% start
+       leaves room to rebuild them from allowed cells, and the ECO script is
+       tried on a placed database early to measure the cost.
+     - ECO run and its sign-off, banned-instance check at every level
+
+Cases found in the plan
+-----------------------
+
+Four further cases came out of working the plan against the interface note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 28 10 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A core reset in the middle of a ``tx`` packet cuts it. The far node
+       joins the cut packet to the first packet after reset and drops both on
+       CRC, so it loses the first packet after the reset.
+     - serious
+     - Output ``rst_pcs_n``, the synchronized core reset. While it is low the
+       PCS discards any unfinished transmit packet and restarts its receive
+       side at a header.
+     - ``directed``
+     - design fixed, test pending
+   * - R2
+     - After a fabric reset the fabric reloads its copy from the core. A
+       configuration write that lands before the reload is complete is then
+       overwritten by the older value.
+     - serious
+     - Accesses to core-side registers stall until the reload has completed
+       or been abandoned.
+     - ``directed``
+     - design fixed, test pending
+   * - R3
+     - An AHB write whose address phase ends while the slave is still held by
+       its synchronized reset is answered OKAY and lost.
+     - serious
+     - The address phase is captured by registers outside the slave's
+       synchronized reset and held with ``hreadyout`` low until the slave
+       leaves reset, which then carries the transfer out.
+     - ``directed``
+     - design fixed, test pending
+   * - R4
+     - A threshold change while an ingress queue is idle does not reach
+       ``rxN_pause``, because the queue's clock gate stays closed. Pause stays
+       high and the PCS holds off for good.
+     - serious
+     - The pause register is on a free-running clock.
+     - ``directed``
+     - design fixed, test pending

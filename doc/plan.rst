@@ -1,0 +1,760 @@
+Dochart-RMH specification
+=========================
+
+Dochart-RMH is the switching core of an eight-port reflective memory hub. It
+takes checked writes from eight PCS links, puts every one of them in a single
+global order and sends each of them out of every enabled port. It is built on
+IHP SG13G2 at 118 MHz as four hardened port-pair partitions (``rmh_port_pair``,
+instances ``u_pair0`` to ``u_pair3``) and a top, ``rmh_top``, which holds the
+sequencer, the AHB-Lite slave and the statistics. The design has 16 SRAMs and
+about 66,000 placed cells.
+
+Ports, packet formats, CRC, registers, reset outcomes and the outcome of every
+pair of requests that can meet are given in the Dochart-RMH interface note,
+and are not repeated here. This note derives the pipeline, the clocks and
+resets, the timing budgets, the floorplan, the power grid, the power estimate,
+the scan plan and the kit-update ECO. What the ordering protocol models check,
+and what they leave out, is in the Dochart-RMH protocol models note.
+
+The Liberty figures, the floorplan sizes and the estimates of flop counts,
+power, supply drop and ECO cost come from ``doc/plan_figures.py``, which reads
+the kit's Liberty and LEF views and states its own assumptions. The estimates
+are replaced when the first synthesis and layout give real cell counts and
+latencies, by running the script again with ``--cells``, ``--flops`` and
+``--desc-depth``. The budgets and the reset and crossing timings are derived
+by hand in the sections below.
+
+Units
+-----
+
+Each partition holds two ports, ``a`` (north) and ``b`` (south). Every port
+has four units.
+
+==================== ==================================================================
+Unit                 Job
+==================== ==================================================================
+Ingress checker      Registers the ``rx`` words, runs CRC-32 and the length check,
+                     writes data words into the ingress SRAM at a tentative pointer
+Ingress queue        Ingress SRAM (data words only) and a descriptor FIFO in flops of
+                     ``DESC_DEPTH`` entries (header, address, start pointer). Shows the
+                     head packet on ``hd_`` and streams it after a grant
+Egress queue         Egress SRAM used as a ring of 512 words, written by the broadcast
+Egress framer        Reads the egress SRAM one word a cycle, recomputes the CRC and
+                     drives ``tx``. Returns one credit for every word it reads
+==================== ==================================================================
+
+The top has the sequencer, the credit counters, the statistics counters, the
+AHB-Lite slave with its configuration copy, and the crossings between
+``clk_core`` and ``clk_fabric``.
+
+Pipeline
+--------
+
+Ingress checker
+~~~~~~~~~~~~~~~
+
+The ``rx`` pins go straight into a free-running input register. ``rxN_ready``
+is registered, so the PCS can send two more words after it falls, and a
+two-word skid buffer takes them. A packet is only started when the queue has
+room for 16 data words and a free descriptor, so ``rxN_ready`` never falls for
+lack of room in the middle of a packet.
+
+E0 is the edge at which word k is accepted.
+
+====== ============================================================================
+Edge   Action
+====== ============================================================================
+E0     Word k in the input register (or the skid buffer)
+E1     CRC and word index advanced over word k. Header and address go to the staging
+       register, a data word to the SRAM write register with the tentative pointer
+E2     Data word k written into the ingress SRAM
+====== ============================================================================
+
+For the CRC word, accepted at Ec, the result follows two edges later.
+
+====== ============================================================================
+Edge   Action
+====== ============================================================================
+Ec     CRC word in the input register, last data word in the write register
+Ec+1   CRC comparison and length result registered, last data word written
+Ec+2   Good packet: descriptor pushed, pointer committed, ``ev_x_good`` pulse.
+       Bad packet: tentative pointer rewound, ``ev_x_crc`` or ``ev_x_len`` pulse
+Ec+3   Earliest ``hd_x_valid`` with the new header, if the queue was empty
+====== ============================================================================
+
+Every data word is in the SRAM by the time its descriptor is pushed, so the
+head stream never waits for the checker.
+
+Head stream and sequencer decision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The head stream and broadcast run as in the cycle table of the interface
+note's section "Head stream and broadcast". The grant reaches the chosen
+port's ``hd_`` register through one level of select logic, so the address
+follows the header on the edge after the decision. A two-word prefetch of the
+head packet's first data words covers the two-edge SRAM read latency, and the
+read port runs ahead of the stream from then on.
+
+The order of all packets is fixed by one decision, which cannot be pipelined.
+We keep it to the logic that must see the current heads and move everything
+else into registers that are set up in the cycles after the previous decision.
+
+============================ ====================================================
+Precomputed in registers     Derived from
+============================ ====================================================
+Room flags, one per port     Egress credit counter at least 19
+``sequence_next``            Sequence counter plus one
+Round-robin mask             Ports after the last one chosen
+``busy``                     Broadcast word count of the current packet
+``config_landed``            First configuration transfer after a core reset
+============================ ====================================================
+
+In the decision cycle only these settle: the eight ``hd_x_valid`` flags ANDed
+with the live port enables, the round-robin pick over eight, the room term
+(every room flag or its port disabled, two gate levels beside the pick), the
+go term (room, not ``busy``, ``config_landed``), and the 8:1 select of the
+32-bit header with its source field written. On the decision edge the header
+goes to the broadcast register, the chosen ``gnt_x`` is set, the sequence
+counter takes ``sequence_next`` and the old value is kept as the stamp.
+
+The room term takes the live enables rather than a registered room summary.
+A summary registered one edge ahead would miss a port enabled on the edge
+before a decision, which would then be written without its room having been
+checked. With no port enabled no head is eligible, so no decision is made.
+
+Decisions are at least len + 3 edges apart (four for a one-word packet), and
+the credit counters are lowered on the edge after a decision. The room flags,
+registered one edge later, are therefore exact by the next decision. A credit
+returned in the last cycle is seen one cycle late, which only delays a
+decision.
+
+Credits
+~~~~~~~
+
+The top keeps one counter per egress queue, 512 after a core reset. At T1 the
+counters of the ports in ``bc_wen`` are lowered by len + 3. The framer pulses
+``cr_x`` once for each word it reads from its SRAM, the top registers the pulse
+in a free-running input register and raises the counter one edge later. The
+CRC word is never stored, so it takes no credit. A port has room when its
+counter is at least 19, the longest packet without its CRC.
+
+Egress framer
+~~~~~~~~~~~~~
+
+The framer starts a packet once its header has been written, and it reads only
+words written on an earlier edge. With an empty queue it runs one word behind
+the broadcast writes, so it never reads a word in the cycle in which it is
+written. R is the edge at which the SRAM samples the read
+address.
+
+====== ============================================================================
+Edge   Action
+====== ============================================================================
+R-1    Read address register loaded
+R      SRAM read, read data valid about 6.6 ns later (slow corner)
+R+1    Word in the read register at the SRAM pins, ``cr_x`` pulse
+R+2    Word in the ``tx`` register (or the skid buffer while ``txN_ready`` is low),
+       CRC advanced
+====== ============================================================================
+
+``txN_ready`` passes one level of select logic into the ``tx`` register, so the
+framer holds its word in every cycle in which the PCS does not take it. The
+two-word skid absorbs the two words already read. After the last data word the
+CRC word follows with ``txN_last``. For an empty egress queue the header is
+written at T3, read at T4 and on the ``tx`` pins after T6.
+
+Stamp latency
+~~~~~~~~~~~~~
+
+The specification's limit is 5 cycles from the decision (T0) to the write of
+the sequence word, in the same cycle on all eight egress queues.
+
+========== ================================ =========================================
+Edge       Without repeater                 With one repeater stage
+========== ================================ =========================================
+T0         Decision, stamp taken            Decision, stamp taken
+T1         Stamp in the broadcast register  Stamp in the broadcast register
+T2         Stamp in every ``bc_`` input     Stamp in the repeater register
+           register
+T3         Stamp in every egress write      Stamp in every ``bc_`` input register
+           register
+T4         Stamp written in all 8 SRAMs     Stamp in every egress write register
+T5                                          Stamp written in all 8 SRAMs
+========== ================================ =========================================
+
+The plan has no repeater, since the top's share of the ``bc_`` budget below
+covers the wire from the die centre to every partition. One spare cycle is
+left for a repeater, which must then be placed identically on all four
+branches to keep the write in one cycle. Credits and ``busy`` count from the
+decision, so a repeater changes neither. The project's latency script measures
+the latency on the routed netlist.
+
+Throughput
+~~~~~~~~~~
+
+A maximum-length packet is 19 broadcast words (header, sequence, address and
+16 data words) and 20 ``tx`` words with the CRC. The broadcast register holds
+those words from T0 to T18, and the next decision can be made at T19. The
+egress link needs 20 cycles for the same packet. Under full load the egress
+queues therefore fill by one word per packet until the room check holds the
+sequencer, after about 490 packets, and the decisions then settle at one every
+20 cycles. Every egress port
+then sends one maximum-length packet every 20 cycles, and STALLS grows by about
+one per packet. The workload run of the testbench measures this as
+``tx_cycles_per_packet``, which must be at most 20.
+
+Descriptor depth
+~~~~~~~~~~~~~~~~
+
+``DESC_DEPTH`` sets the partition's size more than anything else. Each entry
+holds 73 bits in flops (header, address, 9-bit start pointer), with their
+write enables and read select, which is about 440 cells per entry in a
+partition. The ingress SRAM holds the data of 32 maximum-length packets, so a
+depth of 8 to 32 is useful, and 16 is planned. The value is set once from the
+first synthesis, to the depth whose partition comes nearest 14,000 placed
+cells, and the outline follows from it. Until then it stays at 16 in
+``rmh_pkg``.
+
+Note that the descriptor threshold resets to 12. With a depth below 12 that
+threshold can never be reached, so a depth below 12 also needs a new reset
+value for it.
+
+Register crossings
+------------------
+
+The live configuration is held in the core and the fabric keeps a copy. Each
+direction of the crossing has a holding register with no reset, loaded only
+while its handshake is idle, and a request and acknowledge pair over two-flop
+synchronizers. The receiving side captures the holding register only on a
+synchronized request, so the data has been stable for at least one receiving
+period when it is taken.
+
+A write builds the merged configuration in the fabric's holding register and
+sends it. The fabric copy takes the new value only when the core
+acknowledges, so a write that is abandoned and answered with ERROR never
+reaches the core through a later reload.
+
+================================================ ===========
+Step of one access (worst case)                  Time
+================================================ ===========
+Request through the core's synchronizer          16.9 ns
+Core captures and acknowledges                   8.5 ns
+Acknowledge through the fabric's synchronizer    40 ns
+Bus completes                                    20 ns
+Total                                            85.4 ns
+================================================ ===========
+
+An access to a core-side register therefore holds ``ahb_hreadyout`` low for
+at most five fabric cycles.
+
+Resets
+------
+
+The outcome of each reset alone and of both is given in the interface note's
+section "Resets". Each reset is asserted asynchronously and released through a
+two-flop synchronizer of its own clock in the top. The core-side and
+fabric-side handshake logic each see the other domain's synchronized reset
+through a two-flop synchronizer, and abandon a transfer under way.
+
+A reset must last until the other side has seen it and has taken its half of
+the handshake back to idle. Otherwise the side that leaves reset first could
+sample a request or acknowledge that belongs to the abandoned transfer.
+
+======================================================================= ============ ============
+Time from assertion until                                               Core reset   Fabric reset
+======================================================================= ============ ============
+Assertion has reached every flop                                        3 ns         3 ns
+Other side's first stage has sampled it on a clean edge                 40 ns        17 ns
+Other side's second stage shows it                                      60 ns        25 ns
+Other side has abandoned the transfer and dropped its handshake signal  80 ns        34 ns
+Address phase capture has cleared on a fabric edge                                   20 ns
+PCS has seen ``rst_pcs_n`` on a core edge                               9 ns
+Longest                                                                 80 ns        34 ns
+Specification's minimum                                                 100 ns       100 ns
+======================================================================= ============ ============
+
+The first sampling edge may be metastable, so the other side is counted as
+sampling the reset on its second edge. The address phase capture clears on
+any fabric edge in reset, since the master drives IDLE then.
+
+The core reset is the longer one, because the fabric clock is the slower
+clock. The 100 ns in the interface note (five fabric cycles, twelve core
+cycles) leaves one fabric cycle of margin. ``rst_pcs_n`` stays low for two
+more core cycles after ``rst_core_n`` rises, while the core's own synchronizer
+releases.
+
+In test mode (``test_mode`` high) the reset synchronizers are bypassed and the
+tester drives both resets directly.
+
+Clocks
+------
+
+Tree structure
+~~~~~~~~~~~~~~
+
+``clk_core`` enters at the middle of the south edge, runs up the centre column
+and splits in the column at the height of the channel between the north and
+south partitions. The split has five branches: one to each partition's clock
+pin and one for the top's own core registers. The top's branch is delayed to
+the partitions' leaf latency, read from their timing views after their
+layout, so boundary paths see the same mean clock arrival at both ends.
+
+Inside each partition the first level below the clock pin is a row of coarse
+clock gates (``rmh_clock_gate`` on ``sg13g2_slgcp_1``), placed within about
+50 um of the pin. Each unit has its own gate, which covers its datapath, its
+SRAM clock and its control state. The registers that must run freely (the
+``rx``, ``bc_`` and ``cfg_`` input registers, the gate enables and the pause
+registers) hang below gates of the same cell that are held open, so every
+branch has the same depth and cell. ``scan_en`` opens every gate. The top
+uses the same scheme for its sequencer, credit, statistics and configuration
+units, and for its free-running boundary registers and synchronizers.
+
+================================== ============ ================================
+Segment                            Slow corner  Note
+================================== ============ ================================
+Clock pin to the split             0.6 ns       About 1,090 um up the column
+Split to a partition's clock pin   0.5 ns       About 540 um
+Clock pin through a unit gate      0.5 ns       Gate within 50 um of the pin
+Gate to the registers              1.3 ns       Fanout of 8 at most per stage
+Gate to the SRAM clock pins        0.3 ns       One buffer below the gate
+Partition leaf latency             2.3 ns       After the split
+================================== ============ ================================
+
+These latencies are estimates, replaced by the partition's timing view.
+
+SRAM clock advance
+~~~~~~~~~~~~~~~~~~
+
+The SRAM's input hold times at the slow corner are long compared with a
+register's clock-to-output, so with the SRAM clock at the same latency as its
+neighbouring registers every data and address pin misses hold. We clock the
+SRAMs early instead. The figures below are read from the slow, typical and
+fast views of ``RM_IHPSG13_2P_512x32_c2_bm_bist`` and of the scan flop
+``sg13g2_sdfrbpq_1`` at 0.1 ns clock and data slew, worst of rise and fall.
+
+=================================== ========= ========= =========
+Arc (ns)                            Slow      Typical   Fast
+=================================== ========= ========= =========
+``B_DOUT`` clock to output          6.62      3.94      2.42
+``A_DIN`` setup                     -0.81     -0.42     -0.21
+``A_DIN`` hold                      0.98      0.56      0.34
+``A_ADDR``, ``B_ADDR`` setup        -0.60     -0.33     -0.18
+``A_ADDR``, ``B_ADDR`` hold         0.85      0.52      0.34
+``A_MEN``, ``A_WEN`` setup          0.45      0.29      0.21
+``A_MEN``, ``A_WEN`` hold           0.38      0.25      0.18
+Flop clock to Q                     0.35      0.23      0.16
+Flop setup                          0.34      0.21      0.14
+=================================== ========= ========= =========
+
+Hold at an SRAM input needs the launching register's clock-to-Q and wire to
+cover the input hold, the hold uncertainty and the SRAM's clock lateness.
+With 5% early and late derates on the clock branches and the flop, the hold
+slack is -0.68 ns with no advance, and reaches zero at an advance of 0.73 ns.
+We plan 1.0 ns, which leaves 0.27 ns for the tree's spread.
+
+=================================================== ==========
+Slow corner, 5% derates                             ns
+=================================================== ==========
+Least advance for SRAM input hold                   0.73
+Planned advance                                     1.00
+SRAM input hold slack                               0.27
+SRAM input hold slack at the fast corner            0.24
+Read path slack (no advance)                        0.85
+Read path slack (planned advance)                   1.80
+Time left for SRAM enable and address logic         6.77
+=================================================== ==========
+
+The advance helps the read path as well, because read data is launched early.
+The read register at the pins keeps 1.8 ns of setup slack after the 6.62 ns
+clock-to-output. It costs the SRAM inputs 1.0 ns of setup, which leaves
+6.77 ns for the enable logic ahead of ``A_MEN`` and ``B_MEN``, and more for
+data and address. At the fast corner the advance shrinks with the buffer
+delays to about 0.46 ns and the hold slack stays positive. Hold at the SRAM
+pins is signed off at both corners, and the run record gives the count of hold
+cells at the SRAM pins.
+
+Modes and constraints
+---------------------
+
+There are two modes, each with its own SDC.
+
+======== ================ ================ ===========================================
+Mode     ``clk_core``     ``clk_fabric``   Case analysis
+======== ================ ================ ===========================================
+func     8.47 ns          20 ns            ``scan_en`` = 0, ``test_mode`` = 0
+shift    40 ns            40 ns            ``test_mode`` = 1, ``scan_en`` timed
+======== ================ ================ ===========================================
+
+In shift mode ``scan_en`` is left free and timed as an input, so that the
+change between shift and capture is checked, and the resets reach the
+registers directly from their pins.
+
+Setup uncertainty is 250 ps on ``clk_core`` and 600 ps on ``clk_fabric``, hold
+uncertainty 50 ps on both, with 5% early and late derates on cells and nets at
+every level. The two clocks are asynchronous in both modes. Every path between
+them, and every path from an asynchronous reset pin into its synchronizer, is
+bounded with ``set_max_delay 8.47 -ignore_clock_latency`` and released from
+hold with ``set_false_path -hold``. The bound keeps a holding register's data
+settled before the synchronized request that reads it, which arrives at least
+one receiving period after the request is launched. There are no clock groups
+and no full false paths.
+
+Port delays count from the mean clock arrival at the registers, so they hold
+after the tree is built. The SDC is read again after clock tree synthesis for
+that reason.
+
+Boundary budgets
+~~~~~~~~~~~~~~~~
+
+A path between a partition and the top gets 8.22 ns (8.47 ns less 0.25 ns
+setup uncertainty), split between the two levels. Both ends see the same
+mean clock arrival, since the top's branch is balanced to the partitions'
+leaves. These numbers are the partition's own port delays in its SDC, and the
+top's share is what the top's layout must meet between the partition pin and
+its own register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 6 9 9 10 32
+
+   * - Partition ports
+     - Dir
+     - Max (ns)
+     - Min (ns)
+     - Partition share (ns)
+     - Top spends its share on
+   * - ``hd_x_valid``, ``hd_x_data``
+     - out
+     - 6.20
+     - 0.00
+     - 2.02
+     - Wire to the centre and the decision
+   * - ``cr_x``, ``ev_x_*``
+     - out
+     - 6.20
+     - 0.00
+     - 2.02
+     - Wire, credit and statistics counters
+   * - ``bc_valid``, ``bc_data``, ``bc_wen``
+     - in
+     - 6.20
+     - 0.10
+     - 2.02
+     - Broadcast register and wire to four partitions
+   * - ``cfg_x_word_thr``, ``cfg_x_desc_thr``
+     - in
+     - 6.20
+     - 0.10
+     - 2.02
+     - Configuration register and wire
+   * - ``gnt_x``
+     - in
+     - 4.20
+     - 0.10
+     - 4.02
+     - Grant register and wire
+   * - ``rst_core_n`` (recovery and removal)
+     - in
+     - 4.20
+     - 0.10
+     - 4.02
+     - Reset synchronizer and buffers
+   * - PCS inputs (``x_rx_valid``, ``x_rx_data``, ``x_rx_last``,
+       ``x_tx_ready``)
+     - in
+     - 3.60
+     - 0.00
+     - 4.62
+     - Port buffer and wire from the die edge
+   * - PCS outputs (``x_rx_ready``, ``x_rx_pause``, ``x_tx_valid``,
+       ``x_tx_data``, ``x_tx_last``)
+     - out
+     - 3.60
+     - 0.00
+     - 4.62
+     - Port buffer and wire to the die edge
+   * - ``scan_in``, ``scan_out``, ``scan_en`` (shift mode)
+     - both
+     - 16.0
+     - 0.00
+     -
+     - 40% of the 40 ns shift period
+
+Every partition output comes from a register and every input goes into one,
+so a 2.02 ns share covers a register near the pin, a port buffer and 5% derate
+with about 1 ns to spare. ``gnt_x`` and ``x_tx_ready`` get more because each
+drives one level of select logic and a fan-out of 30 to 100 registers. The
+PCS ports keep the top's 3.4 ns and add 0.2 ns for the top's port buffer and
+the 10 um between the die edge and the partition. The minimum input delay of
+0.1 ns is the fast corner's clock-to-Q of the launching register less margin.
+
+At the top the PCS ports have 3.4 ns input and output delay, and the AHB-Lite
+ports 11 ns of the 20 ns fabric period, both against ``clk_core`` and
+``clk_fabric`` at their mean arrival.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+Each partition has its four SRAMs in two rows, along its north and south
+edges, with their pins facing a logic band between the rows. Port ``a`` has
+the north row and the north half of the band, port ``b`` the south row
+(flipped, MX) and the south half. In each row the egress SRAM sits at the
+outer end, near the PCS pins, and the ingress SRAM at the inner end, near the
+top. Read data goes straight into registers at the SRAM pins, so the long
+read paths stay local. Only write paths cross the band, and they have negative
+setup at the macro.
+
+The SRAM (685.49 x 219.77 um) has all its signal pins on one long edge on
+Metal2, blocks Metal1 to Metal4, and has its supply on Metal4. Two lie end to
+end in each row, which fixes the partition width whatever the cell area. The
+band height then follows from the cell area at the specification's starting
+utilization of 52%. We count utilization as standard-cell area over the core
+area outside the SRAM rows and their halos, with every flop at the area of
+its scan twin, so that the swap to scan flops after the floorplan does not
+raise it.
+
+The cell count and the mean area of the cells that are not flops are
+estimates, replaced from the first synthesis.
+
+========================================= ================= ===========
+Figure                                    Value             Source
+========================================= ================= ===========
+Placed cells per partition                14,000            estimate
+Flops per partition (``DESC_DEPTH`` 16)   3,815             estimate
+Scan flop area                            63.50 um2         Liberty
+Mean area of other cells                  12.0 um2          assumed
+Standard-cell area                        364,488 um2       estimate
+Free area at 52%                          700,938 um2       estimate
+Gaps at the ends and between SRAMs        10, 20, 10 um
+Halo on the band side of a row            10 um
+Partition width                           1,411.20 um       two SRAMs
+Logic band                                498.96 um         132 rows
+Partition height                          960.12 um
+========================================= ================= ===========
+
+The 12 um2 is a mix of the kit's inverters, buffers, two- and three-input
+gates and multiplexers, and gives a mean cell of 26 um2 with the flops.
+
+PCS pins sit on the partition's outer edge within the band, port ``a``'s in
+the north half and port ``b``'s in the south half, each 71 pins at a pitch of
+3.36 um on Metal3. The pins toward the top (``hd_``, ``gnt_``, ``bc_``,
+``cr_``, ``ev_``, ``cfg_``, clock, reset and scan, about 165) sit on the inner
+edge within the band, port ``a``'s above the clock pin and port ``b``'s below
+it, with the common ``bc_`` pins around the clock pin.
+
+Die
+~~~
+
+``u_pair0`` is north-west and ``u_pair1`` south-west, both R0. ``u_pair2``
+(north-east) and ``u_pair3`` (south-east) are their mirror images, MY, so one
+hardened block serves all four and port ``a`` stays north. The top's own cells
+sit in a centre column between the west and east partitions, with the
+sequencer at the split, and in a south band with the AHB slave, the
+configuration and statistics registers, the crossings, the reset synchronizers
+and the pins of the south edge.
+
+====================================== ================= ===========
+Figure                                 Value             Source
+====================================== ================= ===========
+Margin at the west, east and north     10 um
+Centre column                          120 um
+Channel between north and south        20 um             plain
+Die width                              2,962.40 um
+Least die height (width / 1.5)         1,974.93 um
+South band                             120.00 um         at least 120
+Die height                             2,070.24 um
+Aspect                                 1.431             1.2 to 1.5
+Top's own area                         589,517 um2
+Top utilization (10,000 cells)         37.9%             estimate
+====================================== ================= ===========
+
+The die height is at least the width over 1.5. Any height that the partitions
+do not take goes to the south band, so a smaller partition after synthesis
+cannot push the aspect past 1.5. The only plain channel is the 20 um between
+the north and south partitions, under the specification's 30 um. The outline
+is fixed at RTL freeze.
+
+Power grid
+----------
+
+Partitions route signals on Metal1 to Metal5 and the top up to TopMetal1, so
+the partitions' grid ends on TopMetal1 and the top's on TopMetal2.
+
+=========== ================= ========= ======================== ==========================
+Level       Layer             Direction Width and pitch          Role
+=========== ================= ========= ======================== ==========================
+Partition   Metal1            H         0.44 um, every row       Cell rails
+Partition   Metal5            H         5 um, 20 um over SRAMs   Cross the SRAMs' Metal4
+                                                                 pins
+Partition   Metal5            H         2 um, pairs every 100 um Tie the TopMetal1 straps
+                                                                 over the band
+Partition   TopMetal1         V         6 um, pairs every 100 um Supply pins of the
+                                                                 partition
+Top         Metal1, TopMetal1 H, V      as in the partition      Centre column and south
+                                                                 band
+Top         TopMetal2         H         10 um, pairs every       Whole die, TopVia2 to every
+                                        100 um, 10 um apart      TopMetal1 strap
+=========== ================= ========= ======================== ==========================
+
+The SRAM's ``VDD!`` pins run 47 um from its pin edge and ``VDDARRAY!`` the
+rest of its height, both on the net VDD, so at least one Metal5 VDD strap lies
+over each of the two zones. The 14 TopMetal1 pairs are placed symmetrically
+about the partition's vertical centre line, VDD nearer the line in each pair,
+so the R0 and MY copies present the same straps to the top.
+
+TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by
+side for more than 50 um (the kit's TM2.bR). Our VDD and VSS straps are 10 um
+wide and run the whole die width side by side, so they are placed 10 um apart,
+and the project's spacing script measures every pair on the layout.
+
+The specification's static drop of 3% is divided into 2% inside a partition and
+1% in the top, since the drops add. The estimate below uses the full-load
+currents of the power estimate plus the SRAMs (42.3 pJ a write, 36.0 pJ a
+read at the typical corner).
+
+=============================================== =============
+Full load, typical corner (estimate)            Value
+=============================================== =============
+Partition current                               22.9 mA
+Core current                                    95.1 mA
+Drop along a TopMetal1 strap                    0.01 mV
+Drop along a Metal5 strap over an SRAM          0.19 mV
+Drop along a Metal1 rail                        0.01 mV
+Drop along TopMetal2, fed at both ends          2.43 mV (0.20%)
+Drop along TopMetal2, fed at one end            9.73 mV (0.81%)
+=============================================== =============
+
+The partition grid is far inside its 2%. Its widths are set by current
+density (2 mA/um on Metal5, 15 mA/um on TopMetal1) and by the via arrays at
+the SRAM pins rather than by drop. The top's 1% holds only if the chip feeds
+every TopMetal2 strap at both ends, which the integration notes require.
+
+Power estimate
+--------------
+
+The specification caps standard-cell idle power (links up, no writes) at 14%
+of full load. With no writes every unit gate closes, so idle power is the
+clock root, the free-running registers and leakage. We estimate both states
+at the typical corner, with each flop's clock energy from the scan flop's
+Liberty (21 fJ internal, 2.9 fF pin), 4 fF of clock wire per flop and one
+``sg13g2_buf_8`` per eight flops.
+
+=============================================== ============
+Flops (``DESC_DEPTH`` 16, estimate)             Count
+=============================================== ============
+Partition, free-running                         153
+Partition, gated                                3,662
+Top ``clk_core``, free-running                  60
+Top ``clk_core``, gated                         1,605
+Top ``clk_fabric``                              341
+=============================================== ============
+
+The free-running flops of a partition are the ``rx``, ``bc_`` and ``cfg_``
+input registers, the pause registers and the gate enables.
+
+Under full load (all eight ports sending maximum-length packets) we assume
+the egress queue and framer gates open every cycle, the ingress queue gate a
+quarter of the cycles, the checker gate 15%, and the top's sequencer and
+credit gates every cycle. Data switching is taken as half of the datapath bits
+toggling each cycle, with about 500 XOR2 cells for each active CRC step and
+the broadcast wires at 0.54 pF a bit.
+
+=============================================== ============
+Standard cells, typical corner (estimate)       Value
+=============================================== ============
+Clock energy per flop and cycle                 40 fJ
+Clock root, trunk and unit gates                3.7 pJ
+Free-running core flops                         672
+Gated flops clocked per cycle at full load      5,363
+Data switching at full load                     63 pJ
+Idle                                            30.7 pJ a cycle, 3.70 mW
+Full load                                       309 pJ a cycle, 36.6 mW
+Leakage (both states)                           0.02 mW
+Idle over full load                             10.1%
+Most free-running core flops for 14%            986
+=============================================== ============
+
+The estimate leaves about 300 free-running flops of margin. The figure that
+matters is that count, so we hold the free-running branches to boundary
+inputs, gate enables, pause registers and synchronizers. The idle-power script
+measures the ratio on the routed netlist with the activity of the idle and
+workload runs.
+
+Scan
+----
+
+Every flop is a scan flop. Plain flops are swapped for their scan twins after
+the floorplan and stitched in placement order after the first global
+placement.
+
+================= ============ ======================== ======================
+Level             Chains       Flops a chain            Clock
+================= ============ ======================== ======================
+Partition         8            477 (770 at depth 32)    ``clk_core``
+Top               2            833                      ``clk_core``
+Top               1            341                      ``clk_fabric``
+================= ============ ======================== ======================
+
+The counts are estimates, and every chain must stay at or below the
+specification's 1,000 flops. No chain crosses clock domains, and none ends on
+a synchronizer's first stage. ``scan_en`` opens every clock gate through its
+test enable, and ``test_mode`` bypasses the reset synchronizers. Shift runs at
+25 MHz on both clocks. The project's chain-length check and the scan shift
+simulation cover every chain.
+
+Kit update by ECO
+-----------------
+
+The frozen design is closed first. The kit update is then applied as an ECO to
+each partition's and the top's frozen database, by a script that takes the
+changes from the installed kit at build time.
+
+=========================================== =========================================
+Change                                      ECO action
+=========================================== =========================================
+``sg13g2_a21oi_1`` don't-use                Swapped in place for ``sg13g2_a21oi_2``
+``sg13g2_a22oi_1`` don't-use                Rebuilt from allowed cells
+``sg13g2_a221oi_1`` don't-use               Rebuilt from allowed cells
+``sg13g2_o21ai_1`` don't-use                Rebuilt from allowed cells
+``sg13g2_dlygate4sd1_1`` don't-use          Swapped for ``sg13g2_dlygate4sd2_1``
+                                            (same area)
++15% wire capacitance on Metal2 to Metal5   Applied to placement RC and extraction,
+                                            then timing repaired
+=========================================== =========================================
+
+Only the two-input AND-OR-invert has a drive-2 variant in the kit, so the
+other three are rebuilt.
+
+Unchanged cells are locked while the new ones are legalized, and the outline,
+pins and SRAM placement stay as they are. A rebuilt AND-OR-invert or
+OR-AND-invert takes two or three cells, about 7 to 13 um2 more than the cell it
+replaces, and a swapped ``sg13g2_a21oi_1`` grows by 5.4 um2.
+
+=================================================== =================
+Per partition (estimate)                            Value
+=================================================== =================
+Banned share of the cells that are not flops        1 in 8 (assumed)
+Mean growth of a banned cell                        8 um2 (assumed)
+Banned instances                                    1,273
+Area added                                          10,185 um2 (2.8%)
+Utilization after the clock tree and repairs        62.4% (20% added)
+Utilization after the ECO                           64.1%
+=================================================== =================
+
+The real banned share is counted on the first synthesized netlist. The added
+wire capacitance mostly slows the long boundary wires, which have over 1 ns
+left in their shares. The ECO script is tried on a placed database long before
+closure to measure the real cost, and it has its own sign-off configuration
+with the same limits.
+
+What has been run
+-----------------
+
+We ran ``doc/plan_figures.py`` on the installed kit's Liberty and LEF views
+for the figures named in the introduction. The budgets, the reset and crossing
+timings and the clock latencies are worked by hand from those figures. Nothing
+has been synthesized, placed or simulated for this note, so every figure
+marked as an estimate is replaced from the first synthesis and layout.
