@@ -53,8 +53,9 @@ driven from registers. ``rxN_pause`` is advisory: the PCS should finish the
 packet it is sending and then hold off until pause falls.
 
 ``rst_pcs_n`` is on the south edge with the other resets, and the chip routes
-it to the PCS blocks on both sides. It is low while the core is in reset, including the two release
-cycles of its synchronizer. While it is low the PCS must discard any transmit
+it to the PCS blocks on both sides. It is low while the core is in reset and
+for three ``clk_core`` cycles after ``rst_core_n`` rises (the two synchronizer
+stages and the output register). While it is low the PCS must discard any transmit
 packet that it has not finished, and it must restart its receive side at a
 header. This keeps a packet that was cut by a core reset from being joined to
 the first packet after it.
@@ -213,7 +214,10 @@ T(len+2)   data len-1                   next header, or valid = 0
 T(len+3)   next decision possible
 ========== ============================ ========================== =========================== ==========================
 
-``gnt_x`` is high for exactly one cycle, T0 to T1. A port shows its next header
+``gnt_x`` is high for exactly one cycle, T0 to T1. The top takes the chosen
+port's ``hd_x_data`` on every edge of the stream, although ``hd_x_valid`` is
+low from T1. The time from a packet's commit to its header on ``hd_`` is set by
+the partition's pipeline and is given in the specification. A port shows its next header
 with ``hd_x_valid`` high on T(len+2) when it has a further queued packet. A
 maximum-length packet thus takes 19 broadcast cycles, and its egress copy takes
 20 ``tx`` cycles. The stamp reaches every egress SRAM on T4, four cycles after
@@ -229,8 +233,13 @@ Egress credits
 The top keeps a credit counter for each egress queue, 512 after a core reset.
 At a decision the counters of the enabled ports are lowered by len + 3 (the
 edge after the decision). Each ``cr_x`` pulse raises the counter of its port
-by one. The framer returns one credit for each word it reads from the egress
-SRAM. A port has room when its counter is at least 19.
+by one. When a lowering and a ``cr_x`` pulse fall on the same edge, both
+apply. The framer returns one credit for each word it reads from the egress
+SRAM, at the read, so its output buffer may read ahead while ``tx_ready`` is
+low. The CRC word is formed by the framer and takes neither SRAM space nor a
+credit. A port has room when its counter is at least 19. The room check and
+``bc_wen`` use the enables held before the decision edge, so an enable write
+that lands on the decision edge counts from the next decision.
 
 Pause
 -----
@@ -264,14 +273,16 @@ Offset       Name         Access Side   Fields
 0x120 + 4N   RX_CRC_N     RO     core   Packets dropped on CRC
 0x140 + 4N   RX_LEN_N     RO     core   Packets dropped on length
 0x160 + 4N   TX_SENT_N    RO     core   Packets sent on port N
-0x180        STALLS       RO     core   Cycles with a valid enabled head and no room
+0x180        STALLS       RO     core   Cycles with a valid enabled head and no room,
+                                        while not broadcasting and configured
 0x184        SEQUENCE     RO     core   Next sequence number
 ============ ============ ====== ====== ==================================================
 
 Unused bits read 0 and are ignored on write. Statistics are 32-bit counters in
 the core domain that wrap. They are cleared by a core reset only. ``core
 ready`` is 1 when the core is out of reset and has received its configuration
-after that reset. ``transfer busy`` is 1 while a crossing transfer is under
+after that reset. It also reads 0 after a fabric reset until the reload from
+the core has completed. ``transfer busy`` is 1 while a crossing transfer is under
 way.
 
 Core-side registers
@@ -320,8 +331,9 @@ both             As a core reset, with the fabric copy at its reset values, so e
                  port stays disabled until software enables it.
 ================ ========================================================================
 
-A transfer whose address phase ends while the slave is still held by its
-synchronized reset is not lost: the slave captures the address phase and holds
+``ahb_hreadyout`` is high while ``rst_fabric_n`` is low. A transfer whose
+address phase ends while the slave is still held by its synchronized reset is
+not lost: the slave captures the address phase and holds
 ``hreadyout`` low until it leaves reset, then carries the transfer out. AHB-Lite
 requires the master to drive IDLE during reset, so the capture register is not
 reset and clears itself on the first edge of reset.
