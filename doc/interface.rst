@@ -311,7 +311,10 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released through a two-flop
-synchronizer of their own clock. Each must be held low for at least 100 ns,
+synchronizer of their own clock. ``rst_core_n`` may be released at any time.
+``rst_fabric_n`` is the AHB-Lite bus reset and, as AHB-Lite requires, must be
+released synchronously to ``clk_fabric``, because the slave's ready and
+address-phase registers take it directly. Each must be held low for at least 100 ns,
 which is five ``clk_fabric`` cycles and twelve ``clk_core`` cycles. That
 covers the other side's two-flop view of the reset and the abandonment of a
 transfer under way.

@@ -2,7 +2,7 @@
 package rmh_pkg;
 
   // SIZING
-  localparam int DESC_DEPTH = 16;           // descriptor FIFO entries, 8 to 32
+  localparam int DESC_DEPTH = 8;            // descriptor FIFO entries, 8 to 32
   localparam int MAX_DATA_WORDS = 16;
   localparam int ROOM_WORDS = MAX_DATA_WORDS + 3;
   localparam int QUEUE_WORDS = 512;
