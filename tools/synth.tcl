@@ -1,0 +1,93 @@
+# SETTINGS
+# Words on the command line are name and value pairs that override these.
+set settings [dict create \
+  top         "" \
+  filelist    "" \
+  sdc         "" \
+  sdc_dir     "" \
+  libs        {} \
+  lefs        {} \
+  blackboxes  {} \
+  parameters  {} \
+  dont_use    {} \
+  threads     8 \
+  out         "" \
+  stages      "" \
+  reports     "" \
+]
+set settings [dict merge $settings $argv]
+foreach key {top filelist sdc out} {
+  if {[dict get $settings $key] eq ""} {
+    error "synth.tcl: setting '$key' is missing"
+  }
+}
+set top [dict get $settings top]
+set out [dict get $settings out]
+set reports [dict get $settings reports]
+if {$reports eq ""} {
+  set reports [file dirname $out]
+}
+file mkdir $reports
+
+set_thread_count [dict get $settings threads]
+
+# LIBRARIES
+# The standard cells come first because the first Liberty file sets the units.
+foreach lib [dict get $settings libs] {
+  read_liberty $lib
+}
+foreach lef [dict get $settings lefs] {
+  read_lef $lef
+}
+if {[llength [dict get $settings dont_use]] > 0} {
+  set_dont_use [dict get $settings dont_use]
+}
+
+# SOURCES
+set sources {}
+set list_file [open [dict get $settings filelist]]
+foreach line [split [read $list_file] "\n"] {
+  set line [string trim [regsub {//.*|#.*} $line ""]]
+  if {$line ne ""} {
+    lappend sources $line
+  }
+}
+close $list_file
+
+set read_options [list -top $top]
+foreach module [dict get $settings blackboxes] {
+  lappend read_options -blackbox $module
+}
+foreach {name value} [dict get $settings parameters] {
+  lappend read_options -parameter $name=$value
+}
+
+# Registers keep their RTL names and are neither merged nor dropped, so that the
+# sign-off RTL check can pair every flop with its source.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl {*}$read_options {*}$sources
+link_design $top
+
+# CONSTRAINTS
+if {[dict get $settings sdc_dir] ne ""} {
+  read_sdc -read_dir [dict get $settings sdc_dir] [dict get $settings sdc]
+} else {
+  read_sdc [dict get $settings sdc]
+}
+
+# SYNTHESIS
+if {[dict get $settings stages] ne ""} {
+  synthesize -stages [dict get $settings stages]
+} else {
+  synthesize
+}
+
+# NETLIST AND REPORTS
+write_netlist $out
+report_cell_usage > $reports/synth_cells.rpt
+report_design_area > $reports/synth_area.rpt
+report_checks -path_count 20 > $reports/synth_paths.rpt
+report_estimate -path_count 10 > $reports/synth_estimate.rpt

@@ -1,0 +1,28 @@
+THREADS ?= 8
+
+# SYNTHESIS
+# $(call synthesize,top,file list,sdc,netlist,stage folder,libraries,lefs,black boxes,parameters)
+# Libraries go standard cells first. Parameters are name value pairs.
+SYNTH_EXE ?= gatesyn
+SYNTH_SDC_DIR ?= /opt/signoff
+synthesize = $(SYNTH_EXE) $(ROOT)/tools/synth.tcl top $(1) filelist $(2) sdc $(3) out $(4) \
+  stages $(5) libs "$(6)" lefs "$(7)" blackboxes "$(8)" parameters "$(9)" \
+  sdc_dir $(SYNTH_SDC_DIR) threads $(THREADS)
+
+# $(call synthesis_summary,log): the cell count and timing lines of a synthesis log
+synthesis_summary = grep -E "FLOW-040|FLOW-046" $(1)
+
+# PLACE AND ROUTE
+# The stock flow runs with this tool in place of OpenROAD. A flow script
+# outside the stock flow runs with PNR_RUN.
+PNR_EXE ?= /usr/local/bin/laypnr
+PNR_RUN = $(PNR_EXE) -exit -threads $(THREADS)
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+
+# SIMULATION
+SIM_EXE ?= poppy
+SIMULATE = $(SIM_EXE) sim
+
+# EQUIVALENCE
+# Takes EQ_* variables from the calling rule; see tools/eqcheck/run.sh.
+EQUIVALENCE = $(ROOT)/tools/eqcheck/run.sh
