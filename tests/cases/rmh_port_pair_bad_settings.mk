@@ -1,0 +1,8 @@
+export CORE_MARGIN_X = 4.80
+export CORE_MARGIN_Y = 3.78
+export START_UTILIZATION = 0.60
+export MACRO_PLACE_HALO = 40 40
+export SCAN_CHAINS = 6
+export SCAN_MAX_LENGTH = 1000
+export SCAN_LAST_EXCLUDE = *stage1*
+export MAX_ROUTING_LAYER = TopMetal1
