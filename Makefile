@@ -6,6 +6,7 @@ ROOT := $(CURDIR)
 BUILD := $(ROOT)/build
 
 include tools/tools.mk
+include tools/sim/sim.mk
 include model/model.mk
 include tb/bench.mk
 include flow/rmh_port_pair.mk
@@ -13,4 +14,4 @@ include flow/rmh_top.mk
 
 .PHONY: help
 help:
-	@echo "make model | bench | place-pair | place-top | early | ci | signoff"
+	@echo "make model | bench | bench-quick RUN=... | sim-poppy | place-pair | equiv-pair | place-top | ci"

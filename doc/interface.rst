@@ -48,7 +48,8 @@ Port                 Dir   Width Clock      Meaning
 ==================== ===== ===== ========== ==============================================
 
 A word moves on ``rx`` and ``tx`` at a rising edge of ``clk_core`` where both
-``valid`` and ``ready`` are high. ``rxN_ready`` and every other output are
+``valid`` and ``ready`` are high. While ``txN_valid`` is high and
+``txN_ready`` low, the hub holds ``txN_data`` and ``txN_last`` unchanged. ``rxN_ready`` and every other output are
 driven from registers. ``rxN_pause`` is advisory: the PCS should finish the
 packet it is sending and then hold off until pause falls.
 
@@ -122,7 +123,8 @@ no ``last`` at index length + 2 (late)          length error         dropped
 =============================================== ==================== ===============
 
 A length error is counted once, at the word that shows it. The checker then
-accepts and discards words up to and including the next word with ``last``, so
+accepts and discards words up to and including the next word with ``last``
+(an early ``last`` is itself that word), so
 a packet that never ends is counted once and the port resynchronizes on the
 word after the next ``last``. A length error takes precedence over a CRC
 error. A packet is only started when the ingress queue has room for 16 data
@@ -247,7 +249,9 @@ Pause
 ``x_rx_pause`` is high when the ingress queue holds at least
 ``cfg_x_word_thr`` data words, or has at least ``cfg_x_desc_thr`` descriptors
 in use. The words held are those written by the checker (committed or still
-being received) and not yet sent to the top. Pause is evaluated every cycle on
+being received) and not yet sent to the top. Descriptors in use are those of
+committed packets only. Pause follows a change of either count within five
+cycles. Pause is evaluated every cycle on
 a free-running clock, so a threshold change takes effect within two cycles
 whatever the queue's clock gate is doing. A threshold of 0 holds pause high.
 
@@ -363,6 +367,9 @@ Core reset during a transfer                                The access ends with
 First fabric cycle after ``rst_fabric_n`` rises             Held with ``hreadyout`` low, then done
 Access in the first cycle after ``rst_core_n`` rises        ERROR until the fabric sees the core ready,
                                                             then normal
+Core-side access held over a fabric reset while the core    Carried out after the fabric's release, then
+is also in reset                                            ERROR as for any access while the core is
+                                                            in reset
 Disabled port with queued packets                           Ingress kept, egress drained
 Word written to an egress SRAM in the cycle it is read      Never: the framer reads only words written
                                                             on an earlier edge
