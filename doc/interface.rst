@@ -20,7 +20,7 @@ Port                 Dir   Width Clock      Meaning
 ``clk_core``         in    1                Core clock, 118 MHz (8.47 ns)
 ``clk_fabric``       in    1                AHB-Lite clock, 50 MHz (20 ns), asynchronous
 ``rst_core_n``       in    1     async      Core reset, active low
-``rst_fabric_n``     in    1     async      Fabric reset, active low
+``rst_fabric_n``     in    1     clk_fabric Fabric (AHB-Lite bus) reset, active low
 ``rst_pcs_n``        out   1     clk_core   Synchronized core reset for the PCS blocks
 ``scan_en``          in    1                Scan shift enable
 ``test_mode``        in    1                Reset synchronizer bypass for test
