@@ -3,8 +3,8 @@ POPPY_SEEDS := 1 2 3
 POPPY_OPTIONS := -DFUNCTIONAL --timescale 1ns/1ps --top rmh_tb --threads 1
 
 # Four states from X for every run, and random two-state starts for those with resets
-.PHONY: sim-poppy sim-poppy-quick
-sim-poppy: $(TB_BUILD)/sim_files.f
+.PHONY: sim-four-state sim-four-state-quick
+sim-four-state: $(TB_BUILD)/sim_files.f
 	@mkdir -p $(TB_BUILD)/poppy
 	@command -v poppy > /dev/null || { echo "FAIL poppy not found"; exit 1; }
 	@python3 -c 'import json; [print(r) for r in json.load(open("design.json"))["bench"]["plusargs"]]' \
@@ -31,5 +31,5 @@ sim-poppy: $(TB_BUILD)/sim_files.f
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
 
-sim-poppy-quick: $(TB_BUILD)/sim_files.f
+sim-four-state-quick: $(TB_BUILD)/sim_files.f
 	poppy sim -f $(TB_BUILD)/sim_files.f $(POPPY_OPTIONS) --seed 1 $(RUN) +period_ns=$(TB_PERIOD)
