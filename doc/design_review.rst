@@ -155,7 +155,9 @@ Plan review
 Cases found in the plan
 -----------------------
 
-Four further cases came out of working the plan against the interface note.
+Four further cases were found by a second reading of the plan, after the
+review above. Each was built into the design with its fix and has a directed
+check in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +178,7 @@ Four further cases came out of working the plan against the interface note.
        PCS discards any unfinished transmit packet and restarts its receive
        side at a header.
      - ``directed``
-     - design fixed, test pending
+     - built with the fix, ``directed`` passes
    * - R2
      - After a fabric reset the fabric reloads its copy from the core. A
        configuration write that lands before the reload is complete is then
@@ -185,7 +187,7 @@ Four further cases came out of working the plan against the interface note.
      - Accesses to core-side registers stall until the reload has completed
        or been abandoned.
      - ``directed``
-     - design fixed, test pending
+     - built with the fix, ``directed`` passes
    * - R3
      - An AHB write whose address phase ends while the slave is still held by
        its synchronized reset is answered OKAY and lost.
@@ -194,7 +196,7 @@ Four further cases came out of working the plan against the interface note.
        synchronized reset and held with ``hreadyout`` low until the slave
        leaves reset, which then carries the transfer out.
      - ``directed``
-     - design fixed, test pending
+     - built with the fix; the bench then found ``hreadyout`` unknown early in a fabric reset, fixed; ``directed`` and ``reset_fabric`` pass
    * - R4
      - A threshold change while an ingress queue is idle does not reach
        ``rxN_pause``, because the queue's clock gate stays closed. Pause stays
@@ -202,4 +204,4 @@ Four further cases came out of working the plan against the interface note.
      - serious
      - The pause register is on a free-running clock.
      - ``directed``
-     - design fixed, test pending
+     - built with the fix, ``directed`` passes

@@ -516,27 +516,23 @@ area outside the SRAM rows and their halos, with every flop at the area of
 its scan twin, so that the swap to scan flops after the floorplan does not
 raise it.
 
-The cell count and the mean area of the cells that are not flops are
-estimates, replaced from the first synthesis.
+The first estimate (14,000 placed cells, ``DESC_DEPTH`` 16, a band of 499 um
+and a partition of 1,411.20 x 960.12 um) was replaced by the synthesized area
+at ``DESC_DEPTH`` 8, which the sizing runs chose (run records "Port-pair
+sizing and outline" and ``pair_place_08``).
 
-========================================= ================= ===========
-Figure                                    Value             Source
-========================================= ================= ===========
-Placed cells per partition                14,000            estimate
-Flops per partition (``DESC_DEPTH`` 16)   3,815             estimate
-Scan flop area                            63.50 um2         Liberty
-Mean area of other cells                  12.0 um2          assumed
-Standard-cell area                        364,488 um2       estimate
-Free area at 52%                          700,938 um2       estimate
-Gaps at the ends and between SRAMs        10, 20, 10 um
-Halo on the band side of a row            10 um
-Partition width                           1,411.20 um       two SRAMs
-Logic band                                498.96 um         132 rows
-Partition height                          960.12 um
-========================================= ================= ===========
-
-The 12 um2 is a mix of the kit's inverters, buffers, two- and three-input
-gates and multiplexers, and gives a mean cell of 26 um2 with the flops.
+================================== ====================== ==============================
+Figure                             Value                  Source
+================================== ====================== ==============================
+Synthesized standard-cell area     227,825 um2            synthesis, depth 8
+Logic band at 52%                  310.5 um               227,825 / (0.52 x 1,411.20)
+Halo around each SRAM              20 um
+Core width                         1,411.20 um            two SRAMs, a 40 um gap
+Core height                        790.02 um, 209 rows    2 x 219.77 + 2 x 20 + band
+Partition outline                  1,420.80 x 797.58 um
+Starting utilization, measured     52.0%                  floorplan check
+Placed cells                       14,836                 ``pair_place_08``
+================================== ====================== ==============================
 
 PCS pins sit on the partition's outer edge within the band, port ``a``'s in
 the north half and port ``b``'s in the south half, each 71 pins at a pitch of
@@ -556,20 +552,21 @@ sequencer at the split, and in a south band with the AHB slave, the
 configuration and statistics registers, the crossings, the reset synchronizers
 and the pins of the south edge.
 
-====================================== ================= ===========
+====================================== ================= ======================
 Figure                                 Value             Source
-====================================== ================= ===========
-Margin at the west, east and north     10 um
+====================================== ================= ======================
+Margin at the west and east            10.08 um
 Centre column                          120 um
-Channel between north and south        20 um             plain
-Die width                              2,962.40 um
-Least die height (width / 1.5)         1,974.93 um
-South band                             120.00 um         at least 120
-Die height                             2,070.24 um
-Aspect                                 1.431             1.2 to 1.5
-Top's own area                         589,517 um2
-Top utilization (10,000 cells)         37.9%             estimate
-====================================== ================= ===========
+Channel between north and south        20.16 um          plain
+Die width                              2,981.76 um
+Two partitions and the channel         1,615.32 um
+Least die height (width / 1.5)         1,987.84 um
+South band                             363.30 um         the remainder
+Die height                             1,988.28 um
+Aspect                                 1.4997            1.2 to 1.5
+Top's placed cells                     10,088            ``top_place_07``
+Top utilization of its rows            17%               ``top_place_07``
+====================================== ================= ======================
 
 The die height is at least the width over 1.5. Any height that the partitions
 do not take goes to the south band, so a smaller partition after synthesis
