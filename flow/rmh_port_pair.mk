@@ -11,7 +11,12 @@ PAIR_MODE_SDCS ?= $(PAIR_SDC) $(ROOT)/constraints/$(PAIR_TOP)_shift.sdc
 PAIR_PARAMETERS ?=
 PAIR_CHECK_CONFIG ?= $(PAIR_CONFIG)
 PAIR_EQ_NETLIST ?= $(PAIR_RESULTS)/3_place.v
-PAIR_SCRIPTS := $(PAIR_CONFIG) $(wildcard $(ROOT)/flow/rmh_port_pair/*.tcl) $(wildcard $(ROOT)/flow/common/*.tcl)
+PAIR_FLOW_DIR := $(ROOT)/flow/rmh_port_pair
+PAIR_CTS_SCRIPTS := $(PAIR_FLOW_DIR)/pre_cts.tcl $(PAIR_FLOW_DIR)/post_cts.tcl
+PAIR_GRT_SCRIPTS := $(PAIR_FLOW_DIR)/pre_global_route.tcl $(PAIR_FLOW_DIR)/post_global_route.tcl
+PAIR_VIEW_SCRIPTS := $(PAIR_FLOW_DIR)/final_views.tcl
+PAIR_LATE_SCRIPTS := $(PAIR_CTS_SCRIPTS) $(PAIR_GRT_SCRIPTS) $(PAIR_VIEW_SCRIPTS)
+PAIR_SCRIPTS := $(PAIR_CONFIG) $(filter-out $(PAIR_LATE_SCRIPTS),$(wildcard $(PAIR_FLOW_DIR)/*.tcl)) $(wildcard $(ROOT)/flow/common/*.tcl)
 
 KIT_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_NAME := RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -23,7 +28,8 @@ PAIR_FLOW_ARGS ?=
 PAIR_FLOW = cd $(PAIR_WORK) && $(ORFS) DESIGN_CONFIG=$(PAIR_CONFIG) WORK_HOME=$(PAIR_WORK) \
   SDC_FILE=$(abspath $(PAIR_SDC)) $(PAIR_FLOW_ARGS)
 
-.PHONY: FORCE synth-pair check-sdc-pair floorplan-pair place-pair check-floorplan-pair equiv-pair picture-pair clean-pair
+.PHONY: FORCE synth-pair check-sdc-pair floorplan-pair place-pair check-floorplan-pair equiv-pair picture-pair clean-pair \
+  cts-pair grt-pair route-pair final-pair handoff-pair picture-final-pair
 
 # SYNTHESIS
 # The inputs file changes only when the SDC or the parameters do, so that a
@@ -77,6 +83,63 @@ check-floorplan-pair: $(PAIR_RESULTS)/3_place.odb
 	CHECK_DEF=$(PAIR_RESULTS)/3_place.def CHECK_NETLIST=$(PAIR_RESULTS)/1_2_yosys.v CHECK_CONFIG=$(PAIR_CHECK_CONFIG) \
 	  CHECK_LEFS="$(PAIR_LEFS)" $(PNR_RUN) $(ROOT)/flow/check_floorplan.tcl
 
+# CLOCK TREE
+cts-pair: $(PAIR_RESULTS)/4_cts.odb
+
+$(PAIR_RESULTS)/4_cts.odb: $(PAIR_RESULTS)/3_place.odb $(PAIR_CTS_SCRIPTS)
+	$(PAIR_FLOW) do-cts
+
+# ROUTING
+grt-pair: $(PAIR_RESULTS)/5_1_grt.odb
+
+$(PAIR_RESULTS)/5_1_grt.odb: $(PAIR_RESULTS)/4_cts.odb $(PAIR_GRT_SCRIPTS)
+	$(PAIR_FLOW) do-5_1_grt
+
+route-pair: $(PAIR_RESULTS)/5_route.odb
+
+$(PAIR_RESULTS)/5_route.odb: $(PAIR_RESULTS)/5_1_grt.odb
+	$(PAIR_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL LAYOUT
+# The sign-off configuration reads the DEF and GDS from the work folder.
+final-pair: $(PAIR_WORK)/final.gds
+
+$(PAIR_WORK)/final.gds: $(PAIR_RESULTS)/5_route.odb
+	$(PAIR_FLOW) do-finish do-gds
+	cp $(PAIR_RESULTS)/6_final.def $(PAIR_WORK)/final.def
+	cp $(PAIR_RESULTS)/6_final.gds $(PAIR_WORK)/final.gds
+
+# HAND-OFF VIEWS
+# Each corner's Liberty comes from a session of its own, because with several
+# corners loaded the fast view takes the slow clock-to-output. The SDCs are
+# copied without their driving cells, which would otherwise be counted into
+# every arc. The test pins stay free, so that the shift arcs are kept.
+PAIR_VIEWS := $(PAIR_WORK)/views/final
+PAIR_VIEW_LIBS_slow := $(PAIR_SLOW_LIBS)
+PAIR_VIEW_LIBS_typ := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_VIEWS)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+PAIR_VIEW_LIBS_fast := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_VIEWS)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+
+handoff-pair: $(PAIR_VIEWS)/$(PAIR_TOP).lef
+
+$(PAIR_VIEWS)/$(PAIR_TOP).lef: $(PAIR_WORK)/final.gds $(PAIR_VIEW_SCRIPTS) $(wildcard $(dir $(PAIR_SDC))*.sdc)
+	mkdir -p $(PAIR_VIEWS)/sdc
+	for file in $(dir $(PAIR_SDC))*.sdc; do \
+	  grep -v set_driving_cell $$file > $(PAIR_VIEWS)/sdc/$$(basename $$file); \
+	done
+	cp $(PAIR_RESULTS)/6_final.v $(PAIR_VIEWS)/$(PAIR_TOP).v
+	cp $(PAIR_RESULTS)/6_final.spef $(PAIR_VIEWS)/$(PAIR_TOP).spef
+	sha1sum $(PAIR_RESULTS)/6_final.odb > $(PAIR_VIEWS)/source.sha1
+	for corner in fast typ slow; do \
+	  libs="$(PAIR_VIEW_LIBS_fast)"; \
+	  [ $$corner = typ ] && libs="$(PAIR_VIEW_LIBS_typ)"; \
+	  [ $$corner = slow ] && libs="$(PAIR_VIEW_LIBS_slow)"; \
+	  FREE_TEST_PINS=1 VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DIR=$(PAIR_VIEWS) VIEW_DB=$(PAIR_RESULTS)/6_final.odb \
+	    VIEW_SDC=$(PAIR_VIEWS)/sdc/$(notdir $(PAIR_SDC)) VIEW_SPEF=$(PAIR_VIEWS)/$(PAIR_TOP).spef \
+	    $(PNR_RUN) $(PAIR_VIEW_SCRIPTS) > $(PAIR_VIEWS)/final_views_$$corner.log 2>&1 \
+	    || { tail -20 $(PAIR_VIEWS)/final_views_$$corner.log; exit 1; }; \
+	done
+	grep -c "pin(\"" $(PAIR_VIEWS)/$(PAIR_TOP)_slow.lib
+
 # EQUIVALENCE
 # The placed netlist against the RTL, with scan held in functional mode.
 equiv-pair: $(PAIR_RESULTS)/3_place.odb
@@ -93,6 +156,13 @@ picture-pair: $(PAIR_RESULTS)/3_place.odb
 	  openroad -exit $(ROOT)/flow/common/picture.tcl
 	convert $(PAIR_REPORTS)/3_place.png -colors 48 PNG8:$(ROOT)/runs/rmh_port_pair_place.png
 	@ls -l $(ROOT)/runs/rmh_port_pair_place.png
+
+picture-final-pair: $(PAIR_WORK)/final.gds
+	PICTURE_DEF=$(PAIR_RESULTS)/6_final.def PICTURE_LEFS="$(PAIR_LEFS)" \
+	  PICTURE_PNG=$(PAIR_REPORTS)/6_final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit $(ROOT)/flow/common/picture.tcl
+	convert $(PAIR_REPORTS)/6_final.png -colors 48 PNG8:$(ROOT)/runs/rmh_port_pair_final.png
+	@ls -l $(ROOT)/runs/rmh_port_pair_final.png
 
 clean-pair:
 	rm -rf $(PAIR_WORK)/results $(PAIR_WORK)/reports $(PAIR_WORK)/logs $(PAIR_WORK)/objects $(PAIR_SYNTH) $(PAIR_WORK)/equivalence

@@ -71,6 +71,22 @@ export SCAN_LAST_EXCLUDE = *stage1*
 export POST_DETAIL_PLACE_TCL = $(PAIR_DIR)/post_detail_place.tcl
 
 # CLOCK TREE
+# The tree is built without repair. The hook after it reads the SDC again,
+# clocks the SRAMs early and then repairs setup and hold. The SDC path is
+# passed under a name of its own, because the stage drops SDC_FILE.
+export PAIR_CLOCK_PORT = clk_core
+export PRE_CTS_TCL = $(PAIR_DIR)/pre_cts.tcl
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PAIR_DIR)/post_cts.tcl
+export PAIR_SDC_FILE = $(abspath $(SDC_FILE))
+export PAIR_MACRO_HALO = $(lastword $(MACRO_PLACE_HALO))
+export SRAM_CLOCK_ADVANCE = 1.0
+# The specification's least advance for hold at the SRAM inputs, slow corner
+export SRAM_CLOCK_LEAST_ADVANCE = 0.73
+export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
+
 # Hold into the SRAM data and address pins needs a margin of its own.
 export HOLD_SLACK_MARGIN = 0.1
 
@@ -78,3 +94,11 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(PAIR_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PAIR_DIR)/pre_global_route.tcl
+export PORT_BUFFER_CELL = sg13g2_buf_4
+export PORT_DIODE_CELL = sg13g2_antennanp
+export POST_GLOBAL_ROUTE_TCL = $(PAIR_DIR)/post_global_route.tcl
+
+# Decap cells break the kit's Metal1 spacing rule (M1.b), so the rows get
+# plain fill only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,29 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+top_place_01,place,-2.532,-3767.737,-0.018,-,-,214479
+top_place_02,place,2.082,0.000,-0.018,-,-,218338
+top_place_03,place,1.076,0.000,-0.018,-,-,215734
+top_place_04,place,0.895,0.000,0.091,-,-,218211
+top_place_05,place,0.551,0.000,0.078,-,-,215556
+pair_place_01,place,0.859,0.000,-0.626,-,-,384407
+pair_place_02,place,0.599,0.000,-0.632,-,-,385121
+pair_place_03,place,0.609,0.000,-0.631,-,-,285404
+pair_place_04,place,0.592,0.000,-0.630,-,-,334531
+pair_bad_macro,floorplan (stopped by the macro check),-,-,-,-,-,-
+pair_bad_pdn,floorplan (stopped by the supply check),-,-,-,-,-,-
+pair_place_05,place,0.712,0.000,-0.632,-,-,285685
+pair_place_06,place,0.808,0.000,-0.639,0,-,285298
+pair_place_07,place,0.685,0.000,-0.638,-,-,285109
+top_place_06,place,1.386,0.000,0.082,-,-,212363
+pair_place_08,place,0.422,0.000,-0.638,-,-,284877
+pair_cts_01,cts (gates moved back by the tree builder),0.022,0.000,0.100,-,-,295726
+pair_cts_02,cts (delay behind every gate),-0.334,-0.669,0.100,-,-,298170
+pair_cts_03,cts,0.507,0.000,0.100,-,-,296802
+pair_grt_01,global route,0.756,0.000,0.122,2,-,302231
+pair_route_01,detailed route,0.710,0.000,-,-,0,302230
+pair_signoff_01,sign-off (extracted),0.627,0.000,0.042,-,0,302230
+pair_bad_advance,cts (stopped by the SRAM advance check),-,-,-,-,-,-
+pair_grt_02,global route,0.751,0.000,0.126,2,-,302203
+pair_route_02,detailed route,0.720,0.000,-,-,0,302203
+pair_signoff_02,sign-off (extracted),0.633,0.000,0.021,-,0,302203
+top_place_07,place,1.193,0.000,0.053,-,-,211024
+pair_signoff_03,sign-off (extracted),0.633,0.000,0.021,-,0,302203

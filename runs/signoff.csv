@@ -1,0 +1,16 @@
+name,figure,value
+rmh_port_pair,bench_idle_end_ns,27752
+rmh_port_pair,bench_idle_start_ns,2342
+rmh_port_pair,bench_tx_cycles_per_packet,20
+rmh_port_pair,cell_area_um2,302203
+rmh_port_pair,core_area_um2,485425
+rmh_port_pair,die_area_um2,1.1332e+06
+rmh_port_pair,excepted_endpoints,0
+rmh_port_pair,exceptions,2
+rmh_port_pair,hold_slack_ns,0.021335
+rmh_port_pair,period_ns,8.47
+rmh_port_pair,power_mw,31.8367
+rmh_port_pair,setup_slack_ns,0.633298
+rmh_port_pair,synth_cells,12308
+rmh_port_pair,timed_endpoints,12916
+rmh_port_pair,wire_length_um,834394
