@@ -14,4 +14,36 @@ include flow/rmh_top.mk
 
 .PHONY: help
 help:
-	@echo "make model | bench | bench-quick RUN=... | sim-poppy | place-pair | equiv-pair | place-top | ci"
+	@echo "make model | bench | bench-quick RUN=... | sim-four-state | place-pair | equiv-pair | place-top | ci"
+
+# CONTINUOUS INTEGRATION
+# Sign-off's function checks at both levels, the partition flow through
+# placement with its own checks, equivalence of the placed netlist, and the
+# early sign-off of each level's constraints.
+CI_OUT := $(BUILD)/ci
+SIGNOFF := signoff
+
+define signoff_only
+$(SIGNOFF) run signoff/$(1).toml $(2) --out $(CI_OUT)/$(3) > $(CI_OUT)/$(3).log 2>&1; \
+  status=$$?; tail -3 $(CI_OUT)/$(3).log; \
+  verdict=$$(grep -E '^SIGNOFF (PASS|PARTIAL|OPEN|FAIL|ERROR)' $(CI_OUT)/$(3).log | tail -1); \
+  case "$$verdict" in "SIGNOFF PASS"|"SIGNOFF PARTIAL") [ $$status -eq 0 ];; *) false;; esac
+endef
+
+.PHONY: ci ci-function ci-layout ci-early
+ci: ci-function ci-layout ci-early
+
+ci-function:
+	@mkdir -p $(CI_OUT)
+	@( $(call signoff_only,rmh_top,--only lock,design,bench,mutants -j 4,top_function) ) & top=$$!; \
+	( $(call signoff_only,rmh_port_pair,--only lock,design,bench,mutants -j 4,pair_function) ) & pair=$$!; \
+	wait $$top; top_status=$$?; wait $$pair; pair_status=$$?; \
+	echo "function checks: top $$top_status, partition $$pair_status"; \
+	[ $$top_status -eq 0 ] && [ $$pair_status -eq 0 ]
+
+ci-layout: place-pair equiv-pair
+
+ci-early: place-pair synth-top
+	@mkdir -p $(CI_OUT)
+	@$(call signoff_only,rmh_port_pair,--early build/rmh_port_pair/place.def,pair_early)
+	@$(call signoff_only,rmh_top,--early build/rmh_top/synth.v,top_early)
