@@ -6,7 +6,6 @@ ROOT := $(CURDIR)
 BUILD := $(ROOT)/build
 
 include tools/tools.mk
-include tools/sim/sim.mk
 include model/model.mk
 include tb/bench.mk
 include flow/rmh_port_pair.mk
@@ -22,6 +21,8 @@ help:
 # early sign-off of each level's constraints.
 CI_OUT := $(BUILD)/ci
 SIGNOFF := signoff
+comma := ,
+FUNCTION_CHECKS := lock$(comma)design$(comma)bench$(comma)mutants
 
 define signoff_only
 $(SIGNOFF) run signoff/$(1).toml $(2) --out $(CI_OUT)/$(3) > $(CI_OUT)/$(3).log 2>&1; \
@@ -35,8 +36,8 @@ ci: ci-function ci-layout ci-early
 
 ci-function:
 	@mkdir -p $(CI_OUT)
-	@( $(call signoff_only,rmh_top,--only lock,design,bench,mutants -j 4,top_function) ) & top=$$!; \
-	( $(call signoff_only,rmh_port_pair,--only lock,design,bench,mutants -j 4,pair_function) ) & pair=$$!; \
+	@( $(call signoff_only,rmh_top,--only $(FUNCTION_CHECKS) -j 4,top_function) ) & top=$$!; \
+	( $(call signoff_only,rmh_port_pair,--only $(FUNCTION_CHECKS) -j 4,pair_function) ) & pair=$$!; \
 	wait $$top; top_status=$$?; wait $$pair; pair_status=$$?; \
 	echo "function checks: top $$top_status, partition $$pair_status"; \
 	[ $$top_status -eq 0 ] && [ $$pair_status -eq 0 ]
