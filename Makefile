@@ -28,7 +28,7 @@ define signoff_only
 $(SIGNOFF) run signoff/$(1).toml $(2) --out $(CI_OUT)/$(3) > $(CI_OUT)/$(3).log 2>&1; \
   status=$$?; tail -3 $(CI_OUT)/$(3).log; \
   verdict=$$(grep -E '^SIGNOFF (PASS|PARTIAL|OPEN|FAIL|ERROR)' $(CI_OUT)/$(3).log | tail -1); \
-  case "$$verdict" in "SIGNOFF PASS"|"SIGNOFF PARTIAL") [ $$status -eq 0 ];; *) false;; esac
+  case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF PARTIAL"*) [ $$status -eq 0 ];; *) false;; esac
 endef
 
 .PHONY: ci ci-function ci-layout ci-early
