@@ -10,6 +10,7 @@ include model/model.mk
 include tb/bench.mk
 include flow/rmh_port_pair.mk
 include flow/rmh_top.mk
+include checks/checks.mk
 
 .PHONY: help
 help:
@@ -48,3 +49,26 @@ ci-early: place-pair synth-top
 	@mkdir -p $(CI_OUT)
 	@$(call signoff_only,rmh_port_pair,--early build/rmh_port_pair/place.def,pair_early)
 	@$(call signoff_only,rmh_top,--early build/rmh_top/synth.v,top_early)
+
+# SIGN-OFF
+# Every level from the committed files to GDS, the sign-off command on each,
+# then the project's own checks. Failures are listed at the end and are the
+# next work.
+PROJECT_CHECKS := check-latency check-reset-x check-scan check-idle-power
+
+.PHONY: signoff signoff-levels signoff-checks
+signoff:
+	@fail=0; \
+	$(MAKE) --no-print-directory signoff-levels || fail=1; \
+	$(MAKE) --no-print-directory signoff-checks || fail=1; \
+	[ $$fail -eq 0 ]
+
+signoff-levels: handoff-pair final-top
+	@fail=0; for level in rmh_port_pair rmh_top; do \
+	  $(SIGNOFF) run signoff/$$level.toml || fail=1; \
+	done; [ $$fail -eq 0 ]
+
+signoff-checks:
+	@fail=0; for level in rmh_port_pair rmh_top; do for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check LEVEL=$$level || { echo "FAIL $$check $$level"; fail=1; }; \
+	done; done; [ $$fail -eq 0 ]
