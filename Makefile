@@ -11,6 +11,8 @@ include tb/bench.mk
 include flow/rmh_port_pair.mk
 include flow/rmh_top.mk
 include checks/checks.mk
+include checks/layout.mk
+include eco/eco.mk
 
 .PHONY: help
 help:
@@ -23,7 +25,7 @@ help:
 CI_OUT := $(BUILD)/ci
 SIGNOFF := signoff
 comma := ,
-FUNCTION_CHECKS := lock$(comma)design$(comma)bench$(comma)mutants
+FUNCTION_CHECKS := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 
 define signoff_only
 $(SIGNOFF) run signoff/$(1).toml $(2) --out $(CI_OUT)/$(3) > $(CI_OUT)/$(3).log 2>&1; \
@@ -71,4 +73,6 @@ signoff-levels: handoff-pair final-top
 signoff-checks:
 	@fail=0; for level in rmh_port_pair rmh_top; do for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check LEVEL=$$level || { echo "FAIL $$check $$level"; fail=1; }; \
-	done; done; [ $$fail -eq 0 ]
+	done; done; \
+	$(MAKE) --no-print-directory check-layout || { echo "FAIL check-layout"; fail=1; }; \
+	[ $$fail -eq 0 ]
