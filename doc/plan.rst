@@ -730,16 +730,23 @@ pins and SRAM placement stay as they are. A rebuilt AND-OR-invert or
 OR-AND-invert takes two or three cells, about 7 to 13 um2 more than the cell it
 replaces, and a swapped ``sg13g2_a21oi_1`` grows by 5.4 um2.
 
+The preview on the placed partition (run record "Kit-update ECO preview")
+replaced the first estimate of 1,273 banned instances and 10,185 um2:
+
 =================================================== =================
-Per partition (estimate)                            Value
+Per partition, placed database                      Value
 =================================================== =================
-Banned share of the cells that are not flops        1 in 8 (assumed)
-Mean growth of a banned cell                        8 um2 (assumed)
-Banned instances                                    1,273
-Area added                                          10,185 um2 (2.8%)
-Utilization after the clock tree and repairs        62.4% (20% added)
-Utilization after the ECO                           64.1%
+Banned instances (2,794 ``a22oi_1``)                3,308
+Instances added                                     3,227
+Area added                                          39,837 um2 (14.0%)
+Row utilization before and after                    58.7% to 66.9%
+Setup slack, slow corner, ideal clocks              +0.703 to +0.484 ns
 =================================================== =================
+
+The cost is nearly four times the estimate, because synthesis uses
+``a22oi_1`` far more than assumed (2,794 of the banned instances). The routed
+partition (cell area 302,203 um2 on a core of 1,114,876 um2) still has room
+for it.
 
 The real banned share is counted on the first synthesized netlist. The added
 wire capacitance mostly slows the long boundary wires, which have over 1 ns
@@ -752,6 +759,8 @@ What has been run
 
 We ran ``doc/plan_figures.py`` on the installed kit's Liberty and LEF views
 for the figures named in the introduction. The budgets, the reset and crossing
-timings and the clock latencies are worked by hand from those figures. Nothing
-has been synthesized, placed or simulated for this note, so every figure
-marked as an estimate is replaced from the first synthesis and layout.
+timings and the clock latencies are worked by hand from those figures. The
+partition and die outlines and the ECO cost have since been replaced by the
+figures of the runs named beside them. Figures still marked as estimates
+(power, IR drop, clock latencies) rest on those hand calculations, and the
+sign-off runs recorded in runs/ give the measured ones.
