@@ -6,7 +6,9 @@ requirements and the plan alone. Every finding below is a concrete case worked
 through the plan that fails, with the fix now in the specification or the
 reason for leaving it. No requirement was eased. Runs named in the last
 column are bench runs (``+test=NAME``) or the project's own scripts, named by
-what they measure.
+what they measure. A fault named there is a patch in tests/faults that takes
+out the fix; the runs listed with it were seen to fail on it, and the top's
+sign-off configuration plants each of them again.
 
 Plan review
 -----------
@@ -30,7 +32,8 @@ Plan review
      - serious
      - Boundary input registers run freely, or sit behind a gate enabled by
        their own valid pin, and every unit gate is enabled from them.
-     - ``idle_spells`` on RTL and on the routed netlist, ``idle``
+     - ``idle_spells`` and ``idle``. With the input register behind the
+       closed gate (fault ``ingress_input_behind_gate``) all twelve runs fail
    * - O2
      - With ``tx_ready`` only registered, the framer sees a one-cycle ready
        drop an edge late. It overwrites the word that was not taken and sends
@@ -40,7 +43,9 @@ Plan review
      - ``tx_ready`` and ``gnt_`` pass one level of select logic before a
        register, the framer holds its word while ready is low, and
        ``rx_ready`` is registered behind a two-word skid buffer.
-     - ``backpressure``
+     - ``backpressure``. With the framer ignoring ready (fault
+       ``framer_ready_ignored``) ``backpressure``, ``congestion``,
+       ``idle_spells`` and ``directed`` fail
    * - O3
      - The stamp latency was counted to the header write at T3. The sequence
        word is written at T4, so two repeater stages would give 6 cycles.
@@ -64,7 +69,9 @@ Plan review
        landed. A fabric reset alone leaves the core as it is and reloads the
        fabric copy from the core. No decision is made while no port is
        enabled.
-     - ``reset_core``, ``reset_fabric``, ``reset_both``
+     - ``reset_core``, ``reset_fabric``, ``reset_both``, ``directed``. With the
+       reload dropped (fault ``fabric_copy_reload_dropped``) ``reset_fabric``
+       fails
    * - L2
      - A second AHB write to ENABLE with no wait state can change a bit while
        the core captures it, so a metastable enable reaches the one-cycle
@@ -78,7 +85,8 @@ Plan review
        until its transfer has completed.
      - ``ahb`` (back-to-back writes), ``reset_core``, ``reset_fabric`` and
        ``reset_both`` (a reset in each cycle of a transfer), sign-off
-       crossing check
+       crossing check. With a write answered before its transfer (fault
+       ``write_answered_at_launch``) ``reset_core`` and ``directed`` fail
    * - L3
      - The pause threshold counted words while the queue fills by
        descriptors. Sixteen one-word packets fill the descriptor FIFO with 16
@@ -87,7 +95,8 @@ Plan review
      - serious
      - Pause is raised on a word threshold or a descriptor threshold, both
        set per port.
-     - ``thresholds``
+     - ``thresholds``. With pause from the word threshold alone (fault
+       ``pause_words_only``) ``thresholds`` and ``directed`` fail
    * - L4
      - An AHB access whose address phase ends in the first fabric cycle after
        reset meets slave flops that are still in reset, so it cannot be

@@ -80,3 +80,25 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 [power]
 workload = "test=workload"
+
+# REVIEW FIXES
+# Each patch takes out the fix of one serious review finding, and the bench must fail.
+[[fault]]
+patch = "tests/faults/ingress_input_behind_gate.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/framer_ready_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fabric_copy_reload_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/write_answered_at_launch.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_words_only.patch"
+fails = "bench"

@@ -58,9 +58,10 @@ module rmh_pcs_sink #(
     tx_partial_words[PORT] = words.size();
 
     case (tx_ready_mode[PORT])
-      READY_RANDOM: next_ready = !random_percent(tx_drop_percent[PORT]);
-      READY_LOW:    next_ready = 1'b0;
-      default:      next_ready = 1'b1;
+      READY_RANDOM:   next_ready = !random_percent(tx_drop_percent[PORT]);
+      READY_LOW:      next_ready = 1'b0;
+      READY_ON_VALID: next_ready = valid === 1'b1 && !random_percent(tx_drop_percent[PORT]);
+      default:        next_ready = 1'b1;
     endcase
     #(drive_delay_ns);
     ready <= next_ready;

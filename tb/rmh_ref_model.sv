@@ -123,7 +123,8 @@ package rmh_ref_model;
     return header;
   endfunction
 
-  function automatic frame make_frame(frame_kind_t kind, int length);
+  // A BAD_CRC frame flips bit flip_bit of its CRC word, or a random bit.
+  function automatic frame make_frame(frame_kind_t kind, int length, int flip_bit = -1);
     frame f;
     word_t body[$];
     int count;
@@ -140,7 +141,7 @@ package rmh_ref_model;
     body.push_back(crc32(body, body.size()));
     if (kind == BAD_CRC) begin
       int bit_index;
-      bit_index = random_range(0, 31);
+      bit_index = flip_bit >= 0 ? flip_bit : random_range(0, 31);
       body[body.size() - 1][bit_index] = !body[body.size() - 1][bit_index];
     end
     case (kind)
@@ -184,7 +185,7 @@ package rmh_ref_model;
   int   rx_gap_percent[PORTS];
 
   // PCS SINK SETTINGS
-  typedef enum int {READY_HIGH, READY_RANDOM, READY_LOW} ready_mode_t;
+  typedef enum int {READY_HIGH, READY_RANDOM, READY_LOW, READY_ON_VALID} ready_mode_t;
   ready_mode_t tx_ready_mode[PORTS];
   int          tx_drop_percent[PORTS];
   int          tx_cut_packets[PORTS];

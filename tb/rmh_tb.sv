@@ -589,7 +589,7 @@ module rmh_tb;
                 EARLY_CRC_OK};
       repeat (24)
         kinds.push_back(frame_kind_t'(random_range(0, 8)));
-      repeat (40)
+      repeat (36)
         kinds.push_back(GOOD);
       for (int i = kinds.size() - 1; i > 0; i--) begin
         int other;
@@ -601,6 +601,9 @@ module rmh_tb;
       end
       foreach (kinds[i])
         rx_pending[port].push_back(make_frame(kinds[i], random_range(1, MAX_LENGTH)));
+      // A single-bit CRC error at every bit position, over the eight ports
+      for (int flip = port; flip < 32; flip += PORTS)
+        rx_pending[port].push_back(make_frame(BAD_CRC, random_range(1, MAX_LENGTH), flip));
       rx_gap_percent[port] = 20;
     end
     drain();
@@ -609,6 +612,7 @@ module rmh_tb;
 
   // BACKPRESSURE
   task automatic test_backpressure();
+    int unsigned sent_before [PORTS];
     start_up(8'hff);
     for (int port = 0; port < PORTS; port++) begin
       rx_gap_percent[port] = 20 + 10 * (port % 4);
@@ -621,6 +625,21 @@ module rmh_tb;
     for (int port = 0; port < PORTS; port++)
       tx_drop_percent[port] = 8;
     core_cycles(1000);
+
+    // Sinks that raise ready only once they see valid, from idle framers
+    drain(40);
+    for (int port = 0; port < PORTS; port++) begin
+      sent_before[port] = tx_sent[port];
+      tx_ready_mode[port] = READY_ON_VALID;
+      tx_drop_percent[port] = 15;
+      rx_gap_percent[port] = 30;
+      queue_frames(port, 12, 1, MAX_LENGTH);
+    end
+    core_cycles(2500);
+    for (int port = 0; port < PORTS; port++)
+      if (tx_sent[port] < sent_before[port] + 20)
+        fail($sformatf("tx%0d sent %0d packets to a sink that waits for valid", port,
+                       tx_sent[port] - sent_before[port]));
     drain();
     final_checks();
   endtask
@@ -1277,6 +1296,72 @@ module rmh_tb;
     final_checks();
   endtask
 
+  // READY WATCH
+  // Words refused before the port has taken a set number of good packets,
+  // every one of which the ingress queue has room for.
+  int unsigned ready_watch_until [PORTS];
+  int          ready_drops [PORTS];
+
+  always @(posedge clk_core)
+    for (int port = 0; port < PORTS; port++)
+      if (rx_good[port] < ready_watch_until[port] && rx_valid[port] === 1'b1 &&
+          rx_ready[port] !== 1'b1)
+        ready_drops[port]++;
+
+  task automatic wait_good(int port, int unsigned count);
+    repeat (4000) begin
+      if (rx_good[port] >= count)
+        return;
+      core_cycles(1);
+    end
+    fail($sformatf("port %0d took %0d of %0d good packets", port, rx_good[port], count));
+  endtask
+
+  // Fills every descriptor FIFO back to back, then holds two one-word packets,
+  // each with last set, in the skid buffer behind the full queue.
+  task automatic fill_to_skid();
+    set_enable(8'h00);
+    for (int port = 0; port < PORTS; port++) begin
+      obey_pause[port] = 1'b0;
+      ready_drops[port] = 0;
+      ready_watch_until[port] = rx_good[port] + DESC_DEPTH;
+      repeat (DESC_DEPTH)
+        rx_pending[port].push_back(good_frame(random_range(1, 3)));
+      repeat (2)
+        rx_pending[port].push_back(make_frame(HEADER_LAST, random_range(1, MAX_LENGTH)));
+      rx_pending[port].push_back(good_frame(3));
+    end
+    for (int port = 0; port < PORTS; port++)
+      wait_good(port, ready_watch_until[port]);
+    core_cycles(30);
+    for (int port = 0; port < PORTS; port++) begin
+      ready_watch_until[port] = 0;
+      if (ready_drops[port] != 0)
+        fail($sformatf("rx%0d_ready fell in %0d cycles while the queue had room", port,
+                       ready_drops[port]));
+      if (rx_ready[port] !== 1'b0)
+        fail($sformatf("rx%0d_ready high with every descriptor in use", port));
+      obey_pause[port] = 1'b1;
+    end
+  endtask
+
+  task automatic case_skid_holds_last();
+    fill_to_skid();
+    set_enable(8'hff);
+    drain();
+    final_checks();
+
+    // Core reset with every skid buffer full and every head shown
+    fill_to_skid();
+    pulse_resets(1'b1, 1'b0);
+    wait_core_ready();
+    set_enable(8'hff);
+    for (int port = 0; port < PORTS; port++)
+      queue_frames(port, 3, 1, MAX_LENGTH);
+    drain();
+    final_checks();
+  endtask
+
   task automatic test_directed();
     start_up(8'hff);
     $display("CASE core reset with tx0 mid-packet at %t", $realtime);
@@ -1295,6 +1380,8 @@ module rmh_tb;
     case_model_credit_accounting();
     $display("CASE model_credit_return at %t", $realtime);
     case_model_credit_return();
+    $display("CASE last words held in full skid buffers at %t", $realtime);
+    case_skid_holds_last();
   endtask
 
   // RUN SELECTION
