@@ -5,7 +5,8 @@ export PLATFORM        = ihp-sg13g2
 TOP_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 REPO_ROOT   := $(abspath $(TOP_SCRIPTS)/../..)
 FLOW_COMMON ?= $(REPO_ROOT)/flow/common
-PAIR_VIEWS  ?= $(REPO_ROOT)/build/rmh_port_pair/views
+PAIR_VIEWS  ?= $(REPO_ROOT)/build/rmh_port_pair/views/final
+PAIR_GDS    ?= $(REPO_ROOT)/build/rmh_port_pair/final.gds
 
 # DESIGN
 # The netlist and SDC come from the make fragment, which synthesizes the top
@@ -25,6 +26,7 @@ export ADDITIONAL_LEFS      = $(PAIR_VIEWS)/rmh_port_pair.lef
 export ADDITIONAL_SLOW_LIBS = $(PAIR_VIEWS)/rmh_port_pair_slow.lib
 export ADDITIONAL_FAST_LIBS = $(PAIR_VIEWS)/rmh_port_pair_fast.lib
 export ADDITIONAL_TYP_LIBS  = $(PAIR_VIEWS)/rmh_port_pair_typ.lib
+export ADDITIONAL_GDS       = $(PAIR_GDS)
 export CORNERS              = slow fast
 export LOAD_ADDITIONAL_FILES = 0
 
@@ -78,6 +80,33 @@ export IO_PLACER_H            = Metal3
 export IO_PLACER_V            = Metal2
 export POST_DETAIL_PLACE_TCL  = $(TOP_SCRIPTS)/post_detail_place.tcl
 
+# CLOCK TREE
+# The hook before the tree lays the trunk, the split and the branches, and
+# the builder works below the top's gates and on the fabric clock. The hook
+# after it reads the SDC again, holds the top's branch back to the
+# partitions' leaf latency and then repairs setup and hold. The SDC path is
+# passed under a name of its own, because the stage drops SDC_FILE.
+export PRE_CTS_TCL            = $(TOP_SCRIPTS)/pre_cts.tcl
+export POST_CTS_TCL           = $(TOP_SCRIPTS)/post_cts.tcl
+export CTS_CLUSTER_SIZE       = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE           = $(abspath $(SDC_FILE))
+export TOP_CLOCK_BUFFER       = sg13g2_buf_8
+export TOP_RESET_BUFFER       = sg13g2_buf_4
+export TOP_REPEATER_PITCH     = 300
+export TOP_TREE_SKEW          = 0.2
+export CLOCK_DELAY_CELL       = sg13g2_dlygate4sd3_1
+export PAIR_CLOCK_VIEW        = $(ADDITIONAL_SLOW_LIBS)
+export HOLD_SLACK_MARGIN      = 0.05
+
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_SCRIPTS)/pre_global_route.tcl
+export PORT_BUFFER_CELL      = sg13g2_buf_2
+export PORT_DIODE_CELL       = sg13g2_antennanp
+export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/post_global_route.tcl
+
+# Decap cells break the kit's Metal1 spacing rule (M1.b), so the rows get
+# plain fill only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,102 @@
+# PORT BUFFERS
+# Every port on the south edge gets a buffer of its own beside its pin,
+# unless only buffers stand behind it already. The PCS ports are left
+# alone, because they run straight to the partition pins across the plain
+# strip at the die edge, where no row is.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [regexp {^(rx|tx)[0-7]_} $name]} {
+    continue
+  }
+  set others {}
+  foreach iterm [$net getITerms] {
+    lappend others [[[$iterm getInst] getMaster] getName]
+  }
+  if {[llength $others] == 0 || [llength [lsearch -all -inline -not -glob $others sg13g2_buf_*]] == 0} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [get_nets [$net getName]] -location $location \
+      -buffer_name port_input -net_name port_input
+  } else {
+    insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -load_pins [get_ports $name] -location $location \
+      -buffer_name port_output -net_name port_output
+  }
+  incr buffered
+}
+puts "Port buffers: $buffered"
+
+# PARTITION DIODES
+# The router checks antennas on the partitions' pins only as far as their
+# abstract tells, and the kit's deck counts a driver that only a higher
+# metal joins. A diode goes beside every partition input that the top's own
+# cells drive, and beside every top gate that a partition output drives.
+# Inputs fed straight from a PCS pin on the die edge have no top rows near
+# them and keep the partition's own diode. Held tree nets are released for
+# the connection alone.
+set diode [[ord::get_db] findMaster $::env(PORT_DIODE_CELL)]
+set inset [expr {round(4 * $dbu)}]
+
+source [file join [file dirname [info script]] edges.tcl]
+lassign [partition_edges] column_left column_right band_top
+
+proc add_diode {block diode net name x y} {
+  regsub -all {[^A-Za-z0-9_]} $name _ name
+  set inst [odb::dbInst_create $block $diode diode_$name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$inst findITerm A] connect $net
+  $net setDoNotTouch $held
+}
+
+set input_diodes 0
+set gate_diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rmh_port_pair"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set name "[$inst getName]_[[$iterm getMTerm] getName]"
+    if {[$iterm isInputSignal]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set box [$iterm getBBox]
+      if {[$box xMax] <= $column_left} {
+        set x [expr {$column_left + $inset}]
+      } elseif {[$box xMin] >= $column_right} {
+        set x [expr {$column_right - $inset - [$diode getWidth]}]
+      } else {
+        set x [$box xMin]
+      }
+      add_diode $block $diode $net $name $x [$box yMin]
+      incr input_diodes
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal] || [[[$load getInst] getMaster] getType] ne "CORE"} {
+          continue
+        }
+        lassign [[$load getInst] getLocation] x y
+        add_diode $block $diode $net "${name}_[[$load getInst] getName]_[[$load getMTerm] getName]" $x $y
+        incr gate_diodes
+      }
+    }
+  }
+}
+puts "Partition diodes: $input_diodes at partition inputs, $gate_diodes at gates that the partitions drive"
+global_connect
+detailed_placement
+check_placement -verbose
