@@ -18,32 +18,40 @@ findings with their covering tests are in
 Status
 ------
 
-This is the trial netlist: full-size RTL, its testbench, constraints by mode,
-and both levels placed on the designed floorplan. The design is **not signed
-off**. Clock trees, routing, GDS and the whole sign-off at both levels are
-open, and every open sign-off item is listed in `signoff/pending`.
+The RTL is frozen (runs/rtl_freeze.rst) and both levels are routed to GDS.
+The partition `rmh_port_pair` gives **SIGNOFF PASS** (`pair_signoff_03`).
+The top `rmh_top` is **not signed off**: its whole sign-off run is recorded in
+runs/, and every item still open at either level stands in `signoff/pending`
+with its figure. Two of the project's own checks fail: the four-state reset
+check (scan outputs unknown after reset, from the order of the scan chains)
+and the idle-power check at the top level. The kit-update ECO has only been
+tried on the placed partition (runs/eco_preview_01.rst), and the hand-off
+views exist for the partition only.
 
 Targets and results
 -------------------
 
-Figures are from the runs named, on the commit that adds this table unless a
-row says otherwise. Slow corner is 1.08 V and 125 C.
+Figures are from the runs named, whose records are in runs/, all on the
+frozen RTL. The slow corner is 1.08 V and 125 C, the fast one 1.32 V and
+-40 C.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Egress throughput, all ports loaded | one max-length packet per 20 cycles | 20.00 cycles per packet | bench `workload`, sign-off `bench` |
-| Core clock at placement, partition | 8.47 ns, within about 5% | WNS +0.42 ns (ideal clock) | `pair_place_08` |
-| Core clock at placement, top | 8.47 ns, within about 5% | WNS +1.19 ns (ideal clock) | `top_place_07` |
-| Partition size | about 14,000 cells | 14,836 placed, 12,312 synthesized, `DESC_DEPTH` 8 | `pair_place_08` |
-| Top's own size | about 10,000 cells | 10,088 placed, 8,956 synthesized | `top_place_07` |
-| Starting utilization, partitions | 52% | 52.0% | `pair_place_08`, floorplan check |
-| Die aspect | 1.2:1 to 1.5:1 | 2,981.76 x 1,988.28 um, 1.4997 | `top_place_07` |
-| Scan chains | at most 1,000 flops | partition 8 of 352 to 353, top 886, 886 and 362 | `pair_place_08`, `top_place_07` |
-| Stamp to write | at most 5 cycles, same on all ports | 4 cycles by design; script open | specification, Stamp latency |
-| Idle power | at most 14% of full load | 10.1% (estimate) | specification, Power estimate |
-| Static IR drop | 3% (2% partition, 1% top) | not measured yet | |
+| Core clock, slow corner, partition | 8.47 ns | setup +0.633 ns, hold +0.021 ns (extracted) | `pair_signoff_03` |
+| Core clock, slow corner, top | 8.47 ns | setup +0.579 ns, hold +0.069 ns (extracted) | `top_signoff_01` |
+| Flat timing across the hierarchy | every mode and corner | setup +0.513 ns, hold +0.070 ns | runs/checks_layout_01.rst |
+| Partition size | about 14,000 cells | 14,836 placed before the tree, 16,356 routed, `DESC_DEPTH` 8 | `pair_place_08`, `pair_signoff_03` |
+| Top's own size | about 10,000 cells | 10,088 placed, 11,775 routed | `top_place_07`, `top_signoff_01` |
+| Starting utilization, partitions | 52% | 52.0% | `pair_place_08`, floorplan figures |
+| Channels, die aspect | at most 30 um, 1.2:1 to 1.5:1 | 20.16 um, 2,981.76 x 1,988.28 um (1.4997) | `top_place_07` |
+| Scan chains | at most 1,000 flops | partition 8 of 352 to 353, top 886, 886 and 362 | `check-scan` |
+| Stamp to write | at most 5 cycles, same on all ports | 4 cycles on all eight ports | `check-latency` |
+| Idle power, standard cells | at most 14% of full load | partition 8.8%; top's own cells 57.8% (open) | `check-idle-power` |
+| Static IR drop | 2% partition, 1% top | 0.27%, 0.18% | `pair_signoff_03`, `top_signoff_01` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 10 um | `check-tm2-spacing` |
 | Coverage | 90% of lines and branches | top 100% / 99.2%, partition 100% / 100% | sign-off `coverage` |
-| Mutants | 26 of 30 and 14 of 20 | top 26/30 and 20/20, partition 27/30 and 17/20 | sign-off `mutants` |
+| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 20/20, partition 27/30 and 19/20 | sign-off `mutants` |
 
 Tools and sign-off
 ------------------
@@ -66,11 +74,13 @@ The test command is:
 
     make ci
 
-It runs the sign-off checks `lock`, `design`, `bench` and `mutants` on both
-levels, takes the partition from synthesis through placement with its own
-checks (unconstrained endpoints, unmatched constraints, illegal macros,
-unconnected supplies, floorplan and scan targets), proves the placed netlist
-equal to the RTL, and runs the early sign-off on each level. Other targets:
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and
+`mutants` on both levels, takes the partition from synthesis through
+placement with its own checks (unconstrained endpoints, unmatched
+constraints, illegal macros, unconnected supplies, floorplan and scan
+targets), proves the placed netlist equal to the RTL, builds the partition's
+views so that the top can be synthesized, and runs the early sign-off on each
+level. It took 9 minutes on a loaded machine. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -78,6 +88,11 @@ equal to the RTL, and runs the early sign-off on each level. Other targets:
 | `make sim-four-state` | testbench runs in the four-state simulator, with random starts |
 | `make model` | the two protocol models (needs the Debian package rumur) |
 | `make place-pair`, `make equiv-pair` | partition through placement, equivalence |
-| `make place-top` | top through placement on the partition's views |
+| `make final-pair`, `make handoff-pair` | partition to GDS, and its LEF, Liberty, netlist and SPEF |
+| `make place-top`, `make final-top` | top through placement, and to GDS, on the partition's views |
+| `make signoff` | both levels to GDS, the sign-off command on each, then the project's own checks |
+| `make check-latency`, `check-scan`, `check-reset-x`, `check-idle-power` `LEVEL=...` | the project's own simulation checks |
+| `make check-layout` | flat timing, TopMetal2 spacing, floorplan figures, clock-path slew |
+| `make eco-preview` | the kit-update ECO tried on the placed partition |
 
 `build/` holds every result and is rebuilt from the committed files.
