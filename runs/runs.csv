@@ -27,3 +27,11 @@ pair_route_02,detailed route,0.720,0.000,-,-,0,302203
 pair_signoff_02,sign-off (extracted),0.633,0.000,0.021,-,0,302203
 top_place_07,place,1.193,0.000,0.053,-,-,211024
 pair_signoff_03,sign-off (extracted),0.633,0.000,0.021,-,0,302203
+top_place_08,place,1.376,0.000,0.057,-,-,211267
+top_cts_01,cts,0.076,0.000,0.059,-,-,220368
+top_grt_01,global route,0.326,0.000,0.065,8325,-,221957
+top_route_01,detailed route,0.340,0.000,-,-,0,221957
+top_signoff_01,sign-off (extracted),0.579,0.000,0.069,-,0,226998
+top_grt_02,global route (port buffers),0.174,0.000,0.090,8144,-,224220
+top_route_02,detailed route,0.200,0.000,-,-,0,224220
+top_signoff_02,sign-off (extracted),0.460,0.000,0.099,-,0,229483

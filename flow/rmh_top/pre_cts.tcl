@@ -20,24 +20,21 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Repeaters from a driver's net towards a load, one every repeater pitch,
-# the first beside the load. Returns the repeater nearest the driver.
-proc repeat_towards {load_pin from_x from_y to_x to_y pitch name} {
+# Repeaters between a driver and a load, one every repeater pitch, put in
+# from the load backwards
+proc repeat_towards {master load_pin from_x from_y to_x to_y pitch name} {
   set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
   set stages [expr {int(ceil($distance / double($pitch))) - 1}]
-  set first ""
   for {set stage 0} {$stage < $stages} {incr stage} {
     set share [expr {($stage + 1) / double($stages + 1)}]
     set x [expr {$to_x + $share * ($from_x - $to_x)}]
     set y [expr {$to_y + $share * ($from_y - $to_y)}]
-    set cell [insert_buffer -buffer_cell $::top_clock_buffer -load_pins [get_pins $load_pin] \
+    set cell [insert_buffer -buffer_cell $master -load_pins [get_pins $load_pin] \
       -location [microns $x $y] -buffer_name $name -net_name $name]
     set load_pin "[get_full_name $cell]/A"
     lappend ::tree_cells [get_full_name $cell]
   }
-  return $load_pin
 }
-set ::top_clock_buffer $clock_buffer
 set ::tree_cells {}
 
 # CLOCK LOADS
@@ -107,9 +104,10 @@ lappend ::tree_cells [get_full_name $split]
 
 # TRUNK
 # Repeaters up the column from the port to the split.
-lassign [pin_centre [lindex [$clock_port getBPins] 0]] port_x port_y
-set port_y [[[lindex [$clock_port getBPins] 0] getBBox] yMin]
-repeat_towards "[get_full_name $split]/A" $port_x $port_y $split_x $split_y $repeater_pitch clock_trunk
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+repeat_towards $clock_buffer "[get_full_name $split]/A" $port_x [$port_box yMin] $split_x $split_y \
+  $repeater_pitch clock_trunk
 
 # CORE RESET TREE
 # The synchronized core reset reaches the partitions through the repair
@@ -160,8 +158,8 @@ set reset_split [insert_buffer -buffer_cell $::env(TOP_RESET_BUFFER) -load_pins 
 lappend ::tree_cells [get_full_name $reset_split]
 set root_driver [[$reset_root getFirstOutput] getInst]
 lassign [$root_driver getLocation] root_x root_y
-set ::top_clock_buffer $::env(TOP_RESET_BUFFER)
-repeat_towards "[get_full_name $reset_split]/A" $root_x $root_y $split_x $reset_y $repeater_pitch reset_trunk
+repeat_towards $::env(TOP_RESET_BUFFER) "[get_full_name $reset_split]/A" $root_x $root_y $split_x $reset_y \
+  $repeater_pitch reset_trunk
 
 # Buffers of the old chain that now drive nothing go.
 set removed 0
