@@ -159,7 +159,9 @@ Plan review
        kit update is to be applied to the closed design by ECO. The 52% start
        leaves room to rebuild them from allowed cells, and the ECO script is
        tried on a placed database early to measure the cost.
-     - ECO run and its sign-off, banned-instance check at every level
+     - ECO preview on the placed partition (3,308 banned instances rebuilt,
+       +14% cell area, proved equal to the RTL); the ECO run on the routed
+       databases and its sign-off are still to come
 
 Cases found in the plan
 -----------------------
