@@ -8,7 +8,7 @@ enabled port. It is built as four hardened port-pair partitions
 (`rmh_port_pair`) around a top (`rmh_top`) that holds the sequencer, the
 AHB-Lite register slave and the clock crossing, with 16 two-port SRAMs.
 
-![Placed port-pair partition](runs/rmh_port_pair_place.png)
+![Routed top with its four partitions (top_route_02)](runs/rmh_top_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and
 registers are in [doc/interface.rst](doc/interface.rst), and the review
