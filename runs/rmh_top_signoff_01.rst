@@ -100,3 +100,124 @@ Not run or not checked
 - Metal density was not checked by the drc group, as its note says.
 - Timing at the top uses the partition's timing views as given, not flat
   timing across both levels.
+
+PCS port buffers (``top_03``)
+-----------------------------
+
+We gave the 568 PCS ports their buffers in the die-edge strips and ran the
+layout again from the floorplan on the same netlist and partition views.
+The flow counts 568 rx and tx ports (71 for each of the eight ports), not
+the 576 given above. The die outline, the partition places and the pin
+places are unchanged.
+
+Strip capacity
+~~~~~~~~~~~~~~
+
+The strip between the die edge and a partition is 10.08 um wide, which is 21
+sites of 0.48 um. Each partition has 142 PCS pins on Metal3 along its
+die-edge side, between 245.6 and 551.56 um above its lower edge, 2.1 um apart
+(4.2 um in places). The strip rows cover that band with one row more at each
+end, so a strip has 82 rows of 3.78 um beside each partition, 328 in all.
+
+- A row stops two sites short of the partition and keeps 19 sites (9.12 um).
+- A row of 3.78 um lies beside at most two pins, because the pins are 2.1 um
+  apart.
+- Each pin needs one ``sg13g2_buf_2`` (5 sites) and one ``sg13g2_antennanp``
+  (3 sites), so two pins take 16 of the 19 sites.
+- Over a whole band the pins need 142 x 8 = 1,136 sites of the 82 x 19 =
+  1,558 that the rows hold, which is 73%.
+
+Floorplan and supply
+~~~~~~~~~~~~~~~~~~~~
+
+The strip rows are made in the floorplan before the grid is laid, so the
+grid gives them their Metal1 rails. A pair of Metal4 straps, each 2.0 um wide and
+1.5 um apart, runs up each strip. It keeps 1.5 um from the die edge, clear of the
+PCS pins there, and 3.08 um from the partition. The straps are joined to the
+Metal1 rails and, through Metal5 and TopMetal1 pads, to the TopMetal2 straps
+that cross the strip every 100 um. No TopMetal2 was added, so the TopMetal2
+spacing is as before.
+
+A TopMetal1 pair (2.4 um wide) was tried first. The layout tool cut the
+strap nearer the partition, about 3 um from it, off below the partitions, so
+the rails of that net in the PCS rows had no connection. The partitions'
+TopMetal1 blockage covers their whole outline, but why 3 um was not enough
+was not looked into. Metal4 straps in the same strip reached the full height
+with no warning.
+
+The strip rows are taken out again after the grid and put back by the hook
+before global routing, so that placement and the clock tree see the rows
+they saw before. A first run kept them through placement. Its placement put
+no cell into the strips, but a check of slack and electrical on its final
+DEF failed setup by 0.072 ns at the slow corner, from ``u_pair0/hd_b_valid``
+into ``u_sequencer.bc_data[68]``. With the rows taken out the same check
+passed at +0.978 ns. The placement is still not the one of the second pass
+(10,042 top cells against 10,115), and the cause was not looked into.
+
+Buffers and routing
+~~~~~~~~~~~~~~~~~~~
+
+The hook before global routing now buffers every port, the PCS ports
+included (687 buffers, 568 of them on PCS ports). A PCS buffer is put halfway
+between its pin and the partition pin and then legalized, and no buffer ended
+more than about 20 um above or below its pin. The diode of a PCS input is put in
+the strip beside the partition, and the hook put in 600 diodes at partition
+inputs and 909 at gates that a partition output drives. After the repair at
+global routing the strips hold 292 ``sg13g2_buf_2``, 11 ``sg13g2_buf_1`` and
+275 delay cells (``sg13g2_dlygate4sd1_1`` and ``sg13g2_dlygate4sd2_1``).
+
+The first routed try had its rows right up to the partition. Detailed routing
+ended with 381 Metal1 violations, where pins of the strip cells stood within
+the Metal1 spacing of the partition's blockage (x = 9.93 to 10.08 um), so the
+rows now stop two sites short.
+
+======================= ============ =========== ============ ==============
+Third pass              Setup (ns)   Hold (ns)   Top cells    Area (um2)
+======================= ============ =========== ============ ==============
+Placement               +1.170       +0.049      10,042       210,639
+Clock tree and repair   +0.376       +0.054
+Global route            +0.423       +0.094      11,438       229,179
+Final report            +0.50        not read    11,438       229,179
+======================= ============ =========== ============ ==============
+
+Global routing left 3,107 gcell edges over the derated capacity by 6,355
+tracks (4,461 by 8,144 in the second pass), all with free tracks. Detailed
+routing converged in six passes, from 1,753 violations to none, and the
+router's antenna repair left none. The wire is 964 mm long, 22 mm of it on
+TopMetal1.
+
+Sign-off of the third pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``top_03`` was a whole run on the new final DEF and GDS, with ``--record``.
+It took 17 minutes, 14 of them in drc. The port buffer item passes, and the
+electrical check fails only on its pending row, which must now be removed::
+
+    FAIL  electrical   19 of 20 items passed, 54 s
+            fail pending/port_buffers: nothing fails under the pending row rmh_top:electrical:port_buffers: remove the row
+    PASS  drc          3 of 3 items passed, 869 s
+    SIGNOFF FAIL rmh_top (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, record
+
+Every other check passes, drc and lvs included. The run wrote its figures
+to ``runs/signoff.csv``.
+
+================================== ============ ============
+Figure                             ``top_02``   ``top_03``
+================================== ============ ============
+Setup slack, slow corner (ns)      +0.460       +0.978
+Hold slack, fast corner (ns)       +0.099       +0.099
+Cell area, all top cells (um2)     229,483      237,480
+Wire length (mm)                   1,016        964
+Power, workload (mW)               134.6        135.4
+IR drop, worst net                 0.20%        0.25%
+Ports without a buffer             535          0
+================================== ============ ============
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The layout was not built again into a fresh folder, and the picture of the
+  final layout was not drawn again.
+- The stricter antenna deck was not run on the new GDS.
+- The comment above the strip straps in the grid script was reworded after
+  the run. The commands are unchanged.

@@ -17,16 +17,16 @@ rmh_port_pair,wire_length_um,834394
 rmh_top,bench_idle_end_ns,27752
 rmh_top,bench_idle_start_ns,2342
 rmh_top,bench_tx_cycles_per_packet,20
-rmh_top,cell_area_um2,229483
+rmh_top,cell_area_um2,237480
 rmh_top,core_area_um2,5.92857e+06
 rmh_top,die_area_um2,5.92857e+06
 rmh_top,excepted_endpoints,5552
 rmh_top,exceptions,16
-rmh_top,hold_slack_ns,0.09879
+rmh_top,hold_slack_ns,0.0986
 rmh_top,max_delays_ns,8.47
 rmh_top,period_ns,8.47
-rmh_top,power_mw,134.641
-rmh_top,setup_slack_ns,0.459529
+rmh_top,power_mw,135.359
+rmh_top,setup_slack_ns,0.977574
 rmh_top,synth_cells,8983
 rmh_top,timed_endpoints,14047
-rmh_top,wire_length_um,1.01635e+06
+rmh_top,wire_length_um,964252

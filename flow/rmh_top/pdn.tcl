@@ -16,6 +16,19 @@ define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 6.0 -spacing 10.0 -pitch 100.0 -offset $column_offset
 add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -spacing 10.0 -pitch 100.0 -offset 20.0 -extend_to_boundary
+
+# EDGE STRIPS
+# A Metal4 pair runs up each die-edge strip and feeds the rails of the PCS
+# rows there from the TopMetal2 straps. A TopMetal1 pair in the strip was cut
+# short beside the partitions' TopMetal1 blockage, so Metal4 is used instead.
+# The pair keeps 1.5 um from the die edge, clear of the PCS pins, and 3.08 um
+# from the partition.
+set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
+foreach offset [list 2.5 [expr { $die_width - 6.0 }]] {
+  add_pdn_stripe -grid top -layer Metal4 -width 2.0 -spacing 1.5 -pitch 10.0 -offset $offset -number_of_straps 1
+}
+add_pdn_connect -grid top -layers {Metal1 Metal4}
+add_pdn_connect -grid top -layers {Metal4 TopMetal2}
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 

@@ -1,15 +1,18 @@
 # PORT BUFFERS
-# Every port on the south edge gets a buffer of its own beside its pin,
-# unless only buffers stand behind it already. The PCS ports are left
-# alone, because they run straight to the partition pins across the plain
-# strip at the die edge, where no row is.
+# Every port gets a buffer of its own beside its pin, unless only buffers
+# stand behind it already. A PCS port's buffer goes into the rows of the
+# die-edge strip, halfway between its pin and the partition pin.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] edges.tcl]
+puts "Added [add_pcs_rows] rows in the PCS bands"
+set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
 set buffered 0
+set pcs_buffered 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [regexp {^(rx|tx)[0-7]_} $name]} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
     continue
   }
   set others {}
@@ -21,6 +24,17 @@ foreach bterm [$block getBTerms] {
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  if {[regexp {^(rx|tx)[0-7]_} $name]} {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "rmh_port_pair"} {
+        set pin [$iterm getBBox]
+        set x [expr {([$box xMin] + [$pin xMax] - [$buffer_master getWidth]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax] - [$buffer_master getHeight]) / 2}]
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      }
+    }
+    incr pcs_buffered
+  }
   if {[$bterm getIoType] eq "INPUT"} {
     insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [get_nets [$net getName]] -location $location \
       -buffer_name port_input -net_name port_input
@@ -30,20 +44,18 @@ foreach bterm [$block getBTerms] {
   }
   incr buffered
 }
-puts "Port buffers: $buffered"
+puts "Port buffers: $buffered, $pcs_buffered of them on PCS ports"
 
 # PARTITION DIODES
 # The router checks antennas on the partitions' pins only as far as their
 # abstract tells, and the kit's deck counts a driver that only a higher
 # metal joins. A diode goes beside every partition input that the top's own
 # cells drive, and beside every top gate that a partition output drives.
-# Inputs fed straight from a PCS pin on the die edge have no top rows near
-# them and keep the partition's own diode. Held tree nets are released for
-# the connection alone.
+# The diode of a PCS input stands in the die-edge strip next to the
+# partition. Held tree nets are released for the connection alone.
 set diode [[ord::get_db] findMaster $::env(PORT_DIODE_CELL)]
 set inset [expr {round(4 * $dbu)}]
 
-source [file join [file dirname [info script]] edges.tcl]
 lassign [partition_edges] column_left column_right band_top
 
 proc add_diode {block diode net name x y} {
@@ -75,7 +87,13 @@ foreach inst [$block getInsts] {
         continue
       }
       set box [$iterm getBBox]
-      if {[$box xMax] <= $column_left} {
+      set outline [$inst getBBox]
+      set west [expr {[$inst getOrient] eq "R0"}]
+      if {$west && [$box xMin] <= [$outline xMin]} {
+        set x [expr {[$outline xMin] - $inset - [$diode getWidth]}]
+      } elseif {!$west && [$box xMax] >= [$outline xMax]} {
+        set x [expr {[$outline xMax] + $inset}]
+      } elseif {[$box xMax] <= $column_left} {
         set x [expr {$column_left + $inset}]
       } elseif {[$box xMin] >= $column_right} {
         set x [expr {$column_right - $inset - [$diode getWidth]}]

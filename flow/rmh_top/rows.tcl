@@ -6,8 +6,8 @@ lassign [partition_edges] column_left column_right band_top
 cut_rows
 
 # ROWS
-# Above the south band only the centre column keeps rows, so the channel
-# between the partitions and the strips along the die edge stay plain.
+# Above the south band only the centre column and the PCS bands keep rows,
+# so the channel between the partitions stays plain.
 set trimmed 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -29,3 +29,4 @@ foreach row [$block getRows] {
   }
 }
 puts "Trimmed $trimmed rows to the centre column"
+puts "Added [add_pcs_rows] rows in the PCS bands"
