@@ -139,8 +139,7 @@ Not run
 Routed top
 ----------
 
-Once the top was routed (``top_route_02``, with port buffers), the four
-checks ran on its final netlist, with the partitions' routed netlists inside
+Once the top was routed, the four checks ran on its final netlist, with the partitions' routed netlists inside
 it where the check needs them:
 
 ==================== ========================================================= =======
@@ -151,14 +150,17 @@ Check                Figure                                                    V
                      through every chain
 ``check-reset-x``    24 partition ``scan_out`` bits unknown for all 400        fail
                      cycles, ``scan_out[34]`` for 11 cycles
-``check-idle-power`` top's own cells 3.475 mW idle against 6.016 mW, 57.8%     fail
+``check-idle-power`` top's own cells 3.848 mW idle against 6.754 mW, 57.0%     fail
 ==================== ========================================================= =======
 
-The top's own registers hang on the held-open branch, so its clock tree
-(1.94 mW idle against 2.10 mW loaded) and its flops (1.43 mW against 2.77 mW)
-hardly change between idle and full load. The target is the block's, so the
+The figures are from ``top_route_03``, with every port buffered. On
+``top_route_02`` the verdicts were the same and the top's own cells read
+57.8% (3.475 mW against 6.016 mW). The top's own registers hang on the
+held-open branch, so its clock tree (1.94 mW idle against 2.10 mW loaded on
+``top_route_02``) and its flops (1.43 mW against 2.77 mW) hardly change
+between idle and full load. The target is the block's, so the
 figure that counts is the whole design's. Adding u_pair0's figures four times
-to the top's gives 8.94 mW against 67.96 mW, or 13.2%, under the 14% limit,
+to the top's gives 9.31 mW against 68.70 mW, or 13.6%, under the 14% limit,
 but that sum assumes the four partitions alike and is not a flat measurement.
 The check still measures each level alone and fails at the top, and the item
 stays open. Gating the top's sequencer and configuration registers, which run freely
