@@ -221,3 +221,19 @@ Not run or not checked
 - The stricter antenna deck was not run on the new GDS.
 - The comment above the strip straps in the grid script was reworded after
   the run. The commands are unchanged.
+
+Fourth run
+----------
+
+With the pending row for the port buffers removed, the same layout
+(``top_route_03``) was run again whole with ``--record``::
+
+    PASS  electrical   19 of 19 items passed, 51 s
+    PASS  drc          3 of 3 items passed, 899 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 128 s
+    SIGNOFF PASS rmh_top: 31 passed; not applicable: frozen, rebuilt, record
+
+Setup slack is +0.978 ns and hold slack +0.099 ns, as in the third run. The
+five review-fix faults were each caught by the bench. The recorded figures
+equal the third run's, so runs/signoff.csv is unchanged.

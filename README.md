@@ -19,16 +19,15 @@ Status
 ------
 
 The RTL is frozen (runs/rtl_freeze.rst) and both levels are routed to GDS.
-The partition `rmh_port_pair` gives **SIGNOFF PASS** (`pair_signoff_03`).
-The top `rmh_top` is **not signed off**: in its whole sign-off run
-(`top_signoff_02`) every check passes on its items except the port buffers of
-the PCS ports, which cross the 10 um strip at the die edge where the
-floorplan has no rows. Every item still open stands in `signoff/pending` with
-its figure. Two of the project's own checks fail: the four-state reset
-check (scan outputs unknown after reset, from the order of the scan chains)
-and the idle-power check at the top level. The kit-update ECO has only been
-tried on the placed partition (runs/eco_preview_01.rst), and the hand-off
-views exist for the partition only.
+Both give **SIGNOFF PASS**: the partition `rmh_port_pair` in
+`pair_signoff_03` and the top `rmh_top` in `top_signoff_04`, which also
+requires the partition's passing run on the same GDS and RTL. Two of the
+project's own checks still fail and stand in `signoff/pending` with their
+figures: the four-state reset check (scan outputs unknown after reset, from
+the order of the scan chains) and the idle-power check at the top level.
+The design as a whole is therefore not yet signed off. The kit-update ECO has
+only been tried on the placed partition (runs/eco_preview_01.rst), and the
+hand-off views exist for the partition only.
 
 Targets and results
 -------------------
@@ -41,16 +40,16 @@ frozen RTL. The slow corner is 1.08 V and 125 C, the fast one 1.32 V and
 |---|---|---|---|
 | Egress throughput, all ports loaded | one max-length packet per 20 cycles | 20.00 cycles per packet | bench `workload`, sign-off `bench` |
 | Core clock, partition (all corners) | 8.47 ns | setup +0.633 ns, hold +0.021 ns (extracted) | `pair_signoff_03` |
-| Core clock, top (all corners) | 8.47 ns | setup +0.460 ns, hold +0.099 ns (extracted) | `top_signoff_02` |
+| Core clock, top (all corners) | 8.47 ns | setup +0.978 ns, hold +0.099 ns (extracted) | `top_signoff_04` |
 | Flat timing across the hierarchy | every mode and corner | setup +0.513 ns, hold +0.070 ns | runs/checks_layout_01.rst |
 | Partition size | about 14,000 cells | 14,836 placed before the tree, 16,356 routed, `DESC_DEPTH` 8 | `pair_place_08`, `pair_signoff_03` |
-| Top's own size | about 10,000 cells | 10,088 placed, 11,919 routed | `top_place_07`, `top_signoff_02` |
+| Top's own size | about 10,000 cells | 10,088 placed, 12,963 routed | `top_place_07`, `top_signoff_04` |
 | Starting utilization, partitions | 52% | 52.0% | `pair_place_08`, floorplan figures |
 | Channels, die aspect | at most 30 um, 1.2:1 to 1.5:1 | 20.16 um, 2,981.76 x 1,988.28 um (1.4997) | `top_place_07` |
 | Scan chains | at most 1,000 flops | partition 8 of 352 to 353, top 886, 886 and 362 | `check-scan` |
 | Stamp to write | at most 5 cycles, same on all ports | 4 cycles on all eight ports | `check-latency` |
 | Idle power, standard cells | at most 14% of full load | partition 8.8%, top's own cells 57.0% (open); sum of both levels 13.6% | `check-idle-power` on `top_route_03` |
-| Static IR drop | 2% partition, 1% top | 0.27%, 0.20% | `pair_signoff_03`, `top_signoff_02` |
+| Static IR drop | 2% partition, 1% top | 0.27%, 0.25% | `pair_signoff_03`, `top_signoff_04` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | 10 um | `check-tm2-spacing` |
 | Coverage | 90% of lines and branches | top 100% / 99.2%, partition 100% / 100% | sign-off `coverage` |
 | Mutants | 26 of 30 and 14 of 20 | top 27/30 and 20/20, partition 27/30 and 19/20 | sign-off `mutants` |
