@@ -11,6 +11,9 @@ include tb/bench.mk
 include flow/rmh_port_pair.mk
 include flow/rmh_top.mk
 include eco/eco.mk
+include eco/release_1_1/source.mk
+include eco/release_1_1/pair.mk
+include eco/release_1_1/top.mk
 include flow/handoff.mk
 include checks/checks.mk
 include checks/layout.mk
