@@ -1,0 +1,344 @@
+#!/usr/bin/env python3
+"""Derive release 1.1's netlist change from two syntheses of the top.
+
+Every register input, macro input and output port of the released
+synthesis and of the 1.1 synthesis is simulated over the same patterns,
+with the cones' ends (registers, blocks, ports and ties) given the same
+bits by name in both. The points whose values differ are the change, and
+their cones in the 1.1 netlist are written out as Tcl lists for the layout
+session, which builds them in the routed database and sweeps the gates
+left without load. Patterns can miss a change, so the result is proved
+afterwards by the equivalence checks of sign-off.
+"""
+
+import argparse
+import random
+import re
+import sys
+
+sys.setrecursionlimit(20000)
+
+
+# LIBERTY
+def read_liberty(path, functions=None):
+    """Output pins of each cell, and the cells that hold state."""
+    outputs = {}
+    sequential = set()
+    cell = None
+    pin = None
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r'\s*cell\s*\(\s*"?([\w]+)"?\s*\)', line)
+            if found:
+                cell = found.group(1)
+                outputs.setdefault(cell, [])
+                pin = None
+                continue
+            found = re.match(r'\s*pin\s*\(\s*"?([\w]+)"?\s*\)', line)
+            if found and cell:
+                pin = found.group(1)
+                continue
+            if cell and re.match(r'\s*(ff|latch|statetable)\s*\(', line):
+                sequential.add(cell)
+            if cell and pin and re.match(r'\s*direction\s*:\s*"?output"?', line):
+                outputs[cell].append(pin)
+            found = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+            if found and cell and pin and functions is not None:
+                functions[(cell, pin)] = found.group(1)
+    return outputs, sequential
+
+
+# NETLIST
+TOKEN = re.compile(r'\\\S+|\d+\'[bhd][0-9a-fA-F]+|\d+|[A-Za-z_][\w$]*(?:\[\d+\])?|[(){}.,;:\[\]]|\S')
+
+
+def net_name(token):
+    return token[1:] if token.startswith('\\') else token
+
+
+class Netlist:
+    def __init__(self, path, outputs, sequential):
+        self.cells = {}        # instance -> (cell, {pin: net})
+        self.ports = {}        # port bit -> direction
+        self.outputs = outputs
+        self.sequential = sequential
+        self.driver = {}       # net -> (instance, pin)
+        self.loads = {}        # net -> [(instance, pin)]
+        self.read(path)
+        for instance, (cell, pins) in self.cells.items():
+            for pin, net in pins.items():
+                if self.is_output(cell, pin):
+                    self.driver[net] = (instance, pin)
+                else:
+                    self.loads.setdefault(net, []).append((instance, pin))
+
+    def is_output(self, cell, pin):
+        return pin in self.outputs.get(cell, [])
+
+    def read(self, path):
+        with open(path) as handle:
+            text = re.sub(r'/\*.*?\*/', '', handle.read(), flags=re.S)
+        tokens = TOKEN.findall(text)
+        position = 0
+        widths = {}
+        while position < len(tokens):
+            token = tokens[position]
+            if token in ('input', 'output'):
+                direction = token
+                position += 1
+                width = None
+                if tokens[position] == '[':
+                    width = (int(tokens[position + 1]), int(tokens[position + 3]))
+                    position += 5
+                while tokens[position] != ';':
+                    if tokens[position] != ',':
+                        name = net_name(tokens[position])
+                        if width:
+                            high, low = width
+                            for bit in range(min(high, low), max(high, low) + 1):
+                                self.ports[f'{name}[{bit}]'] = direction
+                            widths[name] = width
+                        else:
+                            self.ports[name] = direction
+                    position += 1
+            elif token == 'wire':
+                while tokens[position] != ';':
+                    position += 1
+            elif token in ('module', 'endmodule'):
+                while token == 'module' and tokens[position] != ';':
+                    position += 1
+            elif token == 'assign':
+                raise SystemExit(f'{path}: assign statements are not expected')
+            elif re.match(r'[\w\\]', token) and position + 2 < len(tokens) and tokens[position + 2] == '(':
+                cell = token
+                instance = net_name(tokens[position + 1])
+                position += 3
+                pins = {}
+                while tokens[position] != ')' or tokens[position + 1] != ';':
+                    if tokens[position] == '.':
+                        pin = tokens[position + 1]
+                        position += 3
+                        bits = []
+                        while tokens[position] != ')':
+                            if tokens[position] not in ('{', '}', ','):
+                                bits.append(net_name(tokens[position]))
+                            position += 1
+                        if len(bits) == 1:
+                            pins[pin] = bits[0]
+                        else:
+                            for index, bit in enumerate(bits):
+                                pins[f'{pin}[{len(bits) - 1 - index}]'] = bit
+                    position += 1
+                self.cells[instance] = (cell, pins)
+                position += 1
+            position += 1
+
+    def is_logic(self, instance):
+        cell = self.cells[instance][0]
+        return cell in self.outputs and cell not in self.sequential
+
+    def cone_driver(self, net):
+        """The logic cell that drives a net, or None at a cone's end."""
+        if net not in self.driver:
+            return None
+        instance, _ = self.driver[net]
+        return instance if self.is_logic(instance) else None
+
+
+# FUNCTIONS
+# Every point is simulated over the same patterns in both netlists, with each
+# cone end given the same bits by name. Patterns come in batches whose ones
+# are rare, even or common, so that a counter at all ones is met often.
+PATTERNS = 3072
+ONE_SHARES = (0.5, 0.97, 0.03)
+
+
+def end_name(netlist, net):
+    """A cone end by a name that both syntheses share."""
+    if net not in netlist.driver:
+        return f'port {net}' if net in netlist.ports else f'const {net}'
+    instance, pin = netlist.driver[net]
+    cell = netlist.cells[instance][0]
+    if cell in netlist.sequential and pin in ('Q', 'GCLK'):
+        return f'register {net}'
+    return f'block {instance}/{pin}'
+
+
+def end_bits(name):
+    """The same pseudo-random bits for an end's name in every netlist."""
+    if name.startswith('const '):
+        return -1 if name.endswith("1'b1") else 0
+    generator = random.Random(name)
+    bits = 0
+    batch = PATTERNS // len(ONE_SHARES)
+    for index, share in enumerate(ONE_SHARES):
+        for bit in range(batch):
+            if generator.random() < share:
+                bits |= 1 << (index * batch + bit)
+    return bits
+
+
+def python_function(text):
+    text = text.replace('!', ' ~').replace('*', ' & ').replace('+', ' | ')
+    return re.sub(r'\b([A-Za-z_]\w*)\b', r'pins["\1"]', text).strip()
+
+
+def values(netlist, functions):
+    mask = (1 << PATTERNS) - 1
+    memo = {}
+    compiled = {}
+
+    def value(net):
+        if net in memo:
+            return memo[net]
+        instance = netlist.cone_driver(net)
+        if instance is None:
+            bits = end_bits(end_name(netlist, net))
+        else:
+            cell, connections = netlist.cells[instance]
+            pin = netlist.driver[net][1]
+            key = (cell, pin)
+            if key not in compiled:
+                if key not in functions:
+                    raise SystemExit(f'no function for {cell}/{pin}')
+                compiled[key] = compile(python_function(functions[key]), key[0], 'eval')
+            pins = {name: value(input_net) for name, input_net in connections.items()
+                    if not netlist.is_output(cell, name)}
+            bits = eval(compiled[key], {}, {'pins': pins})
+        memo[net] = bits & mask
+        return memo[net]
+
+    points = {}
+    for instance, (cell, connections) in netlist.cells.items():
+        if netlist.is_logic(instance):
+            continue
+        # A register input is named by the register's output net, which
+        # keeps the RTL name where the register's cell or suffix changes.
+        owner = instance
+        for pin, net in connections.items():
+            if netlist.is_output(cell, pin) and pin in ('Q', 'GCLK'):
+                owner = net
+        for pin, net in connections.items():
+            if not netlist.is_output(cell, pin):
+                points[f'{owner}/{pin}'] = (value(net), instance, pin)
+    for port, direction in netlist.ports.items():
+        if direction == 'output':
+            points[f'port {port}'] = (value(port), None, None)
+    return points
+
+
+def cone(netlist, nets):
+    """Logic cells of the fan-in cones of nets, and the nets at their ends."""
+    cells = set()
+    leaves = set()
+    stack = list(nets)
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        instance = netlist.cone_driver(net)
+        if instance is None:
+            leaves.add(net)
+            continue
+        cells.add(instance)
+        cell, pins = netlist.cells[instance]
+        for pin, input_net in pins.items():
+            if not netlist.is_output(cell, pin):
+                stack.append(input_net)
+    return cells, leaves
+
+
+def tcl_word(text):
+    return '{' + text + '}'
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--liberty', required=True, nargs='+', help='standard cells')
+    parser.add_argument('--blocks', nargs='*', default=[], help='Liberty of hardened blocks')
+    parser.add_argument('--released', required=True, help='released synthesis')
+    parser.add_argument('--changed', required=True, help='1.1 synthesis, which the cones are taken from')
+    parser.add_argument('--prefix', default='eco11_')
+    parser.add_argument('--tcl', required=True)
+    parser.add_argument('--report', required=True)
+    args = parser.parse_args()
+
+    outputs = {}
+    sequential = set()
+    functions = {}
+    for path in args.liberty:
+        more_outputs, more_sequential = read_liberty(path, functions)
+        outputs.update(more_outputs)
+        sequential |= more_sequential
+    for path in args.blocks:
+        more_outputs, _ = read_liberty(path)
+        outputs.update(more_outputs)
+        sequential |= set(more_outputs)
+    released = Netlist(args.released, outputs, sequential)
+    changed = Netlist(args.changed, outputs, sequential)
+    patch = changed
+
+    # CHANGED POINTS
+    before = values(released, functions)
+    after = values(changed, functions)
+    missing = sorted(set(before) ^ set(after))
+    if missing:
+        raise SystemExit('the two syntheses differ in their registers, macros or ports: '
+                         + ' '.join(missing[:10]))
+    differing = sorted(point for point in before if before[point][0] != after[point][0])
+    if not differing:
+        raise SystemExit('no register, macro or port input differs')
+
+    # CONES FROM THE PATCH NETLIST
+    patch_points = values(patch, functions)
+    targets = []
+    for point in differing:
+        if point not in patch_points:
+            raise SystemExit(f'{point} is not in the patch netlist')
+        _, instance, pin = patch_points[point]
+        if instance is None:
+            raise SystemExit(f'{point}: an output port changed, which the session does not patch')
+        owner = point.rsplit('/', 1)[0]
+        targets.append((owner, pin, patch.cells[instance][1][pin]))
+    cells, leaves = cone(patch, [net for _, _, net in targets])
+
+    def new_net(net):
+        return net if net in leaves else args.prefix + net
+
+    lines = ['# Generated by eco/release_1_1/derive_patch.py from the released and 1.1 syntheses.']
+    lines.append('set ::patch_cells {')
+    for instance in sorted(cells):
+        cell, pins = patch.cells[instance]
+        connections = ' '.join(f'{pin} {tcl_word(new_net(net))}' for pin, net in sorted(pins.items()))
+        lines.append(f'  {{{tcl_word(args.prefix + instance)} {cell} {{{connections}}}}}')
+    lines.append('}')
+    lines.append('set ::patch_leaves {')
+    for net in sorted(leaves):
+        kind = end_name(patch, net).split()[0]
+        lines.append(f'  {{{tcl_word(net)} {kind}}}')
+    lines.append('}')
+    lines.append('set ::patch_targets {')
+    for owner, pin, net in targets:
+        lines.append(f'  {{{tcl_word(owner)} {pin} {tcl_word(new_net(net))}}}')
+    lines.append('}')
+    with open(args.tcl, 'w') as handle:
+        handle.write('\n'.join(lines) + '\n')
+
+    counts = {}
+    for instance in cells:
+        counts[patch.cells[instance][0]] = counts.get(patch.cells[instance][0], 0) + 1
+    report = [f'points compared: {len(before)}',
+              f'points changed: {len(differing)}',
+              f'cone cells to add: {len(cells)}',
+              f'cone ends: {len(leaves)}']
+    report += [f'  {cell} {count}' for cell, count in sorted(counts.items())]
+    report += ['changed points:'] + [f'  {point}' for point in differing]
+    with open(args.report, 'w') as handle:
+        handle.write('\n'.join(report) + '\n')
+    print('\n'.join(report[:4 + len(counts)]))
+
+
+if __name__ == '__main__':
+    main()
