@@ -67,3 +67,56 @@ $(R11_TOP_WORK)/final.gds: $(R11_TOP_RESULTS)/5_route.odb $(R11_TOP_PAIR_GDS)
 	$(R11_TOP_FLOW) do-finish do-gds
 	cp $(R11_TOP_RESULTS)/6_final.def $(R11_TOP_WORK)/final.def
 	cp $(R11_TOP_RESULTS)/6_final.gds $@
+
+# FROZEN CHECK
+# The cells that the netlist change sweeps, as exceptions of the frozen
+# placement. Sign-off compares the committed list with this one.
+$(R11_TOP_WORK)/frozen.toml: $(R11_TOP_RESULTS)/5_route.odb $(ROOT)/eco/release_1_1/frozen_except.py
+	python3 $(ROOT)/eco/release_1_1/frozen_except.py $(R11_TOP_REPORTS)/taken_out.txt $@
+
+.PHONY: frozen-except-1-1
+frozen-except-1-1: $(R11_TOP_WORK)/frozen.toml
+	cp $< $(ROOT)/signoff/rmh_top_1_1.frozen.toml
+
+# OWN CHECKS
+# The 1.1 netlists, parasitics and layouts through the same checks as 1.0,
+# with the 1.1 bench. The whole design is simulated at once.
+R11_CHECK_VARS = CHECKS_BUILD=$(BUILD)/checks_sim_1_1 \
+  PAIR_FINAL_NETLIST=$(R11_PAIR_WORK)/views/$(PAIR_TOP).v PAIR_FINAL_SPEF=$(R11_PAIR_WORK)/views/$(PAIR_TOP).spef \
+  TOP_FINAL_NETLIST=$(R11_TOP_RESULTS)/6_final.v TOP_FINAL_SPEF=$(R11_TOP_RESULTS)/6_final.spef \
+  CHECK_BENCH="$(addprefix $(R11_SRC)/,$(TB_FILES))"
+R11_LAYOUT_VARS = CHECKS_OUT=$(BUILD)/checks_layout_1_1 CHECKS_PAIR_WORK=$(R11_PAIR_WORK) \
+  CHECKS_TOP_WORK=$(R11_TOP_WORK) CHECKS_PAIR_LEF=$(R11_PAIR_WORK)/views/$(PAIR_TOP).lef \
+  FIGURES_PAIR_NETLIST=$(PAIR_RESULTS)/1_2_yosys.v \
+  FLAT_PAIR_SIGNOFF=$(BUILD)/signoff/rmh_port_pair_1_1 FLAT_TOP_SIGNOFF=$(BUILD)/signoff/rmh_top_1_1
+
+.PHONY: signoff-checks-1-1 check-1-1-pair check-1-1-top
+
+signoff-checks-1-1: source-1-1
+	@fail=0; for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check LEVEL=rmh_top $(R11_CHECK_VARS) || { echo "FAIL 1.1 $$check"; fail=1; }; \
+	done; \
+	$(MAKE) --no-print-directory check-idle-power $(R11_CHECK_VARS) || { echo "FAIL 1.1 check-idle-power"; fail=1; }; \
+	$(MAKE) --no-print-directory check-layout $(R11_LAYOUT_VARS) || { echo "FAIL 1.1 check-layout"; fail=1; }; \
+	for check in check-1-1-pair check-1-1-top check-counters; do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; fail=1; }; \
+	done; \
+	[ $$fail -eq 0 ]
+
+# No banned instance in either level's 1.1 netlist, and the SRAMs and
+# partitions where release 1.0 has them
+check-1-1-pair: $(R11_PAIR_WORK)/final.gds
+	tclsh $(ROOT)/eco/check_banned.tcl $(ECO_KIT)/dont_use.txt $(R11_PAIR_RESULTS)/6_final.v
+	tclsh $(ROOT)/eco/check_macros.tcl $(PAIR_WORK)/final.def $(R11_PAIR_WORK)/final.def $(ECO_SRAM_LEF)
+
+check-1-1-top: $(R11_TOP_WORK)/final.gds
+	tclsh $(ROOT)/eco/check_banned.tcl $(ECO_KIT)/dont_use.txt $(R11_PAIR_RESULTS)/6_final.v $(R11_TOP_RESULTS)/6_final.v
+	tclsh $(ROOT)/eco/check_macros.tcl $(TOP_BUILD)/final.def $(R11_TOP_WORK)/final.def \
+	  $(R11_PAIR_WORK)/views/$(PAIR_TOP).lef $(ECO_SRAM_LEF)
+
+# PICTURE
+picture-top-1-1: $(R11_TOP_WORK)/final.gds
+	QT_QPA_PLATFORM=offscreen TOP_DEF=$(R11_TOP_RESULTS)/6_final.def TOP_PICTURE=$(R11_TOP_WORK)/final.png \
+	  PLATFORM_DIR=$(TOP_KIT) PAIR_VIEWS=$(R11_TOP_PAIR_VIEWS) \
+	  openroad -exit -no_splash $(TOP_SCRIPTS)/picture.tcl
+	convert $(R11_TOP_WORK)/final.png -colors 48 PNG8:$(ROOT)/runs/rmh_top_1_1_final.png
