@@ -1,0 +1,89 @@
+# RELEASE 1.1: THE PARTITION WITH SPARE CELLS
+# Release 1.0's kit-update ECO database gets the spare-cell groups of
+# spares_rmh_port_pair.tcl (doc/plan.rst, spare cells) in a session of
+# eco/session.tcl: only the fill under them goes, every other cell stays
+# locked, the new tie nets are routed and the gaps filled again. Finish, GDS
+# and views follow as for the ECO partition, and the spare-cell list comes
+# from the final database.
+R11_PAIR_WORK := $(BUILD)/rmh_port_pair_1_1
+R11_PAIR_RESULTS := $(R11_PAIR_WORK)/results/ihp-sg13g2/$(PAIR_TOP)/base
+R11_PAIR_REPORTS := $(R11_PAIR_WORK)/reports/spares
+R11_PAIR_VIEWS := $(R11_PAIR_WORK)/views
+R11_DIR := $(ROOT)/eco/release_1_1
+R11_SPARE_PROC := $(R11_DIR)/spare_cells.tcl
+R11_PAIR_SPARES := $(R11_DIR)/spares_rmh_port_pair.tcl
+R11_PAIR_SCRIPTS := $(ROOT)/eco/session.tcl $(R11_SPARE_PROC) $(R11_PAIR_SPARES) $(R11_DIR)/pair_session.tcl
+R11_PAIR_FLOW = cd $(R11_PAIR_WORK) && $(ORFS) DESIGN_CONFIG=$(PAIR_CONFIG) WORK_HOME=$(R11_PAIR_WORK) \
+  SDC_FILE=$(abspath $(PAIR_SDC)) RCX_RULES=$(ECO_RULES) LAYER_PARASITICS_FILE=$(ECO_RC)
+
+.PHONY: pair-1-1 check-pair-1-1 picture-pair-1-1
+
+pair-1-1: $(R11_PAIR_VIEWS)/$(PAIR_TOP).lef $(R11_PAIR_WORK)/spare_cells.csv $(R11_PAIR_WORK)/pin_order.csv
+
+$(R11_PAIR_WORK)/flow_settings.txt: $(PAIR_CONFIG)
+	mkdir -p $(R11_PAIR_WORK)
+	$(R11_PAIR_FLOW) $(ECO_FLOW_VARIABLES) > $@
+
+# SPARES
+# Timed in both modes at the slow and fast corners, with the raised rules,
+# before and after. The session writes the names of the fill cells it took
+# out, which the sign-off configuration's [frozen] except must list.
+$(R11_PAIR_RESULTS)/5_route.odb: $(ECO_PAIR_WORK)/final.gds $(ECO_KIT)/dont_use.txt $(R11_PAIR_SCRIPTS) $(R11_PAIR_WORK)/flow_settings.txt
+	mkdir -p $(R11_PAIR_RESULTS) $(R11_PAIR_REPORTS)
+	SPARES_DATA=$(R11_PAIR_SPARES) SPARES_FILL_LIST=$(R11_PAIR_REPORTS)/fill_removed.txt \
+	  $(call eco_session,$(PAIR_SLOW_LIBS),$(PAIR_VIEW_LIBS_fast),$(ECO_PAIR_RESULTS)/6_final.odb,$(PAIR_SDC),$(ROOT)/constraints/$(PAIR_TOP)_shift.sdc,$(R11_PAIR_WORK)/flow_settings.txt,$(R11_PAIR_REPORTS),$@,$(R11_PAIR_REPORTS)/spares.rpt) \
+	  $(PNR_RUN) $(R11_DIR)/pair_session.tcl > $(R11_PAIR_REPORTS)/spares.log 2>&1 || { tail -30 $(R11_PAIR_REPORTS)/spares.log; exit 1; }
+	cat $(R11_PAIR_REPORTS)/spares.rpt
+
+$(R11_PAIR_WORK)/final.gds: $(R11_PAIR_RESULTS)/5_route.odb
+	$(R11_PAIR_FLOW) do-finish do-gds
+	cp $(R11_PAIR_RESULTS)/6_final.def $(R11_PAIR_WORK)/final.def
+	cp $(R11_PAIR_RESULTS)/6_final.gds $@
+
+# VIEWS
+# As the ECO partition's: one session a corner, from SDCs without their
+# driving cells
+$(R11_PAIR_VIEWS)/$(PAIR_TOP).lef: $(R11_PAIR_WORK)/final.gds $(PAIR_VIEW_SCRIPTS)
+	mkdir -p $(R11_PAIR_VIEWS)/sdc
+	for file in $(dir $(PAIR_SDC))*.sdc; do \
+	  grep -v set_driving_cell $$file > $(R11_PAIR_VIEWS)/sdc/$$(basename $$file); \
+	done
+	cp $(R11_PAIR_RESULTS)/6_final.v $(R11_PAIR_VIEWS)/$(PAIR_TOP).v
+	cp $(R11_PAIR_RESULTS)/6_final.spef $(R11_PAIR_VIEWS)/$(PAIR_TOP).spef
+	sha1sum $(R11_PAIR_RESULTS)/6_final.odb > $(R11_PAIR_VIEWS)/source.sha1
+	for corner in fast typ slow; do \
+	  libs="$(PAIR_VIEW_LIBS_fast)"; \
+	  [ $$corner = typ ] && libs="$(PAIR_VIEW_LIBS_typ)"; \
+	  [ $$corner = slow ] && libs="$(PAIR_VIEW_LIBS_slow)"; \
+	  FREE_TEST_PINS=1 VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DIR=$(R11_PAIR_VIEWS) VIEW_DB=$(R11_PAIR_RESULTS)/6_final.odb \
+	    VIEW_SDC=$(R11_PAIR_VIEWS)/sdc/$(notdir $(PAIR_SDC)) VIEW_SPEF=$(R11_PAIR_VIEWS)/$(PAIR_TOP).spef \
+	    $(PNR_RUN) $(PAIR_VIEW_SCRIPTS) > $(R11_PAIR_VIEWS)/final_views_$$corner.log 2>&1 \
+	    || { tail -20 $(R11_PAIR_VIEWS)/final_views_$$corner.log; exit 1; }; \
+	done
+	grep -c "pin(\"" $(R11_PAIR_VIEWS)/$(PAIR_TOP)_slow.lib
+
+# SPARE-CELL LIST AND PIN ORDER
+# The list is handed over with the views; the pin order is what sign-off's
+# rebuilt check compares with the committed one.
+$(R11_PAIR_WORK)/spare_cells.csv: $(R11_PAIR_WORK)/final.gds $(R11_DIR)/spare_list.tcl
+	SPARE_DB=$(R11_PAIR_RESULTS)/6_final.odb SPARE_CSV=$@ \
+	  $(PNR_RUN) $(R11_DIR)/spare_list.tcl > $(R11_PAIR_REPORTS)/spare_list.log 2>&1 \
+	  || { tail -20 $(R11_PAIR_REPORTS)/spare_list.log; exit 1; }
+	tail -1 $(R11_PAIR_REPORTS)/spare_list.log
+
+$(R11_PAIR_WORK)/pin_order.csv: $(R11_PAIR_WORK)/final.gds $(ROOT)/flow/common/pin_order.py
+	python3 $(ROOT)/flow/common/pin_order.py $(R11_PAIR_WORK)/final.def $@
+
+# OWN CHECKS
+# No banned instance, the SRAMs where 1.0 has them, and the sign-off
+# configuration's except list equal to the fill that the session took out
+check-pair-1-1: $(R11_PAIR_WORK)/final.gds
+	tclsh $(ROOT)/eco/check_banned.tcl $(ECO_KIT)/dont_use.txt $(R11_PAIR_RESULTS)/6_final.v
+	tclsh $(ROOT)/eco/check_macros.tcl $(ECO_PAIR_WORK)/final.def $(R11_PAIR_WORK)/final.def $(ECO_SRAM_LEF)
+	python3 $(R11_DIR)/check_except.py $(ROOT)/signoff/rmh_port_pair_1_1.toml $(R11_PAIR_REPORTS)/fill_removed.txt
+
+# PICTURE
+# The final layout with the spare cells picked out
+picture-pair-1-1: $(R11_PAIR_WORK)/final.gds
+	PICTURE_DB=$(R11_PAIR_RESULTS)/6_final.odb PICTURE_PNG=$(R11_PAIR_WORK)/final.png PICTURE_WIDTH=1000 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(R11_DIR)/spare_picture.tcl
