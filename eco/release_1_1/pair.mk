@@ -85,5 +85,5 @@ check-pair-1-1: $(R11_PAIR_WORK)/final.gds
 # PICTURE
 # The final layout with the spare cells picked out
 picture-pair-1-1: $(R11_PAIR_WORK)/final.gds
-	PICTURE_DB=$(R11_PAIR_RESULTS)/6_final.odb PICTURE_PNG=$(R11_PAIR_WORK)/final.png PICTURE_WIDTH=1000 \
+	PICTURE_LEFS="$(PAIR_LEFS)" PICTURE_DEF=$(R11_PAIR_WORK)/final.def PICTURE_PNG=$(R11_PAIR_WORK)/final.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(R11_DIR)/spare_picture.tcl

@@ -15,7 +15,7 @@ foreach name {SPARE_DB SPARE_CSV} {
 }
 read_db $::env(SPARE_DB)
 set block [ord::get_db_block]
-set dbu [double [$block getDbUnitsPerMicron]]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 set rows {}
 set faults {}
