@@ -27,7 +27,7 @@ $(R11_PAIR_WORK)/flow_settings.txt: $(PAIR_CONFIG)
 # SPARES
 # Timed in both modes at the slow and fast corners, with the raised rules,
 # before and after. The session writes the names of the fill cells it took
-# out, which the sign-off configuration's [frozen] except must list.
+# out, which check-pair-1-1 holds the final layout to.
 $(R11_PAIR_RESULTS)/5_route.odb: $(ECO_PAIR_WORK)/final.gds $(ECO_KIT)/dont_use.txt $(R11_PAIR_SCRIPTS) $(R11_PAIR_WORK)/flow_settings.txt
 	mkdir -p $(R11_PAIR_RESULTS) $(R11_PAIR_REPORTS)
 	SPARES_DATA=$(R11_PAIR_SPARES) SPARES_FILL_LIST=$(R11_PAIR_REPORTS)/fill_removed.txt \
@@ -75,15 +75,37 @@ $(R11_PAIR_WORK)/pin_order.csv: $(R11_PAIR_WORK)/final.gds $(ROOT)/flow/common/p
 	python3 $(ROOT)/flow/common/pin_order.py $(R11_PAIR_WORK)/final.def $@
 
 # OWN CHECKS
-# No banned instance, the SRAMs where 1.0 has them, and the sign-off
-# configuration's except list equal to the fill that the session took out
+# No banned instance, the SRAMs where 1.0 has them, and no start cell moved
+# or gone but the fill under the spares, which sign-off's frozen placement
+# item does not count
 check-pair-1-1: $(R11_PAIR_WORK)/final.gds
 	tclsh $(ROOT)/eco/check_banned.tcl $(ECO_KIT)/dont_use.txt $(R11_PAIR_RESULTS)/6_final.v
 	tclsh $(ROOT)/eco/check_macros.tcl $(ECO_PAIR_WORK)/final.def $(R11_PAIR_WORK)/final.def $(ECO_SRAM_LEF)
-	python3 $(R11_DIR)/check_except.py $(ROOT)/signoff/rmh_port_pair_1_1.toml $(R11_PAIR_REPORTS)/fill_removed.txt
+	python3 $(R11_DIR)/check_fill.py $(ECO_PAIR_WORK)/final.def $(R11_PAIR_WORK)/final.def \
+	  $(R11_PAIR_REPORTS)/fill_removed.txt $(KIT_DIR)/lef/sg13g2_stdcell.lef
 
 # PICTURE
 # The final layout with the spare cells picked out
-picture-pair-1-1: $(R11_PAIR_WORK)/final.gds
-	PICTURE_LEFS="$(PAIR_LEFS)" PICTURE_DEF=$(R11_PAIR_WORK)/final.def PICTURE_PNG=$(R11_PAIR_WORK)/final.png \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(R11_DIR)/spare_picture.tcl
+picture-pair-1-1: $(R11_PAIR_WORK)/final.gds $(R11_DIR)/spare_picture.py
+	python3 $(R11_DIR)/spare_picture.py --def $(R11_PAIR_WORK)/final.def --lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+	  --lef $(ECO_SRAM_LEF) --svg $(R11_PAIR_WORK)/final_spares.svg --title "rmh_port_pair release 1.1: spare cells in red"
+	convert $(R11_PAIR_WORK)/final_spares.svg $(R11_PAIR_WORK)/final_spares.png
+
+# TRIAL OF THE TOP'S CALL
+# The top's spare groups are added in the integrator's session of the top.
+# This places, ties and legalizes them once on a scratch copy of the top's
+# ECO database, with a picture, to show that the call fits with no old cell
+# moved.
+R11_TOP_TRIAL := $(BUILD)/rmh_top_1_1_trial
+
+.PHONY: trial-top-1-1
+trial-top-1-1: $(ECO_TOP_WORK)/final.gds $(R11_SPARE_PROC) $(R11_DIR)/spares_rmh_top.tcl $(R11_DIR)/top_trial.tcl $(R11_DIR)/spare_picture.py
+	mkdir -p $(R11_TOP_TRIAL)
+	cp $(ECO_TOP_RESULTS)/6_final.odb $(R11_TOP_TRIAL)/scratch.odb
+	TRIAL_DB=$(R11_TOP_TRIAL)/scratch.odb TRIAL_DEF=$(R11_TOP_TRIAL)/spares.def \
+	  $(PNR_RUN) $(R11_DIR)/top_trial.tcl > $(R11_TOP_TRIAL)/trial.log 2>&1 || { tail -20 $(R11_TOP_TRIAL)/trial.log; exit 1; }
+	grep "^TRIAL" $(R11_TOP_TRIAL)/trial.log
+	python3 $(R11_DIR)/spare_picture.py --def $(R11_TOP_TRIAL)/spares.def --lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+	  --lef $(ECO_PAIR_VIEWS)/$(PAIR_TOP).lef --svg $(R11_TOP_TRIAL)/spares.svg \
+	  --title "rmh_top ECO database, trial of the 1.1 spare groups: placed, tied, legalized"
+	convert $(R11_TOP_TRIAL)/spares.svg $(R11_TOP_TRIAL)/spares.png

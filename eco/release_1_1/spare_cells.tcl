@@ -98,11 +98,14 @@ proc spare_cells_impl::is_fill {master patterns} {
 # Free space: runs of abutting fill cells in each row, {x0 x1 {fill starts}}
 # in database units, keyed by the row's index.
 proc spare_cells_impl::fill_runs {block patterns} {
+  # Rows by their y; a row cut by macros is several rows at one y
   set rows [dict create]
+  set all_rows [$block getRows]
   set index 0
-  foreach row [$block getRows] {
+  foreach row $all_rows {
     lassign [$row getOrigin] x y
-    dict set rows $y [list $index $row]
+    set end [expr {$x + [$row getSiteCount] * [[$row getSite] getWidth]}]
+    dict lappend rows $y [list $index $row $x $end]
     incr index
   }
   set cells [dict create]
@@ -114,14 +117,21 @@ proc spare_cells_impl::fill_runs {block patterns} {
     if {![dict exists $rows $y]} {
       continue
     }
-    dict lappend cells $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] $inst]
+    set x1 [expr {$x + [[$inst getMaster] getWidth]}]
+    foreach entry [dict get $rows $y] {
+      lassign $entry index row row_x0 row_x1
+      if {$x >= $row_x0 && $x1 <= $row_x1} {
+        dict lappend cells $index [list $x $x1]
+        break
+      }
+    }
   }
   set runs [dict create]
-  dict for {y list} $cells {
+  dict for {index list} $cells {
     set row_runs {}
     set run {}
     foreach cell [lsort -integer -index 0 $list] {
-      lassign $cell x0 x1 inst
+      lassign $cell x0 x1
       if {[llength $run] > 0 && [lindex $run 1] == $x0} {
         lset run 1 $x1
         lset run 2 [concat [lindex $run 2] [list $x0]]
@@ -133,8 +143,7 @@ proc spare_cells_impl::fill_runs {block patterns} {
       }
     }
     lappend row_runs $run
-    lassign [dict get $rows $y] index row
-    dict set runs $index [list $row $row_runs]
+    dict set runs $index [list [lindex $all_rows $index] $row_runs]
   }
   return $runs
 }
@@ -193,6 +202,9 @@ proc spare_cells_impl::wire_spans {block layers} {
       set y1 [$shape yMax]
       # Rows whose span meets [y0, y1)
       set first [expr {max(0, [lsearch -integer -sorted -bisect $row_ys $y0])}]
+      while {$first > 0 && [lindex $row_ys [expr {$first - 1}]] == [lindex $row_ys $first]} {
+        incr first -1
+      }
       for {set i $first} {$i < [llength $rows]} {incr i} {
         lassign [lindex $rows $i] ry0 ry1 index
         if {$ry0 >= $y1} {
@@ -220,6 +232,9 @@ proc spare_cells_impl::wired_prefix {row index} {
   if {[dict exists $spans $index]} {
     foreach span [dict get $spans $index] {
       lassign $span x0 x1
+      if {$x1 <= $origin || $x0 >= $origin + $count * $site} {
+        continue
+      }
       set first [expr {max(0, ($x0 - $origin) / $site)}]
       set last [expr {min($count - 1, ($x1 - 1 - $origin) / $site)}]
       for {set i $first} {$i <= $last} {incr i} {
