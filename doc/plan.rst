@@ -862,6 +862,81 @@ left in their shares. The ECO script is tried on a placed database long before
 closure to measure the real cost, and it has its own sign-off configuration
 with the same limits.
 
+Spare cells (release 1.1)
+-------------------------
+
+Release 1.0 has no spare cells, so a fix after tape-out would need new
+placement. Release 1.1 adds groups of spare cells at both levels, so that a
+small fix can be made in the metal layers alone. They go into 1.0's
+kit-update ECO databases, where the only free sites are under fill: each
+group takes out only the fill that its cells cover, every other cell stays
+where it stands, and only the new tie nets are routed.
+
+A group holds what a small fix needs: a register, gates for any two-input
+function, a select, a compare and the constants.
+
+====================== ============ ==========================================
+Cell                   In a group   Use
+====================== ============ ==========================================
+``sg13g2_sdfrbpq_1``   2            The design's register: scan flop with
+                                    asynchronous reset
+``sg13g2_nand2_1``     2            Any logic, with the inverters
+``sg13g2_nor2_1``      2
+``sg13g2_inv_1``       2
+``sg13g2_mux2_1``      1            Select
+``sg13g2_a21o_1``      1            AND-OR (the drive-1 AND-OR-invert cells
+                                    are don't-use)
+``sg13g2_xnor2_1``     1            Compare and count
+``sg13g2_buf_4``       1, top only  Long wires between the partitions
+``sg13g2_tiehi``       1            Reset inputs
+``sg13g2_tielo``       4            All other inputs, at most 8 a tie cell
+====================== ============ ==========================================
+
+Every input is tied: the flops' data, scan data, scan enable and clock low,
+their reset high (inactive), and every logic input low. Outputs stay open. A
+tied clock loads no clock tree and never toggles, and with the scan enable
+tied low no spare flop is on a scan chain. Each tie cell drives at most eight
+inputs, Liberty's default fanout limit, and sits nearest the cells that it
+drives. Spare logic, its tie cells and their nets are don't-touch, so that
+later repairs neither size nor remove them; the flops are left free, since a
+don't-touch flop stops the clock tree builder.
+
+================= ========== ======== ============= ======= ====================================
+Level             Own cells  Groups   Spare cells   Share   Places
+================= ========== ======== ============= ======= ====================================
+Partition         19,564     16       256           1.3%    Grid of 8 by 2 over the logic band,
+                                                            176.4 um apart along it and 172 um
+                                                            across it
+Top               13,651     13       221           1.6%    Grid of 4 by 2 over the south
+                                                            cluster, 256 by 182 um; 5 on the
+                                                            centre column, 240 um apart
+================= ========== ======== ============= ======= ====================================
+
+The places follow the logic. In the partition it fills the band between the
+SRAM rows evenly (15 to 25% of each 88 by 43 um tile under fill, the east
+end 2 to 5%), so a regular grid serves it, one group to each 176 by 172 um.
+The top's own cells lie in the south cluster (x 925 to 1,950 um, y 0 to
+363 um, 55 to 75% logic) and in the centre column between the partitions
+(dense from y 465 to 1,280 um, sparse up to 1,680 um).
+
+A group's cells lie within 30 um of its centre. The flops need 35 free sites
+in a row, which are rare where the logic is dense, so a centre where the
+group does not fit moves to the nearest place within 90 um where it does: in
+the partition 14 of the 16 centres moved, by 4 to 56 um along x and y
+together, and at the top 4 of the 13, by 4 to 17 um. A site under an old
+Metal2 wire costs as much as 15 um of distance, because a new pin under an
+old wire makes the router move that wire: with that cost 8 old nets got a
+jog of one track at a spare, against about 50 without it. Cutting fill cells
+costs too, so that few are cut.
+
+The sign-off configuration holds 1.1 to 1.0's ECO layout with its
+placement, pins, pin order and outline, and with no exceptions, since no
+cell but fill is removed or moved. Sign-off does not count fill there, so
+the project's own check compares both layouts and allows only the fill under
+the spares to go. The project's chain check counts every scan flop onto a
+chain and must leave out the spares, whose scan inputs the spare-cell list
+shows tied.
+
 What has been run
 -----------------
 
