@@ -9,6 +9,9 @@ INVERT_CELLS = ("sg13g2_inv_",)
 SCAN_FLOPS = ("sg13g2_sdfrbpq_", "sg13g2_sdfrbp_", "sg13g2_sdfbbp_")
 
 
+SPARE_PREFIX = "spare_"
+
+
 def read_blocks(specs):
     """Chain lengths of hardened blocks, given as CELL=FILE."""
     blocks = {}
@@ -77,8 +80,12 @@ def main():
     netlist.index_drivers(directions)
     blocks = read_blocks(args.block)
 
-    # Every scan flop must sit on exactly one chain
-    scan_flops = sum(1 for cell, _ in netlist.instances.values() if cell.startswith(SCAN_FLOPS))
+    # Every scan flop must sit on exactly one chain, except spare flops, which
+    # are left off the chains with their inputs tied
+    scan_flops = sum(1 for name, (cell, _) in netlist.instances.items()
+                     if cell.startswith(SCAN_FLOPS) and not name.startswith(SPARE_PREFIX))
+    spare_flops = sum(1 for name, (cell, _) in netlist.instances.items()
+                      if cell.startswith(SCAN_FLOPS) and name.startswith(SPARE_PREFIX))
     plain_flops = [name for name, (cell, _) in netlist.instances.items()
                    if cell.startswith(("sg13g2_dfrbp", "sg13g2_dlh", "sg13g2_dll"))]
 
@@ -100,9 +107,10 @@ def main():
         print(f"chain {chain:2d}: {length:5d} flops, {'inverted' if inversion else 'not inverted'}, {verdict}")
         lines.append(f"chain {chain} {length} {inversion}\n")
 
-    print(f"scan flops in the netlist: {scan_flops}, on the chains: {chained_flops}, plain flops: {len(plain_flops)}")
+    print(f"scan flops in the netlist: {scan_flops}, on the chains: {chained_flops}, plain flops: {len(plain_flops)}, "
+          f"spare flops off the chains: {spare_flops}")
     if chained_flops != scan_flops:
-        print("FAIL not every scan flop is on a chain")
+        print("FAIL not every scan flop is on a chain, or a spare flop is")
         failures += 1
     if plain_flops:
         print(f"FAIL flops without scan: {', '.join(plain_flops[:5])}")

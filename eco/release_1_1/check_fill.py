@@ -7,6 +7,11 @@ now overlaps; every new cell is a spare (spare_*) or fill in a gap
 (the refill prefix).
 
     check_fill.py START.def FINAL.def FILL_REMOVED.txt CELLS.lef [--refill FILLER_R11_]
+        [--patch eco11_]
+
+At the top the netlist change adds cells of its own (--patch), which may
+also stand on fill, and the record there names each cell as 'fill NAME' or
+'swept NAME'; a swept cell is a gate that the change left without load.
 """
 import argparse
 import re
@@ -55,13 +60,24 @@ def main():
     parser.add_argument("removed")
     parser.add_argument("lef")
     parser.add_argument("--refill", default="FILLER_R11_")
+    parser.add_argument("--patch", default=None)
     arguments = parser.parse_args()
 
     start = components(arguments.start)
     final = components(arguments.final)
-    removed = {line.strip() for line in open(arguments.removed) if line.strip()}
+    removed = set()
+    swept = set()
+    for line in open(arguments.removed):
+        words = line.split()
+        if len(words) == 1 or (len(words) == 2 and words[0] == "fill"):
+            removed.add(words[-1])
+        elif len(words) == 2 and words[0] == "swept":
+            swept.add(words[1])
+        elif words:
+            raise SystemExit(f"check_fill.py: cannot read {arguments.removed}: {line.strip()}")
+    new_kinds = ("spare_",) + ((arguments.patch,) if arguments.patch else ())
     cell_sizes = sizes(arguments.lef)
-    spares = [(name, entry) for name, entry in final.items() if name.startswith("spare_")]
+    spares = [(name, entry) for name, entry in final.items() if name.startswith(new_kinds)]
 
     def box(entry):
         master, x, y, _ = entry
@@ -79,28 +95,37 @@ def main():
                 faults.append(f"{name} ({entry[0]}) moved or changed: {entry[1:]} to {final[name][1:]}")
             continue
         gone += 1
+        if name in swept:
+            if "fill" in entry[0]:
+                faults.append(f"{name} ({entry[0]}) is listed as swept but is fill")
+            continue
         if name not in removed:
             faults.append(f"{name} ({entry[0]}) is gone but not listed as fill taken out")
         elif "fill" not in entry[0]:
             faults.append(f"{name} ({entry[0]}) is listed as fill but is not")
         elif not any(overlaps(box(entry), box(spare)) for _, spare in spares):
-            faults.append(f"{name} was taken out but no spare covers it")
+            faults.append(f"{name} was taken out but no new cell covers it")
     listed_but_there = sorted(name for name in removed if name in final)
     if listed_but_there:
         faults.append(f"{len(listed_but_there)} listed fill cells are still there, first {listed_but_there[0]}")
     new = [name for name in final if name not in start]
-    strange = [name for name in new if not name.startswith(("spare_", arguments.refill))]
+    listed_swept = sorted(name for name in swept if name in final)
+    if listed_swept:
+        faults.append(f"{len(listed_swept)} listed swept cells are still there, first {listed_swept[0]}")
+    strange = [name for name in new if not name.startswith(new_kinds + (arguments.refill,))]
     if strange:
         faults.append(f"{len(strange)} new cells are neither spares nor refill, first {strange[0]}")
     for fault in faults[:20]:
         print(f"FAIL {fault}")
     spare_count = sum(1 for name in new if name.startswith("spare_"))
-    print(f"start cells {len(start)}, unchanged {len(start) - gone}, fill taken out {gone}; "
-          f"new: {spare_count} spares, {len(new) - spare_count - len(strange)} refill")
+    patch_count = sum(1 for name in new if arguments.patch and name.startswith(arguments.patch))
+    print(f"start cells {len(start)}, unchanged {len(start) - gone}, gone {gone} ({len(swept)} swept); "
+          f"new: {spare_count} spares, {patch_count} of the netlist change, "
+          f"{len(new) - spare_count - patch_count - len(strange)} refill")
     if faults:
         print(f"FILL CHECK FAIL: {len(faults)} faults")
         return 1
-    print("FILL CHECK PASS: only fill under the spares was taken out, and no other cell moved")
+    print("FILL CHECK PASS: only fill under new cells and the listed swept cells were taken out, and no other cell moved")
     return 0
 
 

@@ -43,11 +43,12 @@ R11_TOP_FAST_LIBS = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(R11_TOP_
 R11_TOP_FLOW = cd $(R11_TOP_WORK) && $(ORFS) DESIGN_CONFIG=$(TOP_SCRIPTS)/config.mk WORK_HOME=$(R11_TOP_WORK) \
   FLOW_COMMON=$(ROOT)/flow/common RMH_TOP_NETLIST=$(TOP_NETLIST) RMH_TOP_SDC=$(TOP_SDC) PAIR_VIEWS=$(R11_TOP_PAIR_VIEWS) \
   PAIR_GDS=$(R11_TOP_PAIR_GDS) RCX_RULES=$(ECO_RULES) LAYER_PARASITICS_FILE=$(ECO_RC)
-R11_TOP_SCRIPTS := $(ECO_SCRIPTS) $(ROOT)/eco/release_1_1/top_session.tcl
+R11_TOP_SPARES := $(ROOT)/eco/release_1_1/spares_rmh_top.tcl
+R11_TOP_SCRIPTS := $(ECO_SCRIPTS) $(ROOT)/eco/release_1_1/top_session.tcl $(R11_SPARE_PROC) $(R11_TOP_SPARES)
 
 .PHONY: top-1-1
 
-top-1-1: $(R11_TOP_WORK)/final.gds
+top-1-1: $(R11_TOP_WORK)/final.gds $(R11_TOP_WORK)/spare_cells.csv
 
 $(R11_TOP_WORK)/flow_settings.txt: $(TOP_SCRIPTS)/config.mk
 	mkdir -p $(@D)
@@ -59,6 +60,7 @@ $(R11_TOP_RESULTS)/5_route.odb: $(ECO_TOP_WORK)/final.gds $(R11_TOP_PAIR_VIEWS)/
 	mkdir -p $(R11_TOP_RESULTS) $(R11_TOP_REPORTS)
 	cp $(R11_TOP_PAIR_VIEWS)/$(PAIR_TOP).lef $(R11_TOP_WORK)/$(PAIR_TOP)_1_1.lef
 	R11_PAIR_LEF=$(R11_TOP_WORK)/$(PAIR_TOP)_1_1.lef R11_PATCH=$(R11_PATCH) R11_RECORD=$(R11_TOP_REPORTS)/taken_out.txt \
+	  R11_SPARES=$(R11_TOP_SPARES) \
 	  $(call eco_session,$(R11_TOP_SLOW_LIBS),$(R11_TOP_FAST_LIBS),$(ECO_TOP_RESULTS)/6_final.odb,$(TOP_SDC),$(ROOT)/constraints/rmh_top_shift.sdc,$(R11_TOP_WORK)/flow_settings.txt,$(R11_TOP_REPORTS),$@,$(R11_TOP_REPORTS)/release_1_1.rpt) \
 	  $(PNR_RUN) $(ROOT)/eco/release_1_1/top_session.tcl > $(R11_TOP_REPORTS)/release_1_1.log 2>&1 || { tail -30 $(R11_TOP_REPORTS)/release_1_1.log; exit 1; }
 	cat $(R11_TOP_REPORTS)/release_1_1.rpt
@@ -67,6 +69,13 @@ $(R11_TOP_WORK)/final.gds: $(R11_TOP_RESULTS)/5_route.odb $(R11_TOP_PAIR_GDS)
 	$(R11_TOP_FLOW) do-finish do-gds
 	cp $(R11_TOP_RESULTS)/6_final.def $(R11_TOP_WORK)/final.def
 	cp $(R11_TOP_RESULTS)/6_final.gds $@
+
+# SPARE-CELL LIST
+$(R11_TOP_WORK)/spare_cells.csv: $(R11_TOP_WORK)/final.gds $(R11_DIR)/spare_list.tcl
+	SPARE_DB=$(R11_TOP_RESULTS)/6_final.odb SPARE_CSV=$@ \
+	  $(PNR_RUN) $(R11_DIR)/spare_list.tcl > $(R11_TOP_REPORTS)/spare_list.log 2>&1 \
+	  || { tail -20 $(R11_TOP_REPORTS)/spare_list.log; exit 1; }
+	tail -1 $(R11_TOP_REPORTS)/spare_list.log
 
 # FROZEN CHECK
 # The cells that the netlist change sweeps, as exceptions of the frozen
@@ -90,7 +99,7 @@ R11_LAYOUT_VARS = CHECKS_OUT=$(BUILD)/checks_layout_1_1 CHECKS_PAIR_WORK=$(R11_P
   FIGURES_PAIR_NETLIST=$(PAIR_RESULTS)/1_2_yosys.v \
   FLAT_PAIR_SIGNOFF=$(BUILD)/signoff/rmh_port_pair_1_1 FLAT_TOP_SIGNOFF=$(BUILD)/signoff/rmh_top_1_1
 
-.PHONY: signoff-checks-1-1 check-1-1-pair check-1-1-top
+.PHONY: signoff-checks-1-1 check-top-1-1
 
 signoff-checks-1-1: source-1-1
 	@fail=0; for check in $(PROJECT_CHECKS); do \
@@ -98,24 +107,24 @@ signoff-checks-1-1: source-1-1
 	done; \
 	$(MAKE) --no-print-directory check-idle-power $(R11_CHECK_VARS) || { echo "FAIL 1.1 check-idle-power"; fail=1; }; \
 	$(MAKE) --no-print-directory check-layout $(R11_LAYOUT_VARS) || { echo "FAIL 1.1 check-layout"; fail=1; }; \
-	for check in check-1-1-pair check-1-1-top check-counters; do \
+	for check in check-pair-1-1 check-top-1-1 check-counters; do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; fail=1; }; \
 	done; \
 	[ $$fail -eq 0 ]
 
-# No banned instance in either level's 1.1 netlist, and the SRAMs and
-# partitions where release 1.0 has them
-check-1-1-pair: $(R11_PAIR_WORK)/final.gds
-	tclsh $(ROOT)/eco/check_banned.tcl $(ECO_KIT)/dont_use.txt $(R11_PAIR_RESULTS)/6_final.v
-	tclsh $(ROOT)/eco/check_macros.tcl $(PAIR_WORK)/final.def $(R11_PAIR_WORK)/final.def $(ECO_SRAM_LEF)
-
-check-1-1-top: $(R11_TOP_WORK)/final.gds
+# No banned instance in either level's 1.1 netlist, the partitions where
+# release 1.0 has them, and no start cell moved or gone but the listed swept
+# gates and the fill under new cells, which sign-off's frozen placement item
+# does not count
+check-top-1-1: $(R11_TOP_WORK)/final.gds
 	tclsh $(ROOT)/eco/check_banned.tcl $(ECO_KIT)/dont_use.txt $(R11_PAIR_RESULTS)/6_final.v $(R11_TOP_RESULTS)/6_final.v
 	tclsh $(ROOT)/eco/check_macros.tcl $(TOP_BUILD)/final.def $(R11_TOP_WORK)/final.def \
-	  $(R11_PAIR_WORK)/views/$(PAIR_TOP).lef $(ECO_SRAM_LEF)
+	  $(R11_PAIR_VIEWS)/$(PAIR_TOP).lef $(ECO_SRAM_LEF)
+	python3 $(R11_DIR)/check_fill.py $(ECO_TOP_WORK)/final.def $(R11_TOP_WORK)/final.def \
+	  $(R11_TOP_REPORTS)/taken_out.txt $(KIT_DIR)/lef/sg13g2_stdcell.lef --patch eco11_
 
 # PICTURE
-picture-top-1-1: $(R11_TOP_WORK)/final.gds
+picture-top-1-1: $(R11_TOP_WORK)/final.gds $(R11_TOP_WORK)/spare_cells.csv
 	QT_QPA_PLATFORM=offscreen TOP_DEF=$(R11_TOP_RESULTS)/6_final.def TOP_PICTURE=$(R11_TOP_WORK)/final.png \
 	  PLATFORM_DIR=$(TOP_KIT) PAIR_VIEWS=$(R11_TOP_PAIR_VIEWS) \
 	  openroad -exit -no_splash $(TOP_SCRIPTS)/picture.tcl

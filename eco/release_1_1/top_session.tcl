@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] .. session.tcl]
-foreach name {R11_PAIR_LEF R11_PATCH R11_RECORD} {
+foreach name {R11_PAIR_LEF R11_PATCH R11_RECORD R11_SPARES} {
   if {![info exists ::env($name)]} {
     error "top_session.tcl: $name is not set"
   }
@@ -268,9 +268,16 @@ set fill [make_room $::new_cells 15]
 global_connect
 legalize $places
 set fill_taken [restore_fill $fill $::new_cells]
-filler_placement [dict get $::flow FILL_CELLS]
-global_connect
 puts "FILL: [llength $fill] fill cells lifted, [llength $fill_taken] stay out under new cells"
+
+# SPARE CELLS
+# The groups go into the fill that is left, and the gaps take new fill under
+# names of their own, so that no old fill name comes back on another cell.
+source [file join [file dirname [info script]] spare_cells.tcl]
+source $::env(R11_SPARES)
+set spares [spare_cells $spare_groups $spare_contents {*}$spare_options]
+filler_placement -prefix FILLER_R11_ [dict get $::flow FILL_CELLS]
+global_connect
 
 # Distance of each new cell from where it started
 set longest 0.0
@@ -320,8 +327,13 @@ check_placement -verbose
 puts "LIMITS: [limit_violations] pins over their slew, capacitance or fanout limits"
 
 # RECORD
-lappend lines [format "cone cells added %d, old cone cells swept %d, fill cells taken out %d" \
+lappend lines [format "cone cells added %d, old cone cells swept %d, fill cells taken out under them %d" \
   [llength $::new_cells] [llength $removed] [llength $fill_taken]]
+lappend lines [format "spare groups %d, spare cells %d (ties included), tie nets %d, fill cells taken out under them %d" \
+  [llength $spare_groups] [llength [dict get $spares cells]] [llength [dict get $spares nets]] [llength [dict get $spares fill]]]
+dict for {group centre} [dict get $spares centres] {
+  lappend lines [format "  group %-4s at %8.2f %8.2f um, %d cells" $group {*}$centre [llength [dict get $spares groups $group]]]
+}
 lappend lines [format "nets laid again %d, longest distance of a new cell from its start %.1f um (%s)" \
   $rerouted $longest $longest_name]
 write_db $::env(ECO_OUT_DB)
@@ -334,7 +346,7 @@ set file [open $::env(R11_RECORD) w]
 foreach name [lsort $removed] {
   puts $file "swept $name"
 }
-foreach name [lsort $fill_taken] {
+foreach name [lsort [concat $fill_taken [dict get $spares fill]]] {
   puts $file "fill $name"
 }
 close $file
