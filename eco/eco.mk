@@ -62,7 +62,7 @@ $(ECO_PAIR_RESULTS)/5_route.odb: $(PAIR_WORK)/final.gds $(ECO_KIT)/dont_use.txt 
 $(ECO_PAIR_WORK)/final.gds: $(ECO_PAIR_RESULTS)/5_route.odb
 	$(ECO_PAIR_FLOW) do-finish do-gds
 	cp $(ECO_PAIR_RESULTS)/6_final.def $(ECO_PAIR_WORK)/final.def
-	cp $(ECO_PAIR_RESULTS)/6_final.gds $@
+	$(call gds_final,$(ECO_PAIR_RESULTS)/6_final.gds,$@)
 
 # Views as the frozen partition's hand-off: one session a corner, from SDCs
 # without their driving cells
@@ -118,7 +118,7 @@ $(ECO_TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/final.gds $(ECO_PAIR_VIEWS)/$(PAIR_
 $(ECO_TOP_WORK)/final.gds: $(ECO_TOP_RESULTS)/5_route.odb $(ECO_PAIR_WORK)/final.gds
 	$(ECO_TOP_FLOW) do-finish do-gds
 	cp $(ECO_TOP_RESULTS)/6_final.def $(ECO_TOP_WORK)/final.def
-	cp $(ECO_TOP_RESULTS)/6_final.gds $@
+	$(call gds_final,$(ECO_TOP_RESULTS)/6_final.gds,$@)
 
 # OWN CHECKS
 # No banned instance in the level's ECO netlist, and its macros where the

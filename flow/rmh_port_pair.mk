@@ -107,7 +107,7 @@ final-pair: $(PAIR_WORK)/final.gds
 $(PAIR_WORK)/final.gds: $(PAIR_RESULTS)/5_route.odb
 	$(PAIR_FLOW) do-finish do-gds
 	cp $(PAIR_RESULTS)/6_final.def $(PAIR_WORK)/final.def
-	cp $(PAIR_RESULTS)/6_final.gds $(PAIR_WORK)/final.gds
+	$(call gds_final,$(PAIR_RESULTS)/6_final.gds,$(PAIR_WORK)/final.gds)
 
 # HAND-OFF VIEWS
 # Each corner's Liberty comes from a session of its own, because with several

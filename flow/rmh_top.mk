@@ -96,7 +96,7 @@ final-top: $(TOP_BUILD)/final.gds
 $(TOP_BUILD)/final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_PAIR_GDS)
 	$(TOP_FLOW) do-finish do-gds
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
-	cp $(TOP_RESULTS)/6_final.gds $@
+	$(call gds_final,$(TOP_RESULTS)/6_final.gds,$@)
 
 picture-top:
 	QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_RESULTS)/3_place.def TOP_PICTURE=$(TOP_PICTURE) \
