@@ -38,7 +38,7 @@ $(R11_PAIR_RESULTS)/5_route.odb: $(ECO_PAIR_WORK)/final.gds $(ECO_KIT)/dont_use.
 $(R11_PAIR_WORK)/final.gds: $(R11_PAIR_RESULTS)/5_route.odb
 	$(R11_PAIR_FLOW) do-finish do-gds
 	cp $(R11_PAIR_RESULTS)/6_final.def $(R11_PAIR_WORK)/final.def
-	cp $(R11_PAIR_RESULTS)/6_final.gds $@
+	$(call gds_final,$(R11_PAIR_RESULTS)/6_final.gds,$@)
 
 # VIEWS
 # As the ECO partition's: one session a corner, from SDCs without their

@@ -68,7 +68,7 @@ $(R11_TOP_RESULTS)/5_route.odb: $(ECO_TOP_WORK)/final.gds $(R11_TOP_PAIR_VIEWS)/
 $(R11_TOP_WORK)/final.gds: $(R11_TOP_RESULTS)/5_route.odb $(R11_TOP_PAIR_GDS)
 	$(R11_TOP_FLOW) do-finish do-gds
 	cp $(R11_TOP_RESULTS)/6_final.def $(R11_TOP_WORK)/final.def
-	cp $(R11_TOP_RESULTS)/6_final.gds $@
+	$(call gds_final,$(R11_TOP_RESULTS)/6_final.gds,$@)
 
 # SPARE-CELL LIST
 $(R11_TOP_WORK)/spare_cells.csv: $(R11_TOP_WORK)/final.gds $(R11_DIR)/spare_list.tcl
