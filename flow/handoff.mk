@@ -40,9 +40,10 @@ $(HANDOFF_DIR)/rules/%.rules: $(HANDOFF_RULES_SOURCE) $(HANDOFF_SCRIPTS)/corner_
 	python3 $(HANDOFF_SCRIPTS)/corner_rules.py $< $@ --factor $(HANDOFF_RULES_FACTOR_$*)
 
 HANDOFF_LEVELS := rmh_port_pair rmh_top
+HANDOFF_MODES := func shift
 HANDOFF_VIEWS = $(foreach level,$(HANDOFF_LEVELS),\
   $(addprefix $(HANDOFF_DIR)/$(level)/$(level),.gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
-  $(addprefix $(HANDOFF_DIR)/$(level)/sdc/,$(level)_func.sdc $(level)_shift.sdc rmh_environment.sdc) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/sdc/$(level)_$(mode).sdc) \
   $(HANDOFF_DIR)/$(level)/pin_order.csv)
 
 .PHONY: handoff handoff-eco pin-order pin-order-update
@@ -71,7 +72,13 @@ $(HANDOFF_SDC_VIEWS)/%.sdc: $(ROOT)/constraints/%.sdc
 	mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-# $(call handoff_level,level,database,layout rule's target,libraries by corner,views it reads)
+# The libraries that time a level at a corner: the kit's standard cells and
+# the partition's SRAMs or, at the top, the partition's view of the same
+# corner and source. The top's SRAMs lie inside the partitions.
+handoff_libs_rmh_port_pair = $(PAIR_VIEW_LIBS_$(1))
+handoff_libs_rmh_top = $(firstword $(PAIR_VIEW_LIBS_$(1))) $(HANDOFF_DIR)/rmh_port_pair/rmh_port_pair_$(1).lib
+
+# $(call handoff_level,level,database,layout rule's target,views it reads)
 # Each corner's Liberty comes from a session of its own, because with several
 # corners loaded the fast view takes the slow clock-to-output. The test pins
 # stay free, so that the shift arcs are kept.
@@ -93,23 +100,68 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(3) $(HANDOFF_SCRIPTS)/handoff_spef.tcl $(HAND
 	  $$(PNR_RUN) $(HANDOFF_SCRIPTS)/handoff_spef.tcl > $$(@D)/logs/spef_$$*.log 2>&1 \
 	  || { tail -20 $$(@D)/logs/spef_$$*.log; exit 1; }
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_DIR)/$(1)/$(1)_%.spef $(5) \
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_DIR)/$(1)/$(1)_%.spef $(4) \
   $(addprefix $(HANDOFF_SDC_VIEWS)/,$(1)_func.sdc rmh_environment.sdc) $(HANDOFF_SCRIPTS)/handoff_liberty.tcl
-	FREE_TEST_PINS=1 HANDOFF_LIBS="$(4)" HANDOFF_DB=$(2) HANDOFF_SDC=$(HANDOFF_SDC_VIEWS)/$(1)_func.sdc \
+	FREE_TEST_PINS=1 HANDOFF_LIBS="$$(call handoff_libs_$(1),$$*)" HANDOFF_DB=$(2) HANDOFF_SDC=$(HANDOFF_SDC_VIEWS)/$(1)_func.sdc \
 	  HANDOFF_SPEF=$$< HANDOFF_LIB=$$@ \
 	  $$(PNR_RUN) $(HANDOFF_SCRIPTS)/handoff_liberty.tcl > $$(@D)/logs/liberty_$$*.log 2>&1 \
 	  || { tail -20 $$(@D)/logs/liberty_$$*.log; exit 1; }
 
-$(HANDOFF_DIR)/$(1)/sdc/%.sdc: $(ROOT)/constraints/%.sdc
-	mkdir -p $$(@D)
-	cp $$< $$@
+$(call handoff_delivered_sdcs,$(1)) &: $(3) $(HANDOFF_SDC_INPUTS) $(call handoff_sdc_views,$(1))
+	mkdir -p $$(@D) $(HANDOFF_DIR)/$(1)/logs
+	rm -f $$(@D)/rmh_environment.sdc
+	$$(call handoff_sdc_session,$(1),$(2)) HANDOFF_SDC_TASK=write \
+	  $$(PNR_RUN) $(HANDOFF_SCRIPTS)/handoff_sdc.tcl > $(HANDOFF_DIR)/$(1)/logs/sdc.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/$(1)/logs/sdc.log; exit 1; }
+	grep "^HANDOFF-SDC wrote" $(HANDOFF_DIR)/$(1)/logs/sdc.log
 
 $(HANDOFF_DIR)/$(1)/pin_order.csv: $(3) $(HANDOFF_SCRIPTS)/pin_order.py
 	mkdir -p $$(@D)
 	python3 $(HANDOFF_SCRIPTS)/pin_order.py $(basename $(2)).def $$@
+
+.PHONY: check-handoff-sdc-$(1)
+check-handoff-sdc-$(1): $(call handoff_delivered_sdcs,$(1)) $(call handoff_sdc_views,$(1))
+	mkdir -p $(HANDOFF_SDC_CHECK)
+	$$(call handoff_sdc_session,$(1),$(2)) HANDOFF_SDC_TASK=check HANDOFF_VIEWS=$(HANDOFF_DIR)/$(1) \
+	  HANDOFF_SDC_WORK=$(HANDOFF_SDC_CHECK)/$(1) HANDOFF_SDC_REPORT=$(HANDOFF_SDC_CHECK)/$(1).rpt \
+	  $$(PNR_RUN) $(HANDOFF_SCRIPTS)/handoff_sdc.tcl > $(HANDOFF_SDC_CHECK)/$(1).log 2>&1; \
+	  status=$$$$?; cat $(HANDOFF_SDC_CHECK)/$(1).rpt 2>/dev/null || tail -20 $(HANDOFF_SDC_CHECK)/$(1).log; \
+	  exit $$$$status
 endef
 
-# The top's views take the partition's views of the same corner and source,
-# and the kit's standard cells. Its SRAMs lie inside the partitions.
-$(eval $(call handoff_level,rmh_port_pair,$(HANDOFF_PAIR_DB),$(HANDOFF_PAIR_LAYOUT),$$(PAIR_VIEW_LIBS_$$*),))
-$(eval $(call handoff_level,rmh_top,$(HANDOFF_TOP_DB),$(HANDOFF_TOP_LAYOUT),$$(firstword $$(PAIR_VIEW_LIBS_$$*)) $(HANDOFF_DIR)/rmh_port_pair/rmh_port_pair_$$*.lib,$(HANDOFF_DIR)/rmh_port_pair/rmh_port_pair_%.lib))
+# DELIVERED CONSTRAINTS
+# Each level's SDC of each mode stands alone: handoff_sdc.tcl reads the
+# project's SDC in a timing session on the final database, with the built
+# tree and the level's SPEF at every corner, and writes each constraint that
+# ran with the values it took. The port delays' references are the register
+# clock pins that the sign-off's helper gives there, and the comments go
+# along. The environment file is folded in and is no view of its own.
+HANDOFF_SDC_INPUTS := $(HANDOFF_SCRIPTS)/handoff_sdc.tcl $(wildcard $(ROOT)/constraints/*.sdc)
+handoff_delivered_sdcs = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/sdc/$(1)_$(mode).sdc)
+handoff_sdc_views = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef $(call handoff_libs_$(1),$(corner)))
+
+# $(call handoff_sdc_session,level,database): the variables of a session of handoff_sdc.tcl
+handoff_sdc_session = HANDOFF_LEVEL=$(1) HANDOFF_DB=$(2) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" \
+  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call handoff_libs_$(1),$(corner))" \
+    HANDOFF_SPEF_$(corner)=$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),HANDOFF_PROJECT_SDC_$(mode)=$(ROOT)/constraints/$(1)_$(mode).sdc \
+    HANDOFF_DELIVERED_SDC_$(mode)=$(HANDOFF_DIR)/$(1)/sdc/$(1)_$(mode).sdc)
+
+# EQUAL SLACKS
+# One timing session on each level's final database reads every mode's
+# project SDC and delivered SDC into modes of their own, at every corner with
+# the level's SPEF, and compares their worst setup and hold slacks and the
+# constraints as the timer writes them. A delivered SDC that sources a file
+# outside the level's views, or that the timer reads with an error or
+# warning, fails too. Reports go to build/checks_handoff_sdc/SOURCE.
+HANDOFF_SDC_CHECK := $(BUILD)/checks_handoff_sdc/$(HANDOFF_SOURCE)
+
+.PHONY: check-handoff-sdc
+
+check-handoff-sdc:
+	@fail=0; for level in $(HANDOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory check-handoff-sdc-$$level || { echo "FAIL check-handoff-sdc $$level ($(HANDOFF_SOURCE))"; fail=1; }; \
+	done; [ $$fail -eq 0 ]
+
+$(eval $(call handoff_level,rmh_port_pair,$(HANDOFF_PAIR_DB),$(HANDOFF_PAIR_LAYOUT),))
+$(eval $(call handoff_level,rmh_top,$(HANDOFF_TOP_DB),$(HANDOFF_TOP_LAYOUT),$(HANDOFF_DIR)/rmh_port_pair/rmh_port_pair_%.lib))
