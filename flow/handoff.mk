@@ -156,7 +156,7 @@ handoff_sdc_session = HANDOFF_LEVEL=$(1) HANDOFF_DB=$(2) HANDOFF_CORNERS="$(HAND
 # warning, fails too. Reports go to build/checks_handoff_sdc/SOURCE.
 HANDOFF_SDC_CHECK := $(BUILD)/checks_handoff_sdc/$(HANDOFF_SOURCE)
 
-.PHONY: check-handoff-sdc
+.PHONY: check-handoff-sdc check-handoff-cases handoff-sdc-cases
 
 check-handoff-sdc:
 	@fail=0; for level in $(HANDOFF_LEVELS); do \
@@ -165,3 +165,32 @@ check-handoff-sdc:
 
 $(eval $(call handoff_level,rmh_port_pair,$(HANDOFF_PAIR_DB),$(HANDOFF_PAIR_LAYOUT),))
 $(eval $(call handoff_level,rmh_top,$(HANDOFF_TOP_DB),$(HANDOFF_TOP_LAYOUT),$(HANDOFF_DIR)/rmh_port_pair/rmh_port_pair_%.lib))
+
+# BAD INPUTS
+# Two delivered SDCs of the frozen partition's functional mode: one whose
+# port delays still take their reference from the sign-off's helper, by a
+# source outside the views, and one with a port delay changed. The check
+# must fail on each, for its own reason: the first only on the source, since
+# its slacks agree, and the second on the hold slacks and on the constraints.
+HANDOFF_CASES_SOURCE := frozen
+HANDOFF_CASES := $(BUILD)/checks_handoff_sdc/cases
+handoff_sdc_case = $(call handoff_sdc_session,rmh_port_pair,$(HANDOFF_PAIR_DB)) HANDOFF_SDC_TASK=check \
+  HANDOFF_MODES=func HANDOFF_DELIVERED_SDC_func=$(ROOT)/tests/cases/$(1).sdc HANDOFF_VIEWS=$(HANDOFF_DIR)/rmh_port_pair \
+  HANDOFF_SDC_WORK=$(HANDOFF_CASES)/$(1) HANDOFF_SDC_REPORT=$(HANDOFF_CASES)/$(1).rpt \
+  $(PNR_RUN) $(HANDOFF_SCRIPTS)/handoff_sdc.tcl > $(HANDOFF_CASES)/$(1).log 2>&1
+
+check-handoff-cases:
+	$(MAKE) --no-print-directory handoff-sdc-cases HANDOFF_SOURCE=$(HANDOFF_CASES_SOURCE)
+
+handoff-sdc-cases: $(call handoff_sdc_views,rmh_port_pair) $(HANDOFF_SDC_INPUTS) \
+  $(addprefix $(ROOT)/tests/cases/,handoff_sdc_outside_source.sdc handoff_sdc_port_delay.sdc)
+	mkdir -p $(HANDOFF_CASES)
+	! $(call handoff_sdc_case,handoff_sdc_outside_source)
+	grep "^FAIL" $(HANDOFF_CASES)/handoff_sdc_outside_source.rpt
+	grep -q "^FAIL func: the delivered SDC sources /opt/signoff/sdc.tcl, outside the views" $(HANDOFF_CASES)/handoff_sdc_outside_source.rpt
+	! grep -q "^FAIL func [a-z]* \(setup\|hold\):" $(HANDOFF_CASES)/handoff_sdc_outside_source.rpt
+	! $(call handoff_sdc_case,handoff_sdc_port_delay)
+	grep "^FAIL" $(HANDOFF_CASES)/handoff_sdc_port_delay.rpt
+	grep -q "^FAIL func fast hold:" $(HANDOFF_CASES)/handoff_sdc_port_delay.rpt
+	grep -q "^FAIL func: the timer writes the two constraint sets differently" $(HANDOFF_CASES)/handoff_sdc_port_delay.rpt
+	@echo "check-handoff-sdc fails on both bad inputs"
