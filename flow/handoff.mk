@@ -1,31 +1,52 @@
 # HAND-OFF
-# Every view of a level comes from one routed database. The ECO databases go
-# through the same rules into build/handoff/eco.
-HANDOFF_SOURCE ?= frozen
+# Every view of a level comes from one routed database. HANDOFF_SOURCE names
+# the databases: release_1_1, the default, or release 1.0's frozen and eco.
+# Each source's views go through the same rules into build/handoff/SOURCE.
+HANDOFF_SOURCES := release_1_1 frozen eco
+HANDOFF_SOURCE ?= release_1_1
+ifeq ($(filter $(HANDOFF_SOURCE),$(HANDOFF_SOURCES)),)
+$(error HANDOFF_SOURCE is one of $(HANDOFF_SOURCES), not $(HANDOFF_SOURCE))
+endif
 HANDOFF_DIR := $(BUILD)/handoff/$(HANDOFF_SOURCE)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_SCRIPTS := $(ROOT)/flow/common
 HANDOFF_ECO_PAIR_DB ?= $(ECO_PAIR_RESULTS)/6_final.odb
 HANDOFF_ECO_TOP_DB ?= $(ECO_TOP_RESULTS)/6_final.odb
 
-ifeq ($(HANDOFF_SOURCE),frozen)
-HANDOFF_PAIR_DB ?= $(PAIR_RESULTS)/6_final.odb
-HANDOFF_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
-HANDOFF_PAIR_LAYOUT ?= $(PAIR_WORK)/final.gds
-HANDOFF_TOP_LAYOUT ?= $(TOP_BUILD)/final.gds
-else
-HANDOFF_PAIR_DB ?= $(HANDOFF_ECO_PAIR_DB)
-HANDOFF_TOP_DB ?= $(HANDOFF_ECO_TOP_DB)
-HANDOFF_PAIR_LAYOUT ?= $(ECO_PAIR_WORK)/final.gds
-HANDOFF_TOP_LAYOUT ?= $(ECO_TOP_WORK)/final.gds
-endif
+# Each source's databases and layouts. Release 1.1's come from the make files
+# of eco/release_1_1, which also give each level a list of its spare cells.
+HANDOFF_PAIR_DB_frozen = $(PAIR_RESULTS)/6_final.odb
+HANDOFF_TOP_DB_frozen = $(TOP_RESULTS)/6_final.odb
+HANDOFF_PAIR_LAYOUT_frozen = $(PAIR_WORK)/final.gds
+HANDOFF_TOP_LAYOUT_frozen = $(TOP_BUILD)/final.gds
+
+HANDOFF_PAIR_DB_eco = $(HANDOFF_ECO_PAIR_DB)
+HANDOFF_TOP_DB_eco = $(HANDOFF_ECO_TOP_DB)
+HANDOFF_PAIR_LAYOUT_eco = $(ECO_PAIR_WORK)/final.gds
+HANDOFF_TOP_LAYOUT_eco = $(ECO_TOP_WORK)/final.gds
+
+HANDOFF_PAIR_DB_release_1_1 = $(R11_PAIR_RESULTS)/6_final.odb
+HANDOFF_TOP_DB_release_1_1 = $(R11_TOP_RESULTS)/6_final.odb
+HANDOFF_PAIR_LAYOUT_release_1_1 = $(R11_PAIR_WORK)/final.gds
+HANDOFF_TOP_LAYOUT_release_1_1 = $(R11_TOP_WORK)/final.gds
+HANDOFF_SPARES_rmh_port_pair_release_1_1 = $(R11_PAIR_WORK)/spare_cells.csv
+HANDOFF_SPARES_rmh_top_release_1_1 = $(R11_TOP_WORK)/spare_cells.csv
+
+HANDOFF_PAIR_DB ?= $(HANDOFF_PAIR_DB_$(HANDOFF_SOURCE))
+HANDOFF_TOP_DB ?= $(HANDOFF_TOP_DB_$(HANDOFF_SOURCE))
+HANDOFF_PAIR_LAYOUT ?= $(HANDOFF_PAIR_LAYOUT_$(HANDOFF_SOURCE))
+HANDOFF_TOP_LAYOUT ?= $(HANDOFF_TOP_LAYOUT_$(HANDOFF_SOURCE))
 
 # Extraction rules by corner. The platform names one nominal rule set
 # (RCX_RULES), which the ECO raises on Metal2 to Metal5. The slow and fast
 # corners scale its capacitance by 1.12 and 0.88, the spread that sign-off
 # gives these rules. The kit's magic-derived min and max sets give 2.2 to 2.8
 # times its capacitance on the partition, so they are not used.
-HANDOFF_RULES_SOURCE := $(if $(filter frozen,$(HANDOFF_SOURCE)),$(KIT_DIR)/rcx_patterns.rules,$(ECO_RULES))
+# Release 1.1 builds on the ECO's kit update, so it takes the raised rules too.
+HANDOFF_RULES_SOURCE_frozen = $(KIT_DIR)/rcx_patterns.rules
+HANDOFF_RULES_SOURCE_eco = $(ECO_RULES)
+HANDOFF_RULES_SOURCE_release_1_1 = $(ECO_RULES)
+HANDOFF_RULES_SOURCE := $(HANDOFF_RULES_SOURCE_$(HANDOFF_SOURCE))
 HANDOFF_RULES_FACTOR_slow := 1.12
 HANDOFF_RULES_FACTOR_typ := 1
 HANDOFF_RULES_FACTOR_fast := 0.88
@@ -44,21 +65,27 @@ HANDOFF_MODES := func shift
 HANDOFF_VIEWS = $(foreach level,$(HANDOFF_LEVELS),\
   $(addprefix $(HANDOFF_DIR)/$(level)/$(level),.gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/sdc/$(level)_$(mode).sdc) \
-  $(HANDOFF_DIR)/$(level)/pin_order.csv)
+  $(HANDOFF_DIR)/$(level)/pin_order.csv \
+  $(if $(HANDOFF_SPARES_$(level)_$(HANDOFF_SOURCE)),$(HANDOFF_DIR)/$(level)/spare_cells.csv))
 
-.PHONY: handoff handoff-eco pin-order pin-order-update
+.PHONY: handoff handoff-frozen handoff-eco pin-order pin-order-frozen pin-order-update
 
 handoff: $(HANDOFF_VIEWS)
 	@cd $(HANDOFF_DIR) && ls -l $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS))
 
-handoff-eco:
-	$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=eco
+# Release 1.0's two sets of views
+handoff-frozen handoff-eco: handoff-%:
+	$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=$*
 
 # PIN ORDER
 # The committed pin order of each level is compared with the one written
 # here from its final layout by the sign-off's rebuilt check. After a new
 # layout that moves pins on purpose, renew it with pin-order-update.
 pin-order: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/pin_order.csv)
+
+# Release 1.0's sign-off compares the frozen layout's pin order
+pin-order-frozen:
+	$(MAKE) --no-print-directory pin-order HANDOFF_SOURCE=frozen
 
 pin-order-update: pin-order
 	for level in $(HANDOFF_LEVELS); do cp $(HANDOFF_DIR)/$$level/pin_order.csv $(ROOT)/flow/$$level/pin_order.csv; done
@@ -118,6 +145,10 @@ $(call handoff_delivered_sdcs,$(1)) &: $(3) $(HANDOFF_SDC_INPUTS) $(call handoff
 $(HANDOFF_DIR)/$(1)/pin_order.csv: $(3) $(HANDOFF_SCRIPTS)/pin_order.py
 	mkdir -p $$(@D)
 	python3 $(HANDOFF_SCRIPTS)/pin_order.py $(basename $(2)).def $$@
+
+$(if $(HANDOFF_SPARES_$(1)_$(HANDOFF_SOURCE)),$(HANDOFF_DIR)/$(1)/spare_cells.csv: $(HANDOFF_SPARES_$(1)_$(HANDOFF_SOURCE))
+	mkdir -p $$(@D)
+	cp $$< $$@)
 
 .PHONY: check-handoff-sdc-$(1)
 check-handoff-sdc-$(1): $(call handoff_delivered_sdcs,$(1)) $(call handoff_sdc_views,$(1))
