@@ -9,11 +9,12 @@
 # reference is the register clock pin that the sign-off's at_mean_arrival
 # chose. Comments go along with the commands that follow them.
 #
-# HANDOFF_SDC_TASK=check reads each mode's project SDC and the delivered one
+# HANDOFF_SDC_TASK=check reads each mode's delivered SDC and the project's
 # into modes of their own and compares their worst setup and hold slacks at
-# every corner. It fails on a difference, on a delivered SDC that sources a
-# file outside the level's views, and on one that names an object the design
-# lacks or that the timer reads with an error or warning.
+# every corner, to 0.5 ps, and the constraints as the timer writes them. It
+# fails on a difference, on a delivered SDC that sources a file outside the
+# level's views, and on one that names an object the design lacks or that the
+# timer reads with an error or warning.
 
 namespace eval ::handoff_sdc {
   variable task $::env(HANDOFF_SDC_TASK)
@@ -536,14 +537,19 @@ proc ::handoff_sdc::shown {slack} {
 
 proc ::handoff_sdc::check {} {
   variable problems {}
-  set rows {}
   foreach mode $::env(HANDOFF_MODES) {
     define_mode project_$mode
     define_mode delivered_$mode
+  }
+  # The delivered SDCs come first, while the session has none of the
+  # procedures that the project's SDCs bring, such as the sign-off helper's.
+  foreach mode $::env(HANDOFF_MODES) {
+    read_delivered $mode delivered_$mode $::env(HANDOFF_DELIVERED_SDC_$mode)
+  }
+  foreach mode $::env(HANDOFF_MODES) {
     puts "HANDOFF-SDC BEGIN project $mode"
     read_in_mode project_$mode [list read_sdc -mode project_$mode $::env(HANDOFF_PROJECT_SDC_$mode)]
     puts "HANDOFF-SDC END project $mode"
-    read_delivered $mode delivered_$mode $::env(HANDOFF_DELIVERED_SDC_$mode)
   }
   # The SPEF is read again once every SDC is in, because a load set after
   # the timer has reduced the nets reaches the delays only then.
