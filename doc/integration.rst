@@ -205,8 +205,8 @@ Liberty            ``LEVEL_slow.lib``,          ``write_timing_model``, one sess
                    ``LEVEL_fast.lib``
 SPEF               ``LEVEL_slow.spef`` and so   OpenRCX, one extraction a corner
                    on
-SDC                ``sdc/LEVEL_func.sdc``,      The committed constraints, with
-                   ``sdc/LEVEL_shift.sdc``      ``rmh_environment.sdc``, which both source
+SDC                ``sdc/LEVEL_func.sdc``,      The committed constraints as the timer read
+                   ``sdc/LEVEL_shift.sdc``      them on the database, standalone (below)
 Pin order          ``pin_order.csv``            ``flow/common/pin_order.py`` on the routed DEF
 ================== ============================ ===============================================
 
@@ -255,8 +255,20 @@ shift Both clocks 40 ns                              ``scan_en`` = 1,
 ===== ============================================== ==========================
 
 Both modes add 5% on-chip variation, a ``sg13g2_buf_4`` driving each input
-and 20 fF on each output. The SDCs take the registers' mean clock arrival from
-the sign-off command's ``sdc.tcl``, which an integrator's timer needs as well.
+and 20 fF on each output.
+
+Each delivered SDC stands alone and sources no file.
+``flow/common/handoff_sdc.tcl`` reads the mode's committed SDC and
+``rmh_environment.sdc`` on the level's final database, with the built tree and
+the level's SPEF at the three corners, and writes each constraint that ran
+with the values it took, under its comment. The port delays count from one
+register clock pin per clock (``-reference_pin``), the one that the sign-off
+command's ``at_mean_arrival`` gives there, so each source's SDCs go with its
+own netlist. ``make check-handoff-sdc`` times each mode with both SDCs in one
+session per level and fails on worst setup or hold slacks 0.5 ps apart at any
+corner, on constraints that the timer writes differently, on a ``source`` of a
+file outside the level's views and on a warning while the delivered SDC is
+read. Its reports are in ``build/checks_handoff_sdc/SOURCE/``.
 
 Clock latency
 -------------
