@@ -81,7 +81,7 @@ signoff:
 	$(MAKE) --no-print-directory handoff || { echo "FAIL handoff of release 1.1"; fail=1; }; \
 	[ $$fail -eq 0 ]
 
-signoff-levels: handoff-pair final-top pin-order eco-top pin-order-eco
+signoff-levels: handoff-pair final-top pin-order-frozen eco-top pin-order-eco
 	@fail=0; for level in $(SIGNOFF_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) || fail=1; \
 	done; [ $$fail -eq 0 ]

@@ -16,7 +16,7 @@ PAIR_CTS_SCRIPTS := $(PAIR_FLOW_DIR)/pre_cts.tcl $(PAIR_FLOW_DIR)/post_cts.tcl
 PAIR_GRT_SCRIPTS := $(PAIR_FLOW_DIR)/pre_global_route.tcl $(PAIR_FLOW_DIR)/post_global_route.tcl
 PAIR_VIEW_SCRIPTS := $(PAIR_FLOW_DIR)/final_views.tcl
 PAIR_LATE_SCRIPTS := $(PAIR_CTS_SCRIPTS) $(PAIR_GRT_SCRIPTS) $(PAIR_VIEW_SCRIPTS)
-PAIR_SCRIPTS := $(PAIR_CONFIG) $(filter-out $(PAIR_LATE_SCRIPTS),$(wildcard $(PAIR_FLOW_DIR)/*.tcl)) $(wildcard $(ROOT)/flow/common/*.tcl)
+PAIR_SCRIPTS := $(PAIR_CONFIG) $(filter-out $(PAIR_LATE_SCRIPTS),$(wildcard $(PAIR_FLOW_DIR)/*.tcl)) $(filter-out %/handoff_%.tcl,$(wildcard $(ROOT)/flow/common/*.tcl))
 
 KIT_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_NAME := RM_IHPSG13_2P_512x32_c2_bm_bist

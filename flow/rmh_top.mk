@@ -54,7 +54,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(wildcard $(dir $(TOP_SDC))*.sdc)
 
 TOP_LATE_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,pre_cts.tcl post_cts.tcl pre_global_route.tcl post_global_route.tcl)
 TOP_PLACE_SCRIPTS := $(TOP_SCRIPTS)/config.mk $(TOP_SCRIPTS)/pin_order.csv $(filter-out $(TOP_LATE_SCRIPTS),$(wildcard $(TOP_SCRIPTS)/*.tcl)) \
-  $(wildcard $(ROOT)/flow/common/*.tcl)
+  $(filter-out %/handoff_%.tcl,$(wildcard $(ROOT)/flow/common/*.tcl))
 
 floorplan-top: $(TOP_RESULTS)/1_2_yosys.v
 	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
