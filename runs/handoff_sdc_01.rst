@@ -149,8 +149,8 @@ What was not run
   stops on the missing ``final.gds``.
 - The sign-off command on the delivered SDCs (its ``sdc`` and ``exceptions``
   checks on the written files), and ``make signoff``.
-- An integrator's own timer. The check's session is the project's
-  ``laypnr``; only the read in stock OpenSTA above is a second tool.
+- An integrator's own timer. The check's session is the router's own
+  timer; only the read in stock OpenSTA above is a second tool.
 - The Liberty views still come from the project's SDC without its driving
   cells (``sdc_views``), as before; they are not affected.
 

@@ -3,8 +3,6 @@
 # group, x, y (lower left, um), orientation. Its group is the part of the
 # name between spare_ and the next underscore.
 #
-#   SPARE_DB=6_final.odb SPARE_CSV=spare_cells.csv laypnr -exit spare_list.tcl
-#
 # The list is written only if each spare is as spare_cells.tcl leaves it:
 # placed, every input on a net that a spare tie cell of its own group drives
 # and nothing else loads, no output connected, and no scan flop on a chain.

@@ -2,8 +2,6 @@
 # database: the spares are placed, tied and legalized as the integrator's
 # session will do it, and the trial fails if any old cell moved or went,
 # other than the fill under the spares. Nothing is routed or timed.
-#
-#   TRIAL_DB=copy.odb TRIAL_DEF=out.def laypnr -exit top_trial.tcl
 foreach name {TRIAL_DB TRIAL_DEF} {
   if {![info exists ::env($name)]} {
     error "top_trial.tcl: $name is not set"
