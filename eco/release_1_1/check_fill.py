@@ -1,18 +1,4 @@
 #!/usr/bin/env python3
-"""Only fill where a spare goes may be taken out. Sign-off's frozen placement
-item counts no fill cell, so this compares the start and final DEFs itself:
-every start cell is still there, in the same place and orientation, except
-fill cells that the session lists as taken out, each of which a spare cell
-now overlaps; every new cell is a spare (spare_*) or fill in a gap
-(the refill prefix).
-
-    check_fill.py START.def FINAL.def FILL_REMOVED.txt CELLS.lef [--refill FILLER_R11_]
-        [--patch eco11_]
-
-At the top the netlist change adds cells of its own (--patch), which may
-also stand on fill, and the record there names each cell as 'fill NAME' or
-'swept NAME'; a swept cell is a gate that the change left without load.
-"""
 import argparse
 import re
 import sys
@@ -53,6 +39,8 @@ def sizes(path):
     return found
 
 
+# Sign-off's frozen placement item counts no fill cell, so the start and
+# final DEFs are compared here.
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("start")

@@ -1,16 +1,4 @@
 #!/usr/bin/env python3
-"""Derive release 1.1's netlist change from two syntheses of the top.
-
-Every register input, macro input and output port of the released
-synthesis and of the 1.1 synthesis is simulated over the same patterns,
-with the cones' ends (registers, blocks, ports and ties) given the same
-bits by name in both. The points whose values differ are the change, and
-their cones in the 1.1 netlist are written out as Tcl lists for the layout
-session, which builds them in the routed database and sweeps the gates
-left without load. Patterns can miss a change, so the result is proved
-afterwards by the equivalence checks of sign-off.
-"""
-
 import argparse
 import random
 import re
@@ -149,6 +137,8 @@ class Netlist:
 # Every point is simulated over the same patterns in both netlists, with each
 # cone end given the same bits by name. Patterns come in batches whose ones
 # are rare, even or common, so that a counter at all ones is met often.
+# Patterns can miss a change, so sign-off's equivalence checks prove the
+# result.
 PATTERNS = 3072
 ONE_SHARES = (0.5, 0.97, 0.03)
 

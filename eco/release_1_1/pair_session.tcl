@@ -1,10 +1,3 @@
-# RELEASE 1.1: SPARE CELLS IN THE PARTITION
-# Release 1.0's kit-update ECO database, loaded and timed as eco/session.tcl
-# does, gets the spare-cell groups of SPARES_DATA. Only the fill under them
-# is taken out, every other cell stays locked, and the router lays only the
-# new tie nets (and moves what it must to make way; counted below). The gaps
-# that the spares leave are filled again after routing, under a prefix of
-# their own, so that no new fill takes an old fill cell's name.
 foreach name {SPARES_DATA SPARES_FILL_LIST} {
   if {![info exists ::env($name)]} {
     error "pair_session.tcl: $name is not set"

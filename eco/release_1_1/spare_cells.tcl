@@ -1,51 +1,4 @@
 # SPARE CELLS
-# Groups of spare cells for later metal-only fixes, added to a routed block
-# at either level. The caller gives the group centres and contents; this file
-# holds no place of its own.
-#
-#   source eco/release_1_1/spare_cells.tcl
-#   set result [spare_cells $groups $contents ?-fill_masters {...}? ...]
-#
-# groups    {name x_um y_um} for each group. The name is letters and digits
-#           (no underscore), so that an instance name spare_<group>_<cell>
-#           gives its group back.
-# contents  {kind master count} for each kind of cell in a group, e.g.
-#           {dff sg13g2_sdfrbpq_1 2}. Instance names are spare_<group>_<kind><n>.
-#
-# Options
-#   -fill_masters  names or globs of the fill cells that may be taken out
-#                  (default: every CORE_SPACER master)
-#   -tie_high      tie-high master (default sg13g2_tiehi)
-#   -tie_low       tie-low master (default sg13g2_tielo)
-#   -high_pins     input pins tied high, on any master: resets and sets, so
-#                  that they stay inactive (default RESET_B SET_B)
-#   -max_fanout    inputs on one tie cell at most (default 8, the kit's
-#                  Liberty default_max_fanout)
-#   -reach         farthest a cell may sit from its group's centre, in um,
-#                  along x plus along y (default 40)
-#   -avoid_layers  layers whose old wires the cells should keep from: a site
-#                  under one costs -wire_cost um (default: the second routing
-#                  layer, the first that crosses the cells' pins)
-#   -wire_cost     um of distance that a site under an old wire costs
-#                  (default 2)
-#   -snap          where a group does not fit within reach of its planned
-#                  centre, the centre moves to the nearest place within this
-#                  many um (along x and along y) where it does (default 0:
-#                  the group must fit where it is planned)
-#   -dont_touch_flops  1 sets dont_touch on spare flops too (default 0)
-#
-# Every input of a spare is tied: flops' D and scan inputs and clock low,
-# reset high, logic inputs low. Each group has at least one tie-high and one
-# tie-low cell, more where its inputs exceed the fanout. Outputs stay
-# unconnected. The cells go into the free sites under fill nearest each
-# centre; only the fill that they cover is taken out, and the gaps that this
-# leaves are for the caller's refill after routing. Every other cell is
-# locked while the spares are legalized, and the proc fails if any of them
-# moved.
-#
-# Returns a dict: cells (new instances), nets (new tie nets), fill (names of
-# the fill cells taken out), groups (group name -> its instance names),
-# centres (group name -> the centre used, in um).
 
 namespace eval spare_cells_impl {
   variable spans {}
@@ -430,6 +383,15 @@ proc spare_cells_impl::snap_group {runs_var order cx cy reach snap} {
   return ""
 }
 
+# Groups are {name x_um y_um}, the name letters and digits only, so that an
+# instance name spare_<group>_<kind><n> gives its group back. Contents are
+# {kind master count}. Options and defaults: -fill_masters (every
+# CORE_SPACER), -tie_high sg13g2_tiehi, -tie_low sg13g2_tielo, -high_pins
+# {RESET_B SET_B}, -max_fanout 8, -reach 40 (um from the centre, x plus y),
+# -avoid_layers (the second routing layer), -wire_cost 2 (um a site under an
+# old wire costs), -snap 0 (um a centre may move where a group does not
+# fit), -dont_touch_flops 0.
+# Returns a dict of cells, nets, fill (names taken out), groups and centres.
 proc spare_cells {groups contents args} {
   if {[llength $args] % 2 != 0} {
     error "spare_cells: options go in pairs"

@@ -1,11 +1,3 @@
-# SPARE-CELL LIST
-# Every spare cell of a final database, with its place, as CSV: name, cell,
-# group, x, y (lower left, um), orientation. Its group is the part of the
-# name between spare_ and the next underscore.
-#
-# The list is written only if each spare is as spare_cells.tcl leaves it:
-# placed, every input on a net that a spare tie cell of its own group drives
-# and nothing else loads, no output connected, and no scan flop on a chain.
 foreach name {SPARE_DB SPARE_CSV} {
   if {![info exists ::env($name)]} {
     error "spare_list.tcl: $name is not set"

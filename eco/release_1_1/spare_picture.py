@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""A picture of where the spare cells lie: the die, the macros, the other
-standard cells in grey and each spare cell in red, with a ring and a label
-for each group. OpenROAD's highlighting works only with its window open, so
-this draws an SVG from the DEF and the LEF sizes, which ImageMagick turns
-into a PNG.
-
-    spare_picture.py --def final.def --lef a.lef --lef b.lef --svg out.svg [--width 1000]
-"""
 import argparse
 import re
 from collections import defaultdict

@@ -1,7 +1,3 @@
-# A trial of the top's spare groups on a scratch copy of the top's ECO
-# database: the spares are placed, tied and legalized as the integrator's
-# session will do it, and the trial fails if any old cell moved or went,
-# other than the fill under the spares. Nothing is routed or timed.
 foreach name {TRIAL_DB TRIAL_DEF} {
   if {![info exists ::env($name)]} {
     error "top_trial.tcl: $name is not set"

@@ -1,19 +1,12 @@
-"""A GDS stream that repeats byte for byte from the same database.
-
-The flow's stream (KLayout's def2stream merge) stamps the library and every
-structure with the time of writing, in BGNLIB and each BGNSTR: two streams
-of one database differ there and nowhere else (runs/gds_repeat_01.rst).
-This sets those dates to zero, as KLayout's own writer does with
-gds2_write_timestamps off, and leaves every other byte as it is.
-
-    python3 gds_repeat.py GDS [OUT]      fix the dates, in place unless OUT is given
-    python3 gds_repeat.py --compare A B  what differs, record by record
-"""
 import os
 import struct
 import sys
 import tempfile
 
+# The flow's stream stamps the library (BGNLIB) and each structure (BGNSTR)
+# with the time of writing, and two streams of one database differ nowhere
+# else. Those dates are set to zero, as KLayout's writer does with
+# gds2_write_timestamps off.
 BGNLIB, BGNSTR, STRNAME, ENDLIB = 0x01, 0x05, 0x06, 0x04
 NAMES = {0x00: "HEADER", 0x01: "BGNLIB", 0x02: "LIBNAME", 0x03: "UNITS", 0x04: "ENDLIB", 0x05: "BGNSTR",
          0x06: "STRNAME", 0x07: "ENDSTR", 0x08: "BOUNDARY", 0x09: "PATH", 0x0A: "SREF", 0x0B: "AREF",

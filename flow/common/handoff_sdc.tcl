@@ -1,21 +1,3 @@
-# HAND-OFF CONSTRAINTS
-# One timing session on a level's final database, with the built tree and
-# the level's SPEF at each corner, and a mode of scenes for each SDC.
-#
-# HANDOFF_SDC_TASK=write reads each mode's project SDC and writes the
-# delivered one: every constraint command that ran, in order, with its
-# arguments as the timer took them. Variables, loops and branches are written
-# out, the files that the SDC sources are folded in, and each port delay's
-# reference is the register clock pin that the sign-off's at_mean_arrival
-# chose. Comments go along with the commands that follow them.
-#
-# HANDOFF_SDC_TASK=check reads each mode's delivered SDC and the project's
-# into modes of their own and compares their worst setup and hold slacks at
-# every corner, to 0.5 ps, and the constraints as the timer writes them. It
-# fails on a difference, on a delivered SDC that sources a file outside the
-# level's views, and on one that names an object the design lacks or that the
-# timer reads with an error or warning.
-
 namespace eval ::handoff_sdc {
   variable task $::env(HANDOFF_SDC_TASK)
 
