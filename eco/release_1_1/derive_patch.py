@@ -291,8 +291,8 @@ def main():
         if instance is None:
             raise SystemExit(f'{point}: an output port changed, which the session does not patch')
         owner = point.rsplit('/', 1)[0]
-        targets.append((owner, pin, patch.cells[instance][1][pin]))
-    cells, leaves = cone(patch, [net for _, _, net in targets])
+        targets.append((owner, pin, patch.cells[instance][1][pin], instance))
+    cells, leaves = cone(patch, [net for _, _, net, _ in targets])
 
     def new_net(net):
         return net if net in leaves else args.prefix + net
@@ -310,8 +310,8 @@ def main():
         lines.append(f'  {{{tcl_word(net)} {kind}}}')
     lines.append('}')
     lines.append('set ::patch_targets {')
-    for owner, pin, net in targets:
-        lines.append(f'  {{{tcl_word(owner)} {pin} {tcl_word(new_net(net))}}}')
+    for owner, pin, net, instance in targets:
+        lines.append(f'  {{{tcl_word(owner)} {pin} {tcl_word(new_net(net))} {tcl_word(instance)}}}')
     lines.append('}')
     with open(args.tcl, 'w') as handle:
         handle.write('\n'.join(lines) + '\n')

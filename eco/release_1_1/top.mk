@@ -44,7 +44,7 @@ R11_TOP_FLOW = cd $(R11_TOP_WORK) && $(ORFS) DESIGN_CONFIG=$(TOP_SCRIPTS)/config
   FLOW_COMMON=$(ROOT)/flow/common RMH_TOP_NETLIST=$(TOP_NETLIST) RMH_TOP_SDC=$(TOP_SDC) PAIR_VIEWS=$(R11_TOP_PAIR_VIEWS) \
   PAIR_GDS=$(R11_TOP_PAIR_GDS) RCX_RULES=$(ECO_RULES) LAYER_PARASITICS_FILE=$(ECO_RC)
 R11_TOP_SPARES := $(ROOT)/eco/release_1_1/spares_rmh_top.tcl
-R11_TOP_SCRIPTS := $(ECO_SCRIPTS) $(ROOT)/eco/release_1_1/top_session.tcl $(R11_SPARE_PROC) $(R11_TOP_SPARES)
+R11_TOP_SCRIPTS := $(ECO_SCRIPTS) $(ROOT)/eco/release_1_1/top_session.tcl $(ROOT)/eco/release_1_1/netlist_patch.tcl $(R11_SPARE_PROC) $(R11_TOP_SPARES)
 
 .PHONY: top-1-1
 

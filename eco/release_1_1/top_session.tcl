@@ -39,226 +39,16 @@ foreach inst [$::block getInsts] {
   }
 }
 
-# FUNCTIONAL PATCH
-# The cones of the changed registers come from the 1.1 synthesis. Their ends
-# are the routed nets of the same registers, and each changed register's D
-# pin moves to its new cone. Gates left without load are then swept.
+# NETLIST PATCH
+source [file join [file dirname [info script]] netlist_patch.tcl]
 source $::env(R11_PATCH)
 global_route -start_incremental
-
-proc master {name} {
-  set found [[ord::get_db] findMaster $name]
-  if {$found eq "NULL"} {
-    error "top_session.tcl: no cell $name in the kit"
-  }
-  return $found
-}
-
-set ::new_cells {}
-set nets [dict create]
-proc patch_net {name} {
-  set net [$::block findNet $name]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block $name]
-  }
-  return $net
-}
-
-foreach leaf $::patch_leaves {
-  lassign $leaf name kind
-  set net [$::block findNet $name]
-  if {$net eq "NULL"} {
-    error "top_session.tcl: cone end $name ($kind) is not in the layout"
-  }
-}
-foreach cell $::patch_cells {
-  lassign $cell name master_name connections
-  if {[$::block findInst $name] ne "NULL"} {
-    error "top_session.tcl: $name is in the layout already"
-  }
-  set inst [odb::dbInst_create $::block [master $master_name] $name]
-  foreach {pin net_name} $connections {
-    [$inst findITerm $pin] connect [patch_net $net_name]
-  }
-  lappend ::new_cells $inst
-}
-
-set swept_nets {}
-foreach target $::patch_targets {
-  lassign $target owner pin net_name
-  set owner_net [$::block findNet $owner]
-  if {$owner_net eq "NULL"} {
-    error "top_session.tcl: register output $owner is not in the layout"
-  }
-  set register [[$owner_net getFirstOutput] getInst]
-  set iterm [$register findITerm $pin]
-  lappend swept_nets [$iterm getNet]
-  $iterm disconnect
-  $iterm connect [$::block findNet $net_name]
-}
-
-# Only logic and buffers are swept; registers, macros, ties and the clock
-# tree stay whatever their load.
-set removed {}
-set ::touched_nets {}
-while {[llength $swept_nets] > 0} {
-  set swept_nets [lassign $swept_nets net]
-  if {[$net getBTerms] ne ""} {
-    continue
-  }
-  set driver ""
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } else {
-      incr loads
-    }
-  }
-  if {$loads > 0} {
-    continue
-  }
-  if {$driver eq "" || [[$driver getMaster] isSequential] || [[$driver getMaster] getType] ne "CORE"
-      || [string match "*tie*" [[$driver getMaster] getName]]} {
-    continue
-  }
-  set inputs {}
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs [$iterm getNet]
-    }
-  }
-  lappend removed [$driver getName]
-  odb::dbInst_destroy $driver
-  foreach input $inputs {
-    lappend ::touched_nets [$input getName]
-    lappend swept_nets $input
-  }
-  if {[llength [$net getITerms]] == 0} {
-    odb::dbNet_destroy $net
-  }
-}
+set patch [netlist_patch]
+set ::new_cells [dict get $patch cells]
+set removed [dict get $patch swept]
+set ::touched_nets [dict get $patch touched]
 puts "PATCH: [llength $::new_cells] cells added, [llength $removed] swept"
-
-# PLACEMENT OF NEW CELLS
-# Each new cell starts at the mean of the pins it connects to that are placed
-# already; cells that only meet other new cells wait for a later pass.
-proc pin_centre {iterm} {
-  set inst [$iterm getInst]
-  if {[$inst getPlacementStatus] eq "NONE"} {
-    return {}
-  }
-  lassign [$inst getLocation] x y
-  return [list [expr {$x + [[$inst getMaster] getWidth] / 2}] [expr {$y + [[$inst getMaster] getHeight] / 2}]]
-}
-
-set unplaced $::new_cells
-for {set pass 0} {[llength $unplaced] > 0 && $pass < 50} {incr pass} {
-  set waiting {}
-  set placed_now {}
-  foreach inst $unplaced {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        if {[$other getInst] eq $inst} {
-          continue
-        }
-        set centre [pin_centre $other]
-        if {$centre ne ""} {
-          incr sum_x [lindex $centre 0]
-          incr sum_y [lindex $centre 1]
-          incr count
-        }
-      }
-    }
-    if {$count == 0} {
-      lappend waiting $inst
-    } else {
-      lappend placed_now $inst [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    }
-  }
-  foreach {inst x y} $placed_now {
-    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
-    $inst setPlacementStatus PLACED
-  }
-  set unplaced $waiting
-}
-if {[llength $unplaced] > 0} {
-  error "top_session.tcl: [llength $unplaced] new cells have no placed neighbour"
-}
-
-# ROOM FOR NEW CELLS
-# Fill goes from the new cells' region, the new cells are legalized with every
-# other cell locked, and each fill cell that no new cell covers is put back
-# under its own name. Only the fill under new cells is then gone, and the
-# gaps left beside them take new fill.
-proc box_of {inst} {
-  lassign [$inst getLocation] x y
-  set master [$inst getMaster]
-  return [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]
-}
-
-proc make_room {cells margin} {
-  set margin [expr {round($margin * $::dbu)}]
-  lassign [box_of [lindex $cells 0]] left bottom right top
-  foreach inst $cells {
-    lassign [box_of $inst] x0 y0 x1 y1
-    set left [expr {min($left, $x0 - $margin)}]
-    set bottom [expr {min($bottom, $y0 - $margin)}]
-    set right [expr {max($right, $x1 + $margin)}]
-    set top [expr {max($top, $y1 + $margin)}]
-  }
-  set fill {}
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-      continue
-    }
-    lassign [box_of $inst] x0 y0 x1 y1
-    if {$x1 > $left && $x0 < $right && $y1 > $bottom && $y0 < $top} {
-      lappend fill [list [$inst getName] [[$inst getMaster] getName] $x0 $y0 [$inst getOrient]]
-      odb::dbInst_destroy $inst
-    }
-  }
-  return $fill
-}
-
-# Fill cells back where no new cell lies, in rows keyed by their bottom edge
-proc restore_fill {fill cells} {
-  set rows [dict create]
-  foreach inst $cells {
-    lassign [box_of $inst] x0 y0 x1 y1
-    dict lappend rows $y0 [list $x0 $x1]
-  }
-  set taken {}
-  foreach entry $fill {
-    lassign $entry name master_name x y orient
-    set width [[master $master_name] getWidth]
-    set covered 0
-    if {[dict exists $rows $y]} {
-      foreach span [dict get $rows $y] {
-        if {[lindex $span 1] > $x && [lindex $span 0] < $x + $width} {
-          set covered 1
-          break
-        }
-      }
-    }
-    if {$covered} {
-      lappend taken $name
-      continue
-    }
-    set inst [odb::dbInst_create $::block [master $master_name] $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
-  return $taken
-}
+place_patch_cells $::new_cells
 
 set targets [dict create]
 foreach inst $::new_cells {
