@@ -274,8 +274,8 @@ Offset       Name         Access Side   Fields
 0x020 + 4N   THRESH_N     RW     core   [9:0] word threshold, reset 384; [21:16]
                                         descriptor threshold, reset 3/4 of DESC_DEPTH
 0x100 + 4N   RX_GOOD_N    RO     core   Good packets received on port N
-0x120 + 4N   RX_CRC_N     RO     core   Packets dropped on CRC
-0x140 + 4N   RX_LEN_N     RO     core   Packets dropped on length
+0x120 + 4N   RX_CRC_N     RO     core   Packets dropped on CRC, stops at 0xFFFFFFFF
+0x140 + 4N   RX_LEN_N     RO     core   Packets dropped on length, stops at 0xFFFFFFFF
 0x160 + 4N   TX_SENT_N    RO     core   Packets sent on port N
 0x180        STALLS       RO     core   Cycles with a valid enabled head and no room,
                                         while not broadcasting and configured
@@ -283,9 +283,12 @@ Offset       Name         Access Side   Fields
 ============ ============ ====== ====== ==================================================
 
 Unused bits read 0 and are ignored on write. Statistics are 32-bit counters in
-the core domain that wrap. They are cleared by a core reset only. ``core
-ready`` is 1 when the core is out of reset and has received its configuration
-after that reset. It also reads 0 after a fabric reset until the reload from
+the core domain. From release 1.1 the error counters RX_CRC_N and RX_LEN_N
+stop at 0xFFFFFFFF, so that a link with many errors never reads as one with
+few. RX_GOOD_N, TX_SENT_N and STALLS wrap, since software takes their
+differences. In release 1.0 every counter wraps. They are cleared by a core
+reset only. ``core ready`` is 1 when the core is out of reset and has
+received its configuration after that reset. It also reads 0 after a fabric reset until the reload from
 the core has completed. ``transfer busy`` is 1 while a crossing transfer is under
 way.
 

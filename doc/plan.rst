@@ -138,6 +138,19 @@ in a free-running input register and raises the counter one edge later. The
 CRC word is never stored, so it takes no credit. A port has room when its
 counter is at least 19, the longest packet without its CRC.
 
+Statistics
+~~~~~~~~~~
+
+The top counts, for each port, good packets, CRC drops, length drops and
+packets sent, and the stalled cycles of the sequencer. The partitions' event
+pulses and the stall are registered on the free branch and counted on the
+next edge, on a clock gated by the registered events (section "Clock gates
+of the top"). From release 1.1 the 16 CRC and length counters stop at all
+ones: an event leaves such a counter unchanged when all its bits are set.
+The good, sent and stall counters wrap, as every counter does in release
+1.0. A core reset clears them all. The change adds no port, register or
+cycle; each error counter's enable gains the AND of its own bits.
+
 Egress framer
 ~~~~~~~~~~~~~
 
@@ -861,6 +874,39 @@ wire capacitance mostly slows the long boundary wires, which have over 1 ns
 left in their shares. The ECO script is tried on a placed database long before
 closure to measure the real cost, and it has its own sign-off configuration
 with the same limits.
+
+Verification
+------------
+
+The sign-off bench (``tb/rmh_tb.sv``) drives the top only at its ports and
+checks it against the reference model (``tb/rmh_ref_model.sv``), which counts
+the statistics as the release under test does. It cannot show the top of a
+32-bit counter: 2^32 events are out of reach in simulation, and the bench
+may not reach inside the design.
+
+Release 1.1's counter bench (``tb/rmh_counter_tb.sv``, ``make
+check-counters``, on the patched copy only) therefore deposits values into
+the counter registers of ``u_statistics`` through hierarchical references.
+While the hub is quiet and away from a clock edge, it forces the whole
+counter vector to its present value with one counter changed and releases
+it at once, so the register keeps the value until its next event. A force
+and release is used because the counters are written by an ``always_ff``,
+which no other process may write. The RTL gains no port, register or test
+hook. The events then come through the real path, as bad and good packets
+from the PCS models, and every count is read over AHB-Lite:
+
+- Both error counters of every port step from 0xFFFFFFFE to 0xFFFFFFFF on
+  an event and stay there after two more, with each event seen at the
+  counter.
+- RX_GOOD and TX_SENT of every port read 0 one event after 0xFFFFFFFF, and
+  STALLS reads the stalled cycles less one after a congestion from
+  0xFFFFFFFF.
+- A core reset clears the saturated counters and the others, and counting
+  starts again from 0.
+
+Two faults, ``tests/faults/error_counter_wraps.patch`` and
+``tests/faults/good_counter_saturates.patch``, edit the release's patch and
+must make this bench fail.
 
 What has been run
 -----------------
