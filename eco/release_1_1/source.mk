@@ -5,14 +5,49 @@ R11 := $(BUILD)/release_1_1
 R11_SRC := $(R11)/src
 R11_PATCHES := $(ROOT)/eco/release_1_1/saturating_counters.patch
 
-.PHONY: source-1-1
+.PHONY: source-1-1 check-counters ci-1-1
 source-1-1: $(R11_SRC)/applied.txt
 
-$(R11_SRC)/applied.txt: $(R11_PATCHES) $(wildcard $(ROOT)/rtl/*) $(wildcard $(ROOT)/tb/*)
+# The copy is made again whenever a patch's text differs from the one that
+# was applied, even with an older time stamp (a patch of the patch, or a
+# copy of the project whose files have new times).
+R11_DIGEST = cd $(ROOT) && sha1sum $(patsubst $(ROOT)/%,%,$(R11_PATCHES))
+R11_STALE := $(shell [ "$$($(R11_DIGEST) 2>&1)" = "$$(cat $(R11_SRC)/applied.txt 2>/dev/null)" ] || echo stale)
+
+.PHONY: r11-stale
+r11-stale:
+
+$(R11_SRC)/applied.txt: $(R11_PATCHES) $(wildcard $(ROOT)/rtl/*) $(wildcard $(ROOT)/tb/*) $(if $(R11_STALE),r11-stale)
 	rm -rf $(R11_SRC)
 	mkdir -p $(R11_SRC)
 	cp -r $(ROOT)/rtl $(ROOT)/tb $(R11_SRC)/
 	for patch in $(R11_PATCHES); do \
 	  patch -s -p1 -d $(R11_SRC) < $$patch || { echo "FAIL $$patch does not apply"; exit 1; }; \
 	done
-	sha1sum $(R11_PATCHES) > $@
+	$(R11_DIGEST) > $@
+
+# COUNTER BENCH
+# The error counters' saturation and the other counters' wrap at their top
+# counts, reached by deposits into the counter registers (tb/rmh_counter_tb.sv),
+# on the 1.1 copy in the simulator. One PASS or FAIL line; exit 1 on failure.
+COUNTERS_BUILD := $(R11)/counters
+COUNTERS_LOG := $(COUNTERS_BUILD)/run.log
+COUNTERS_BENCH := rmh_ref_model.sv rmh_pcs_source.sv rmh_pcs_sink.sv rmh_ahb_master.sv rmh_counter_tb.sv
+COUNTERS_WHAT := RX_CRC and RX_LEN of 8 ports saturate at ffffffff, RX_GOOD, TX_SENT and STALLS wrap, a core reset clears them
+
+check-counters: source-1-1 $(TB_BUILD)/kit_cells.v
+	@mkdir -p $(COUNTERS_BUILD)
+	@{ printf '%s\n' $(TB_BUILD)/kit_cells.v $(TB_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	    $(TB_SRAM)/$(SRAM_NAME).v; \
+	  awk '!seen[$$0]++' $(R11_SRC)/rtl/rmh_port_pair.f $(R11_SRC)/rtl/rmh_top.f | sed 's#^#$(R11_SRC)/#'; \
+	  printf '$(R11_SRC)/tb/%s\n' $(COUNTERS_BENCH); } > $(COUNTERS_BUILD)/files.f
+	@$(call check_simulate,$(COUNTERS_BUILD)/files.f,rmh_counter_tb,+period_ns=$(TB_PERIOD),$(COUNTERS_LOG)); \
+	  status=$$?; \
+	  grep -h '^ERROR' $(COUNTERS_LOG) | head -20; \
+	  if [ $$status -eq 0 ] && grep -q '^COUNTERS PASS' $(COUNTERS_LOG) && ! grep -q '^COUNTERS FAIL' $(COUNTERS_LOG); then \
+	    echo "PASS check-counters: $(COUNTERS_WHAT)"; \
+	  else \
+	    verdict=$$(grep -h '^COUNTERS' $(COUNTERS_LOG) | tail -1); \
+	    echo "FAIL check-counters: $${verdict:-no verdict, exit $$status}, see $(COUNTERS_LOG)"; \
+	    exit 1; \
+	  fi
