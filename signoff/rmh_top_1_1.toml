@@ -1,0 +1,134 @@
+include = "signoff/rmh_top.limits.toml"
+design = "designs/rmh_top_1_1.json"
+
+# Release 1.1: the RTL and bench are the copies under build/release_1_1/src
+# that make source-1-1 patches (saturating error counters). The synthesis
+# and layout parts below are still the ECO's, until the 1.1 layout replaces
+# them.
+[files]
+synth = "build/rmh_top/synth.v"
+def = "build/rmh_top_eco/final.def"
+gds = "build/rmh_top_eco/final.gds"
+
+# CORNERS
+# The kit's corners, extracted with its rules raised 15% on Metal2 to Metal5.
+# The raised copy keeps the rules' file name, so each corner keeps the spread
+# that sign-off gives the kit's rules.
+[[corner]]
+name = "slow_1p08V_125C"
+rcx = "build/eco/kit/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+rcx = "build/eco/kit/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+rcx = "build/eco/kit/IHP_rcx_patterns.rules"
+
+# FROZEN
+# Ports, pin shapes, pin order and outline stay as the frozen layout has
+# them. The clock tree is not frozen here, because the top's own gates are
+# balanced again to the ECO partition's latency. Partition placement is held
+# by the ECO's own check.
+[frozen]
+start = "build/rmh_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# PIN ORDER
+[[rebuilt]]
+committed = "flow/rmh_top/pin_order.csv"
+built = "build/handoff/eco/rmh_top/pin_order.csv"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rmh_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rmh_top_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# The partition's ECO views, GDS and whole sign-off run
+[[macro]]
+name = "rmh_port_pair"
+lef = "build/rmh_port_pair_eco/views/rmh_port_pair.lef"
+gds = "build/rmh_port_pair_eco/final.gds"
+lib = { slow = "build/rmh_port_pair_eco/views/rmh_port_pair_slow.lib", typical = "build/rmh_port_pair_eco/views/rmh_port_pair_typ.lib", fast = "build/rmh_port_pair_eco/views/rmh_port_pair_fast.lib" }
+report = "build/signoff/rmh_port_pair_eco/report.json"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "outside reset pin, asserted and released asynchronously and passed through a two-flop synchronizer of clk_core"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["shift"]
+reason = "in test mode the tester drives both resets straight to the flops, past their synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2"]
+modes = ["func"]
+reason = "the fabric side sees the synchronized core reset through a synchronizer of its own and abandons a transfer under way"
+
+# CONFIGURATION HANDSHAKE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_fabric.request"]
+reason = "request of the configuration transfer, from the fabric to the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_core.acknowledge"]
+reason = "acknowledge of the configuration transfer, from the core to the fabric"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_fabric.hold_*"]
+reason = "holding register without reset, loaded only while the handshake is idle and captured through a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_core.reply_*"]
+reason = "holding register without reset, loaded at the core's capture and taken by the fabric only on the synchronized acknowledge"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register field uses write data bits 10 to 15 or 22 to 31, which are ignored on write, and htrans bit 0 only tells SEQ from NONSEQ, which the slave treats alike"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement"
+
+[power]
+workload = "test=workload"
+
+# RELEASE 1.1 COUNTERS
+# The 1.1 RTL exists only as the release patch, so each fault patch edits
+# that patch. The counter bench, which deposits top counts into the
+# statistics registers, must fail; the sign-off bench cannot reach 2^32.
+[[fault]]
+patch = "tests/faults/error_counter_wraps.patch"
+build = "make source-1-1"
+command = "make check-counters"
+says = "FAIL check-counters: COUNTERS FAIL"
+
+[[fault]]
+patch = "tests/faults/good_counter_saturates.patch"
+build = "make source-1-1"
+command = "make check-counters"
+says = "FAIL check-counters: COUNTERS FAIL"
