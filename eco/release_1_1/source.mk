@@ -53,3 +53,17 @@ check-counters: source-1-1 $(TB_BUILD)/kit_cells.v
 	    echo "FAIL check-counters: $${verdict:-no verdict, exit $$status}, see $(COUNTERS_LOG)"; \
 	    exit 1; \
 	  fi
+
+# CONTINUOUS INTEGRATION
+# Sign-off's function checks on the 1.1 copy and the counter bench. The
+# configuration's corners name the kit update's extraction rules, so those
+# are derived first.
+CI_1_1_JOBS ?= 4
+
+ci-1-1: source-1-1 eco-kit
+	@mkdir -p $(CI_OUT)
+	@fail=0; \
+	( $(call signoff_only,rmh_top_1_1,--only $(FUNCTION_CHECKS) -j $(CI_1_1_JOBS),top_1_1_function) ) || fail=1; \
+	$(MAKE) --no-print-directory check-counters || fail=1; \
+	echo "release 1.1 function checks and counter bench: $$([ $$fail -eq 0 ] && echo PASS || echo FAIL)"; \
+	[ $$fail -eq 0 ]
