@@ -126,6 +126,22 @@ files = ["build/release_1_1/src/tb/rmh_ref_model.sv", "build/release_1_1/src/tb/
 timescale = "1ns/1ps"
 plusargs = ["+seed=1", "+seed=2"]
 
+# RELEASE 1.1 COUNTERS
+# The 1.1 RTL exists only as the release patch, so each fault patch edits
+# that patch. The counter bench, which deposits top counts into the
+# statistics registers, must fail; the sign-off bench cannot reach 2^32.
+[[fault]]
+patch = "tests/faults/error_counter_wraps.patch"
+build = "make source-1-1"
+command = "make check-counters"
+says = "FAIL check-counters: COUNTERS FAIL"
+
+[[fault]]
+patch = "tests/faults/good_counter_saturates.patch"
+build = "make source-1-1"
+command = "make check-counters"
+says = "FAIL check-counters: COUNTERS FAIL"
+
 # REVIEW FIXES
 # Each patch takes out the fix of one serious review finding from the released
 # RTL, which the 1.1 copy is made from again, and the bench must fail.
