@@ -366,3 +366,44 @@ fix out again.
      - The free flops hang below ``u_fabric_free_gate``, held open, as on the
        core clock.
      - Sign-off ``electrical`` and ``clocks`` on the next routed top
+
+Review of release 1.0
+---------------------
+
+The review of release 1.0 found one case. Its fix is a patch for release 1.1
+in eco/release_1_1, and release 1.0 stays as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A simulation whose random start leaves the core reset synchronizer's
+       output at 0 sees no falling edge of the synchronized reset when
+       ``rst_core_n`` falls. The partition's registers behind a closed unit
+       gate then get neither a reset edge nor a clock edge, and keep their
+       start through the whole reset: ``rxN_ready`` stays high in reset, or a
+       framer takes the first header after reset for a word inside a packet.
+       G8 opened only the top's gates during reset. The mutants check met
+       such a start with the sequencer's gate held open (``reset_core``, seed
+       8), but the gate is not the cause: the released RTL fails the same way
+       from 15 of 300 random starts of that run, with or without it. Silicon
+       resets without a clock
+     - minor
+     - Release 1.1: every unit gate of the partition (checker, ingress
+       queue, egress queue and framer of each port) also opens while the
+       partition's synchronized core reset is low
+       (``partition_gates_open_in_reset``). The input gates clock only
+       registers without reset
+     - ``reset_core``, ``reset_fabric``, ``reset_both`` and ``directed`` from
+       random starts. On 1.1 none of 300, 100, 100 and 40 Verilator starts
+       fails, nor 60 in the four-state simulator, and the mutants check's
+       run with no mutant on passes with the gate held open
+       (``gate_held_open_01``). The gate held open is caught by the idle
+       bench as the own test ``make gate-idle``, which plants fault
+       ``sequencer_gate_held_open``
