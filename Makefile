@@ -8,6 +8,7 @@ BUILD := $(ROOT)/build
 include tools/tools.mk
 include model/model.mk
 include tb/bench.mk
+include tb/gate_idle.mk
 include flow/gds.mk
 include flow/rmh_port_pair.mk
 include flow/rmh_top.mk

@@ -983,16 +983,15 @@ Two faults, ``tests/faults/error_counter_wraps.patch`` and
 ``tests/faults/good_counter_saturates.patch``, edit the release's patch and
 must make this bench fail.
 
-In release 1.1 the sign-off bench's first reset holds every clock gate open
-(``scan_en``) for its first edges. From a two-state random start whose
-synchronized core reset is already low, that reset never falls, and a
-simulator that resets flops on the falling edge leaves those behind a closed
-gate as they started, so that ``rxN_ready`` stays high in reset or a
-framer sends words it never received. Release 1.0's bench shows this from
-starts that its runs do not use (Verilator seeds 6 and 36 of 1 to 40), and
-release 1.1's RTL as the mutant check reads it (through Yosys) showed it in
-the run ``reset_fabric`` from that run's own start. The RTL is not at
-fault, since a flop's reset acts on its level.
+In release 1.1 the partition's unit gates also open while the synchronized
+core reset is low, as the top's gates already do. From a two-state random
+start whose synchronizer already holds the reset low, that reset never falls
+in simulation, and a flop behind a closed gate then keeps its start value
+through the whole reset, so that ``rxN_ready`` stays high in reset or a
+framer sends words it never received. Silicon resets on the level and is not
+affected, but every two-state simulation of the released RTL is: 15 of 300
+random starts of the ``reset_core`` run fail in Verilator, and none with the
+fix (run ``gate_held_open_01``).
 
 What has been run
 -----------------

@@ -142,6 +142,15 @@ build = "make source-1-1"
 command = "make check-counters"
 says = "FAIL check-counters: COUNTERS FAIL"
 
+# HELD-OPEN SEQUENCER GATE
+# A gate held open changes no function, so only the idle gate bench, run as
+# an own test on the 1.1 copy, can catch it.
+[[fault]]
+patch = "tests/faults/sequencer_gate_held_open.patch"
+build = "make source-1-1"
+command = "make gate-idle-1-1"
+says = "GATE IDLE FAIL"
+
 # REVIEW FIXES
 # Each patch takes out the fix of one serious review finding from the released
 # RTL, which the 1.1 copy is made from again, and the bench must fail.

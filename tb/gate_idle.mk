@@ -4,16 +4,20 @@
 # edges that each clock gate passes in an idle window, which no port shows, and
 # runs every plusargs entry that the top's sign-off configuration gives it.
 # Included after tb/bench.mk, whose variables and cell file it takes.
-GATE_IDLE_BUILD := $(TB_BUILD)/gate_idle
-GATE_IDLE_FILES := tb/rmh_ref_model.sv tb/rmh_ahb_master.sv tb/rmh_gate_idle_tb.sv
+# GATE_IDLE_SOURCE is the folder that holds rtl/ and tb/: the project's own,
+# or release 1.1's patched copy.
+GATE_IDLE_SOURCE ?= $(ROOT)
+GATE_IDLE_BUILD ?= $(TB_BUILD)/gate_idle
+GATE_IDLE_RTL = $(addprefix $(GATE_IDLE_SOURCE)/,$(TB_RTL))
+GATE_IDLE_FILES = $(addprefix $(GATE_IDLE_SOURCE)/,tb/rmh_ref_model.sv tb/rmh_ahb_master.sv tb/rmh_gate_idle_tb.sv)
 GATE_IDLE_SAYS := GATE IDLE FAIL
 
-$(GATE_IDLE_BUILD)/sim_files.f: $(TB_BUILD)/kit_cells.v rtl/rmh_port_pair.f rtl/rmh_top.f
+$(GATE_IDLE_BUILD)/sim_files.f: $(TB_BUILD)/kit_cells.v $(GATE_IDLE_SOURCE)/rtl/rmh_port_pair.f $(GATE_IDLE_SOURCE)/rtl/rmh_top.f
 	mkdir -p $(GATE_IDLE_BUILD)
 	printf '%s\n' $(TB_BUILD)/kit_cells.v $(TB_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	  $(TB_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(TB_RTL) $(GATE_IDLE_FILES) > $@
+	  $(TB_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(GATE_IDLE_RTL) $(GATE_IDLE_FILES) > $@
 
-$(GATE_IDLE_BUILD)/obj/Vrmh_gate_idle_tb: $(GATE_IDLE_BUILD)/sim_files.f $(TB_RTL) $(GATE_IDLE_FILES)
+$(GATE_IDLE_BUILD)/obj/Vrmh_gate_idle_tb: $(GATE_IDLE_BUILD)/sim_files.f $(GATE_IDLE_RTL) $(GATE_IDLE_FILES)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 	  -DFUNCTIONAL --top-module rmh_gate_idle_tb -Mdir $(GATE_IDLE_BUILD)/obj -j 3 \
 	  -f $(GATE_IDLE_BUILD)/sim_files.f > $(GATE_IDLE_BUILD)/verilate.log 2>&1 \
@@ -23,7 +27,10 @@ $(GATE_IDLE_BUILD)/obj/Vrmh_gate_idle_tb: $(GATE_IDLE_BUILD)/sim_files.f $(TB_RT
 # target with the fixed line GATE_IDLE_SAYS, which the planted fault of the
 # held-open sequencer gate waits for. No echoed command holds that text, and a
 # bench that does not build does not print it, because a crash is no catch.
-.PHONY: gate-idle
+.PHONY: gate-idle gate-idle-1-1
+gate-idle-1-1: source-1-1
+	@$(MAKE) --no-print-directory gate-idle GATE_IDLE_SOURCE=$(R11_SRC) GATE_IDLE_BUILD=$(TB_BUILD)/gate_idle_1_1
+
 gate-idle: $(GATE_IDLE_BUILD)/obj/Vrmh_gate_idle_tb
 	@python3 -c 'import tomllib; [print(p) for b in tomllib.load(open("signoff/rmh_top.toml", "rb"))["extra_bench"] if b["top"] == "rmh_gate_idle_tb" for p in b["plusargs"]]' \
 	  > $(GATE_IDLE_BUILD)/list.txt

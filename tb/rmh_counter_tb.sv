@@ -355,21 +355,14 @@ module rmh_counter_tb;
   endtask
 
   // RESETS
-  // The first reset opens every clock gate for its first edges, as in the
-  // 1.1 bench, so that a two-state random start is cleared too.
   task automatic start_up();
     realtime reset_time;
     #(drive_delay_ns);
-    scan_en = 1'b1;
     rst_core_n = 1'b0;
     rst_fabric_n = 1'b0;
     reset_time = $realtime;
     core_cycles(2);
     checks_armed = 1'b1;
-    repeat (2)
-      @(posedge clk_fabric);
-    #(drive_delay_ns);
-    scan_en = 1'b0;
     #(reset_time + RESET_NS - $realtime);
     leave_clock_edges();
     rst_core_n = 1'b1;

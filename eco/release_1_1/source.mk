@@ -1,11 +1,11 @@
 # RELEASE 1.1 SOURCES
 # Release 1.0's RTL and bench stay as released. Release 1.1 is a copy of both
 # with these patches applied in order: the saturating error counters (RTL and
-# reference model), and the bench's first reset with every clock gate open.
+# reference model), and the partition's unit gates open during reset.
 R11 := $(BUILD)/release_1_1
 R11_SRC := $(R11)/src
 R11_PATCHES := $(ROOT)/eco/release_1_1/saturating_counters.patch
-R11_PATCHES += $(ROOT)/eco/release_1_1/bench_first_reset.patch
+R11_PATCHES += $(ROOT)/eco/release_1_1/partition_gates_open_in_reset.patch
 
 .PHONY: source-1-1 check-counters ci-1-1
 source-1-1: $(R11_SRC)/applied.txt
