@@ -1,11 +1,11 @@
-include = "signoff/rmh_port_pair.limits.toml"
-design = "designs/rmh_port_pair.json"
+include = ["signoff/rmh_port_pair.limits.toml", "signoff/rmh_port_pair_1_1.frozen.toml"]
+design = "designs/rmh_port_pair_1_1.json"
 
-# The RTL and its synthesis are the frozen design's. The layout is release
-# 1.1's: the kit-update ECO of release 1.0 with spare-cell groups added
-# (doc/plan.rst, spare cells; eco/release_1_1/pair.mk).
+# Release 1.1: the RTL is the 1.1 copy, whose unit gates also open in reset.
+# The layout is release 1.0's kit-update ECO with that netlist change and the
+# spare-cell groups.
 [files]
-synth = "build/rmh_port_pair/synth.v"
+synth = "build/rmh_port_pair_1_1/synth.v"
 def = "build/rmh_port_pair_1_1/final.def"
 gds = "build/rmh_port_pair_1_1/final.gds"
 
@@ -27,15 +27,17 @@ rcx = "build/eco/kit/IHP_rcx_patterns.rules"
 
 # FROZEN
 # Held to release 1.0's ECO layout: ports, pin shapes, pin order, outline and
-# the place of every cell. The spares go only where fill stood, and nothing
-# else is removed or moved, so except names nothing. The fill taken out under
-# the spares is not an exception either: the placement item counts no fill
-# cell (with all 415 such fill cells named here, signoff failed each as
-# "frozen.except names that match no change"). That only fill under the
-# spares went is checked by make check-pair-1-1.
+# the place of every cell. The exceptions, written from the ECO's record, are
+# the gates that the netlist change leaves without load. Fill taken out under
+# new cells is not counted by this check, and the project's own fill check
+# holds the layout to the record.
 [frozen]
 start = "build/rmh_port_pair_eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+[[rebuilt]]
+committed = "signoff/rmh_port_pair_1_1.frozen.toml"
+built = "build/rmh_port_pair_1_1/frozen.toml"
 
 # PIN ORDER
 [[rebuilt]]

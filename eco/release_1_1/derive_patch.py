@@ -143,14 +143,20 @@ PATTERNS = 3072
 ONE_SHARES = (0.5, 0.97, 0.03)
 
 
+def stable_name(instance):
+    """A register or gate by its RTL name, without the suffix that synthesis
+    gives a flop for its kind, which changes where its enable does."""
+    return re.sub(r'\$_[A-Z0-9]+_$', '', instance)
+
+
 def end_name(netlist, net):
     """A cone end by a name that both syntheses share."""
     if net not in netlist.driver:
         return f'port {net}' if net in netlist.ports else f'const {net}'
     instance, pin = netlist.driver[net]
     cell = netlist.cells[instance][0]
-    if cell in netlist.sequential and pin in ('Q', 'GCLK'):
-        return f'register {net}'
+    if cell in netlist.sequential:
+        return f'register {stable_name(instance)}/{pin}'
     return f'block {instance}/{pin}'
 
 
@@ -202,12 +208,7 @@ def values(netlist, functions):
     for instance, (cell, connections) in netlist.cells.items():
         if netlist.is_logic(instance):
             continue
-        # A register input is named by the register's output net, which
-        # keeps the RTL name where the register's cell or suffix changes.
-        owner = instance
-        for pin, net in connections.items():
-            if netlist.is_output(cell, pin) and pin in ('Q', 'GCLK'):
-                owner = net
+        owner = stable_name(instance)
         for pin, net in connections.items():
             if not netlist.is_output(cell, pin):
                 points[f'{owner}/{pin}'] = (value(net), instance, pin)
@@ -338,12 +339,17 @@ def main():
         connections = ' '.join(f'{pin} {tcl_word(new_net(net))}' for pin, net in sorted(pins.items()))
         lines.append(f'  {{{tcl_word(args.prefix + instance)} {cell} {{{connections}}}}}')
     lines.append('}')
+    # Each end as the layout can find it: a register's or block's pin, a port,
+    # or a net that the layout keeps under its released name
     lines.append('set ::patch_leaves {')
     for net in sorted(leaves):
-        kind = end_name(patch, net).split()[0]
-        lines.append(f'  {{{tcl_word(net)} {kind}}}')
+        kind, place = end_name(patch, net).split(' ', 1)
+        if kind == 'const':
+            raise SystemExit(f'{net}: a cone ends at a constant, which the session does not tie')
+        instance, pin = place.rsplit('/', 1) if kind in ('register', 'block') else (place, '')
+        lines.append(f'  {{{tcl_word(net)} {kind} {tcl_word(instance)} {tcl_word(pin)}}}')
     for net in sorted(set(reused.values())):
-        lines.append(f'  {{{tcl_word(net)} reused}}')
+        lines.append(f'  {{{tcl_word(net)} reused {tcl_word(net)} {{}}}}')
     lines.append('}')
     lines.append('set ::patch_targets {')
     for owner, pin, net, instance in targets:

@@ -12,7 +12,11 @@ proc patch_master {name} {
   return $found
 }
 
+# The layout's net for each net of the patch: a cone end's, or a new one
 proc patch_net {name} {
+  if {[dict exists $::patch_ends $name]} {
+    return [dict get $::patch_ends $name]
+  }
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $::block $name]
@@ -20,29 +24,66 @@ proc patch_net {name} {
   return $net
 }
 
-# A changed point's cell: the instance of the 1.1 netlist's name where the
-# layout has it (clock gates), else the driver of the register's output net,
-# whose name the registers keep when synthesis renames their cells
+# Registers and gates by their RTL name, without the suffix that synthesis
+# gives a flop for its kind
+proc patch_registers {} {
+  set found [dict create]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isSequential]} {
+      dict set found [regsub {\$_[A-Z0-9]+_$} [$inst getName] ""] $inst
+    }
+  }
+  return $found
+}
+
 proc patch_owner {owner instance} {
   set inst [$::block findInst $instance]
   if {$inst ne "NULL"} {
     return $inst
   }
-  set net [$::block findNet $owner]
-  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
-    error "netlist_patch.tcl: neither $instance nor a driver of $owner is in the layout"
+  if {![dict exists $::patch_register_names $owner]} {
+    error "netlist_patch.tcl: neither $instance nor a register $owner is in the layout"
   }
-  return [[$net getFirstOutput] getInst]
+  return [dict get $::patch_register_names $owner]
+}
+
+proc patch_end {kind instance pin} {
+  switch -- $kind {
+    register {
+      set term [[patch_owner $instance $instance] findITerm $pin]
+    }
+    block {
+      set inst [$::block findInst $instance]
+      set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+    }
+    port {
+      set term [$::block findBTerm $instance]
+    }
+    reused {
+      return [$::block findNet $instance]
+    }
+    default {
+      error "netlist_patch.tcl: cone end of unknown kind $kind"
+    }
+  }
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+    return NULL
+  }
+  return [$term getNet]
 }
 
 # Returns a dict: cells (new instances), swept (names of the gates taken
 # out) and touched (names of the nets that lost a swept load)
 proc netlist_patch {} {
+  set ::patch_register_names [patch_registers]
+  set ::patch_ends [dict create]
   foreach leaf $::patch_leaves {
-    lassign $leaf name kind
-    if {[$::block findNet $name] eq "NULL"} {
-      error "netlist_patch.tcl: cone end $name ($kind) is not in the layout"
+    lassign $leaf name kind instance pin
+    set net [patch_end $kind $instance $pin]
+    if {$net eq "NULL"} {
+      error "netlist_patch.tcl: cone end $name ($kind $instance $pin) is not in the layout"
     }
+    dict set ::patch_ends $name $net
   }
   set cells {}
   foreach cell $::patch_cells {
@@ -63,7 +104,7 @@ proc netlist_patch {} {
     set iterm [[patch_owner $owner $instance] findITerm $pin]
     lappend swept_nets [$iterm getNet]
     $iterm disconnect
-    $iterm connect [$::block findNet $net_name]
+    $iterm connect [patch_net $net_name]
   }
 
   # Only logic and buffers are swept; registers, macros, ties and the clock
@@ -231,3 +272,5 @@ proc restore_fill {fill cells} {
   }
   return $taken
 }
+
+

@@ -12,13 +12,44 @@ R11_PAIR_VIEWS := $(R11_PAIR_WORK)/views
 R11_DIR := $(ROOT)/eco/release_1_1
 R11_SPARE_PROC := $(R11_DIR)/spare_cells.tcl
 R11_PAIR_SPARES := $(R11_DIR)/spares_rmh_port_pair.tcl
-R11_PAIR_SCRIPTS := $(ROOT)/eco/session.tcl $(R11_SPARE_PROC) $(R11_PAIR_SPARES) $(R11_DIR)/pair_session.tcl
+R11_PAIR_SCRIPTS := $(ROOT)/eco/session.tcl $(R11_SPARE_PROC) $(R11_PAIR_SPARES) $(R11_DIR)/pair_session.tcl \
+  $(R11_DIR)/netlist_patch.tcl
 R11_PAIR_FLOW = cd $(R11_PAIR_WORK) && $(ORFS) DESIGN_CONFIG=$(PAIR_CONFIG) WORK_HOME=$(R11_PAIR_WORK) \
   SDC_FILE=$(abspath $(PAIR_SDC)) RCX_RULES=$(ECO_RULES) LAYER_PARASITICS_FILE=$(ECO_RC)
 
-.PHONY: pair-1-1 check-pair-1-1 picture-pair-1-1
+.PHONY: pair-1-1 check-pair-1-1 picture-pair-1-1 synth-pair-1-1
 
-pair-1-1: $(R11_PAIR_VIEWS)/$(PAIR_TOP).lef $(R11_PAIR_WORK)/spare_cells.csv $(R11_PAIR_WORK)/pin_order.csv
+# SYNTHESIS
+# The 1.1 RTL with the released partition's settings and the kit update's
+# don't-use list, since its cells go into the ECO layout
+R11_PAIR_NETLIST := $(R11_PAIR_WORK)/synth.v
+
+synth-pair-1-1: $(R11_PAIR_NETLIST)
+
+$(R11_PAIR_WORK)/synth/rmh_port_pair.f: $(R11_SRC)/applied.txt
+	mkdir -p $(@D)
+	sed -e 's|//.*||' -e '/^ *$$/d' -e 's|^|$(R11_SRC)/|' $(R11_SRC)/rtl/rmh_port_pair.f > $@
+
+$(R11_PAIR_NETLIST): $(R11_PAIR_WORK)/synth/rmh_port_pair.f $(PAIR_SDC) $(ROOT)/tools/synth.tcl $(ECO_KIT)/dont_use.txt
+	rm -rf $(R11_PAIR_WORK)/synth/stages
+	$(call synthesize,$(PAIR_TOP),$<,$(PAIR_SDC),$@,$(R11_PAIR_WORK)/synth/stages,$(PAIR_SLOW_LIBS),$(PAIR_LEFS),$(SRAM_NAME),$(PAIR_PARAMETERS),$$(cat $(ECO_KIT)/dont_use.txt)) \
+	  > $(R11_PAIR_WORK)/synth/synth.log 2>&1 || { tail -20 $(R11_PAIR_WORK)/synth/synth.log; exit 1; }
+	$(call synthesis_summary,$(R11_PAIR_WORK)/synth/synth.log)
+
+# NETLIST CHANGE
+# The points whose function differs between the released synthesis and the
+# 1.1 one, and their cones in the 1.1 netlist, reusing the routed layout's
+# nets of the same function
+R11_PAIR_PATCH := $(R11_PAIR_WORK)/patch/patch.tcl
+
+$(R11_PAIR_PATCH): $(R11_PAIR_NETLIST) $(PAIR_WORK)/synth.v $(ECO_PAIR_WORK)/final.gds $(R11_DIR)/derive_patch.py
+	mkdir -p $(@D)
+	python3 $(R11_DIR)/derive_patch.py --liberty $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --blocks $(SRAM_VIEWS)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib --layout $(ECO_PAIR_RESULTS)/6_final.v \
+	  --released $(PAIR_WORK)/synth.v --changed $(R11_PAIR_NETLIST) --tcl $@ --report $(@D)/patch.rpt
+
+pair-1-1: $(R11_PAIR_VIEWS)/$(PAIR_TOP).lef $(R11_PAIR_WORK)/spare_cells.csv $(R11_PAIR_WORK)/pin_order.csv \
+  $(R11_PAIR_WORK)/frozen.toml
 
 $(R11_PAIR_WORK)/flow_settings.txt: $(PAIR_CONFIG)
 	mkdir -p $(R11_PAIR_WORK)
@@ -28,9 +59,10 @@ $(R11_PAIR_WORK)/flow_settings.txt: $(PAIR_CONFIG)
 # Timed in both modes at the slow and fast corners, with the raised rules,
 # before and after. The session writes the names of the fill cells it took
 # out, which check-pair-1-1 holds the final layout to.
-$(R11_PAIR_RESULTS)/5_route.odb: $(ECO_PAIR_WORK)/final.gds $(ECO_KIT)/dont_use.txt $(R11_PAIR_SCRIPTS) $(R11_PAIR_WORK)/flow_settings.txt
+$(R11_PAIR_RESULTS)/5_route.odb: $(ECO_PAIR_WORK)/final.gds $(ECO_KIT)/dont_use.txt $(R11_PAIR_SCRIPTS) $(R11_PAIR_WORK)/flow_settings.txt \
+  $(R11_PAIR_PATCH)
 	mkdir -p $(R11_PAIR_RESULTS) $(R11_PAIR_REPORTS)
-	SPARES_DATA=$(R11_PAIR_SPARES) SPARES_FILL_LIST=$(R11_PAIR_REPORTS)/fill_removed.txt \
+	SPARES_DATA=$(R11_PAIR_SPARES) SPARES_FILL_LIST=$(R11_PAIR_REPORTS)/fill_removed.txt R11_PATCH=$(R11_PAIR_PATCH) \
 	  $(call eco_session,$(PAIR_SLOW_LIBS),$(PAIR_VIEW_LIBS_fast),$(ECO_PAIR_RESULTS)/6_final.odb,$(PAIR_SDC),$(ROOT)/constraints/$(PAIR_TOP)_shift.sdc,$(R11_PAIR_WORK)/flow_settings.txt,$(R11_PAIR_REPORTS),$@,$(R11_PAIR_REPORTS)/spares.rpt) \
 	  $(PNR_RUN) $(R11_DIR)/pair_session.tcl > $(R11_PAIR_REPORTS)/spares.log 2>&1 || { tail -30 $(R11_PAIR_REPORTS)/spares.log; exit 1; }
 	cat $(R11_PAIR_REPORTS)/spares.rpt
@@ -82,7 +114,7 @@ check-pair-1-1: $(R11_PAIR_WORK)/final.gds
 	tclsh $(ROOT)/eco/check_banned.tcl $(ECO_KIT)/dont_use.txt $(R11_PAIR_RESULTS)/6_final.v
 	tclsh $(ROOT)/eco/check_macros.tcl $(ECO_PAIR_WORK)/final.def $(R11_PAIR_WORK)/final.def $(ECO_SRAM_LEF)
 	python3 $(R11_DIR)/check_fill.py $(ECO_PAIR_WORK)/final.def $(R11_PAIR_WORK)/final.def \
-	  $(R11_PAIR_REPORTS)/fill_removed.txt $(KIT_DIR)/lef/sg13g2_stdcell.lef
+	  $(R11_PAIR_REPORTS)/fill_removed.txt $(KIT_DIR)/lef/sg13g2_stdcell.lef --patch eco11_
 
 # PICTURE
 # The final layout with the spare cells picked out
@@ -109,3 +141,13 @@ trial-top-1-1: $(ECO_TOP_WORK)/final.gds $(R11_SPARE_PROC) $(R11_DIR)/spares_rmh
 	  --lef $(ECO_PAIR_VIEWS)/$(PAIR_TOP).lef --svg $(R11_TOP_TRIAL)/spares.svg \
 	  --title "rmh_top ECO database, trial of the 1.1 spare groups: placed, tied, legalized"
 	convert $(R11_TOP_TRIAL)/spares.svg $(R11_TOP_TRIAL)/spares.png
+
+# FROZEN CHECK
+# The gates that the netlist change sweeps, as exceptions of the frozen
+# placement. Sign-off compares the committed list with this one.
+$(R11_PAIR_WORK)/frozen.toml: $(R11_PAIR_RESULTS)/5_route.odb $(R11_DIR)/frozen_except.py
+	python3 $(R11_DIR)/frozen_except.py $(R11_PAIR_REPORTS)/fill_removed.txt $@
+
+.PHONY: frozen-except-pair-1-1
+frozen-except-pair-1-1: $(R11_PAIR_WORK)/frozen.toml
+	cp $< $(ROOT)/signoff/rmh_port_pair_1_1.frozen.toml

@@ -1,4 +1,4 @@
-foreach name {SPARES_DATA SPARES_FILL_LIST} {
+foreach name {SPARES_DATA SPARES_FILL_LIST R11_PATCH} {
   if {![info exists ::env($name)]} {
     error "pair_session.tcl: $name is not set"
   }
@@ -47,8 +47,59 @@ extract "1.0 ECO, raised rules"
 set places [snapshot]
 set wires_before [wire_signatures]
 
-# SPARES
+# NETLIST PATCH
+# The 1.1 RTL opens the eight unit gates while the synchronized reset is low.
+# The points that differ between the released and the 1.1 synthesis must be
+# exactly those gates' enables; each then gets one gate beside it that ORs
+# its enable with the inverted reset, and the reset pin gets one buffer for
+# the eight new loads. Sign-off proves the result equal to the 1.1 synthesis.
 global_route -start_incremental
+source [file join $here netlist_patch.tcl]
+source $::env(R11_PATCH)
+set ::patch_register_names [patch_registers]
+set swept {}
+set patch_cells {}
+set reset_net [[$::block findBTerm rst_core_n] getNet]
+set reset_buffer [odb::dbInst_create $::block [patch_master sg13g2_buf_4] eco11_reset_gates_buffer]
+set reset_copy [odb::dbNet_create $::block eco11_reset_gates]
+[$reset_buffer findITerm A] connect $reset_net
+[$reset_buffer findITerm X] connect $reset_copy
+lappend patch_cells $reset_buffer
+foreach target $::patch_targets {
+  lassign $target owner pin net_name instance
+  set gate [patch_owner $owner $instance]
+  if {$pin ne "GATE" || [[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+    error "pair_session.tcl: $owner/$pin changed, and only unit gate enables may"
+  }
+  set enable_pin [$gate findITerm GATE]
+  set enable [$enable_pin getNet]
+  set name [string map {. _} [regsub {\.u_cell$} [$gate getName] ""]]
+  set opener [odb::dbInst_create $::block [patch_master sg13g2_nand2b_1] eco11_${name}_open_in_reset]
+  set opened [odb::dbNet_create $::block eco11_${name}_enable]
+  [$opener findITerm A_N] connect $enable
+  [$opener findITerm B] connect $reset_copy
+  [$opener findITerm Y] connect $opened
+  $enable_pin disconnect
+  $enable_pin connect $opened
+  lassign [$gate getLocation] x y
+  $opener setLocation $x $y
+  $opener setOrient [$gate getOrient]
+  $opener setPlacementStatus PLACED
+  lappend patch_cells $opener
+}
+set box [[$::block findBTerm rst_core_n] getBBox]
+set core [$::block getCoreArea]
+$reset_buffer setLocation [expr {min([$box xMin], [$core xMax] - [[$reset_buffer getMaster] getWidth])}] \
+  [expr {[$box yMin] - [$box yMin] % [[$reset_buffer getMaster] getHeight]}]
+$reset_buffer setPlacementStatus PLACED
+set patch_fill [make_room $patch_cells 120]
+global_connect
+legalize $places
+set patch_fill_taken [restore_fill $patch_fill $patch_cells]
+set patch_nets [destroy_wires $places]
+puts "PATCH: [llength $patch_cells] cells added, [llength $swept] swept, [llength $patch_fill_taken] fill cells under them, $patch_nets nets to route again"
+
+# SPARES
 set spares [spare_cells $spare_groups $spare_contents {*}$spare_options]
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
@@ -67,13 +118,13 @@ puts "LIMITS: [limit_violations] pins over their slew, capacitance or fanout lim
 # FIGURES
 # Old cells: none may have moved, and only the fill under the spares may be
 # gone. Nets: the new tie nets, and any old net whose wires the router moved.
-set removed_fill [dict get $spares fill]
+set removed_fill [concat [dict get $spares fill] $patch_fill_taken]
 set gone {}
 set longest 0
 dict for {name entry} $places {
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
-    if {$name ni $removed_fill} {
+    if {$name ni $removed_fill && $name ni $swept} {
       lappend gone $name
     }
     continue
@@ -98,10 +149,17 @@ foreach name $new_nets {
 }
 
 set file [open $::env(SPARES_FILL_LIST) w]
-puts $file [join $removed_fill "\n"]
+foreach name [lsort $removed_fill] {
+  puts $file "fill $name"
+}
+foreach name [lsort $swept] {
+  puts $file "swept $name"
+}
 close $file
 
-set lines [list "Spare cells on $::env(ECO_DB)"]
+set lines [list "Release 1.1 on $::env(ECO_DB)"]
+lappend lines [format "netlist change: %d cells added, %d swept, %d fill cells taken out under them, %d nets laid again" \
+                 [llength $patch_cells] [llength $swept] [llength $patch_fill_taken] $patch_nets]
 lappend lines [format "spare groups %d, spare cells %d (ties included), tie nets %d" \
                  [llength $spare_groups] [llength [dict get $spares cells]] [llength $new_nets]]
 dict for {group centre} [dict get $spares centres] {
@@ -109,7 +167,7 @@ dict for {group centre} [dict get $spares centres] {
 }
 lappend lines [format "fill cells: %d before, %d taken out under the spares, %d new in the gaps (%s*), %d after" \
                  $start_fill [llength $removed_fill] $refilled $refill_prefix [fill_count]]
-lappend lines [format "old cells moved: longest move %.3f um; old cells gone other than that fill: %d" \
+lappend lines [format "old cells moved: longest move %.3f um; old cells gone other than that fill and the swept gates: %d" \
                  [expr {$longest / double($::dbu)}] [llength $gone]]
 lappend lines [format "nets routed: %d new tie nets (%d left unrouted); %d old nets whose wires the router changed" \
                  [llength $new_nets] [llength $unrouted] [llength $rerouted]]

@@ -27,9 +27,10 @@ $(R11_TOP_NETLIST): $(R11_TOP_WORK)/synth/rmh_top.f $(TOP_SDC) $(TOP_PAIR_LEF) $
 R11_PATCH := $(R11_TOP_WORK)/patch/patch.tcl
 R11_PATCH_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-$(R11_PATCH): $(R11_TOP_NETLIST) $(TOP_NETLIST) $(ROOT)/eco/release_1_1/derive_patch.py
+$(R11_PATCH): $(R11_TOP_NETLIST) $(TOP_NETLIST) $(ECO_TOP_WORK)/final.gds $(ROOT)/eco/release_1_1/derive_patch.py
 	mkdir -p $(@D)
 	python3 $(ROOT)/eco/release_1_1/derive_patch.py --liberty $(R11_PATCH_LIBS) --blocks $(TOP_PAIR_VIEWS)/$(PAIR_TOP)_slow.lib \
+	  --layout $(ECO_TOP_RESULTS)/6_final.v \
 	  --released $(TOP_NETLIST) --changed $(R11_TOP_NETLIST) --tcl $@ --report $(@D)/patch.rpt
 
 # LAYOUT
