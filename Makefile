@@ -25,9 +25,10 @@ help:
 	@echo "make model | bench | bench-quick RUN=... | sim-four-state | place-pair | equiv-pair | place-top | ci"
 
 # CONTINUOUS INTEGRATION
-# Sign-off's function checks at both levels, the partition flow through
-# placement with its own checks, equivalence of the placed netlist, and the
-# early sign-off of each level's constraints.
+# Sign-off's function checks at both levels of both releases with release
+# 1.1's counter bench, the partition flow through placement with its own
+# checks, equivalence of the placed netlist, and the early sign-off of each
+# level's constraints.
 CI_OUT := $(BUILD)/ci
 SIGNOFF := signoff
 comma := ,
@@ -45,11 +46,13 @@ ci: ci-function ci-layout ci-early
 
 ci-function:
 	@mkdir -p $(CI_OUT)
-	@( $(call signoff_only,rmh_top,--only $(FUNCTION_CHECKS) -j 4,top_function) ) & top=$$!; \
-	( $(call signoff_only,rmh_port_pair,--only $(FUNCTION_CHECKS) -j 4,pair_function) ) & pair=$$!; \
-	wait $$top; top_status=$$?; wait $$pair; pair_status=$$?; \
-	echo "function checks: top $$top_status, partition $$pair_status"; \
-	[ $$top_status -eq 0 ] && [ $$pair_status -eq 0 ]
+	@( $(call signoff_only,rmh_top,--only $(FUNCTION_CHECKS) -j 3,top_function) ) & top=$$!; \
+	( $(call signoff_only,rmh_port_pair,--only $(FUNCTION_CHECKS) -j 3,pair_function) ) & pair=$$!; \
+	$(MAKE) --no-print-directory ci-1-1 CI_1_1_JOBS=3 > $(CI_OUT)/release_1_1.log 2>&1 & release=$$!; \
+	wait $$top; top_status=$$?; wait $$pair; pair_status=$$?; wait $$release; release_status=$$?; \
+	tail -3 $(CI_OUT)/release_1_1.log; \
+	echo "function checks: top $$top_status, partition $$pair_status, release 1.1 $$release_status"; \
+	[ $$top_status -eq 0 ] && [ $$pair_status -eq 0 ] && [ $$release_status -eq 0 ]
 
 ci-layout: place-pair equiv-pair
 

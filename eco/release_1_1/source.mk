@@ -55,7 +55,8 @@ check-counters: source-1-1 $(TB_BUILD)/kit_cells.v
 	  fi
 
 # CONTINUOUS INTEGRATION
-# Sign-off's function checks on the 1.1 copy and the counter bench. The
+# Sign-off's function checks at both levels of the 1.1 copy, and the counter
+# bench. The
 # configuration's corners name the kit update's extraction rules, so those
 # are derived first.
 CI_1_1_JOBS ?= 4
@@ -63,7 +64,9 @@ CI_1_1_JOBS ?= 4
 ci-1-1: source-1-1 eco-kit
 	@mkdir -p $(CI_OUT)
 	@fail=0; \
-	( $(call signoff_only,rmh_top_1_1,--only $(FUNCTION_CHECKS) -j $(CI_1_1_JOBS),top_1_1_function) ) || fail=1; \
+	( $(call signoff_only,rmh_top_1_1,--only $(FUNCTION_CHECKS) -j $(CI_1_1_JOBS),top_1_1_function) ) & top=$$!; \
+	( $(call signoff_only,rmh_port_pair_1_1,--only $(FUNCTION_CHECKS) -j $(CI_1_1_JOBS),pair_1_1_function) ) & pair=$$!; \
+	wait $$top || fail=1; wait $$pair || fail=1; \
 	$(MAKE) --no-print-directory check-counters || fail=1; \
 	echo "release 1.1 function checks and counter bench: $$([ $$fail -eq 0 ] && echo PASS || echo FAIL)"; \
 	[ $$fail -eq 0 ]
