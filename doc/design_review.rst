@@ -370,8 +370,9 @@ fix out again.
 Review of release 1.0
 ---------------------
 
-The review of release 1.0 found one case. Its fix is a patch for release 1.1
-in eco/release_1_1, and release 1.0 stays as released.
+The review of release 1.0 found four cases. The RTL fix is a patch for
+release 1.1 in eco/release_1_1, and release 1.0's RTL stays as released. The
+other fixes are in the flow and serve both releases.
 
 .. list-table::
    :header-rows: 1
@@ -405,5 +406,32 @@ in eco/release_1_1, and release 1.0 stays as released.
        fails, nor 60 in the four-state simulator, and the mutants check's
        run with no mutant on passes with the gate held open
        (``gate_held_open_01``). The gate held open is caught by the idle
-       bench as the own test ``make gate-idle``, which plants fault
-       ``sequencer_gate_held_open``
+       bench as the own test ``make gate-idle-1-1``, and the 1.1 top's
+       sign-off configuration plants fault ``sequencer_gate_held_open``
+   * - V2
+     - The hand-off SDC of each level sources the sign-off command's helper
+       file, which an integrator does not have, so the delivered constraints
+       do not load outside this machine
+     - minor
+     - Each level's delivered SDC per mode is written from its final database
+       with every constraint as the timer took it, the port delays'
+       references resolved to register clock pins and no ``source``
+     - ``make check-handoff-sdc`` (equal worst slacks in one session, every
+       mode and corner) and ``make check-handoff-cases``, which fails on a
+       delivered SDC with an outside ``source`` (``handoff_sdc_01``)
+   * - V3
+     - Two GDS streams of one database differ, so a hand-off's GDS cannot be
+       compared by checksum and the top's levels check depends on the order
+       in which the partition and the top are built
+     - minor
+     - The stream's writing dates, its only varying bytes, are set to zero
+       after every GDS step
+     - Equal checksums from separate builds of one database at both levels
+       (``gds_repeat_01``)
+   * - V4
+     - The kit-update ECO's legalization moved old cells up to 85 um
+     - minor
+     - Release 1.1's sessions lock every old cell and take out only the fill
+       under new cells, so no old cell moves
+     - Sign-off ``frozen`` with ``placement`` kept, and the own fill check
+       of each level (``check-pair-1-1``, ``check-top-1-1``)
