@@ -121,7 +121,7 @@ check-pair-1-1: $(R11_PAIR_WORK)/final.gds
 picture-pair-1-1: $(R11_PAIR_WORK)/final.gds $(R11_DIR)/spare_picture.py
 	python3 $(R11_DIR)/spare_picture.py --def $(R11_PAIR_WORK)/final.def --lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
 	  --lef $(ECO_SRAM_LEF) --svg $(R11_PAIR_WORK)/final_spares.svg --title "rmh_port_pair release 1.1: spare cells in red"
-	convert $(R11_PAIR_WORK)/final_spares.svg $(R11_PAIR_WORK)/final_spares.png
+	convert $(R11_PAIR_WORK)/final_spares.svg -colors 48 PNG8:$(ROOT)/runs/rmh_port_pair_1_1_spares.png
 
 # TRIAL OF THE TOP'S CALL
 # The top's spare groups are added in the integrator's session of the top.

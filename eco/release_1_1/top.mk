@@ -100,7 +100,7 @@ R11_LAYOUT_VARS = CHECKS_OUT=$(BUILD)/checks_layout_1_1 CHECKS_PAIR_WORK=$(R11_P
   FIGURES_PAIR_NETLIST=$(PAIR_RESULTS)/1_2_yosys.v \
   FLAT_PAIR_SIGNOFF=$(BUILD)/signoff/rmh_port_pair_1_1 FLAT_TOP_SIGNOFF=$(BUILD)/signoff/rmh_top_1_1
 
-.PHONY: signoff-checks-1-1 check-top-1-1
+.PHONY: signoff-checks-1-1 check-top-1-1 picture-top-1-1 picture-spares-top-1-1
 
 signoff-checks-1-1: source-1-1
 	@fail=0; for check in $(PROJECT_CHECKS); do \
@@ -130,3 +130,9 @@ picture-top-1-1: $(R11_TOP_WORK)/final.gds $(R11_TOP_WORK)/spare_cells.csv
 	  PLATFORM_DIR=$(TOP_KIT) PAIR_VIEWS=$(R11_TOP_PAIR_VIEWS) \
 	  openroad -exit -no_splash $(TOP_SCRIPTS)/picture.tcl
 	convert $(R11_TOP_WORK)/final.png -colors 48 PNG8:$(ROOT)/runs/rmh_top_1_1_final.png
+
+# The final layout with the spare cells picked out
+picture-spares-top-1-1: $(R11_TOP_WORK)/final.gds $(R11_DIR)/spare_picture.py
+	python3 $(R11_DIR)/spare_picture.py --def $(R11_TOP_WORK)/final.def --lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+	  --lef $(R11_PAIR_VIEWS)/$(PAIR_TOP).lef --svg $(R11_TOP_WORK)/final_spares.svg --title "rmh_top release 1.1: spare cells in red"
+	convert $(R11_TOP_WORK)/final_spares.svg -colors 48 PNG8:$(ROOT)/runs/rmh_top_1_1_spares.png
