@@ -15,6 +15,22 @@ rmh_port_pair,setup_slack_ns,0.64858
 rmh_port_pair,synth_cells,12308
 rmh_port_pair,timed_endpoints,12916
 rmh_port_pair,wire_length_um,830111
+rmh_port_pair_1_1,bench_idle_end_ns,27752
+rmh_port_pair_1_1,bench_idle_start_ns,2342
+rmh_port_pair_1_1,bench_tx_cycles_per_packet,20
+rmh_port_pair_1_1,bench_wake_transit_cycles,12
+rmh_port_pair_1_1,cell_area_um2,347084
+rmh_port_pair_1_1,core_area_um2,485425
+rmh_port_pair_1_1,die_area_um2,1.1332e+06
+rmh_port_pair_1_1,excepted_endpoints,0
+rmh_port_pair_1_1,exceptions,2
+rmh_port_pair_1_1,hold_slack_ns,0.10195
+rmh_port_pair_1_1,period_ns,8.47
+rmh_port_pair_1_1,power_mw,32.2472
+rmh_port_pair_1_1,setup_slack_ns,0.411463
+rmh_port_pair_1_1,synth_cells,10937
+rmh_port_pair_1_1,timed_endpoints,12916
+rmh_port_pair_1_1,wire_length_um,907185
 rmh_port_pair_eco,bench_idle_end_ns,27752
 rmh_port_pair_eco,bench_idle_start_ns,2342
 rmh_port_pair_eco,bench_tx_cycles_per_packet,20
