@@ -320,7 +320,10 @@ SRAM clock and its control state. The registers that must run freely (the
 registers) hang below gates of the same cell that are held open, so every
 branch has the same depth and cell. ``scan_en`` opens every gate. The top
 uses the same scheme for its sequencer, credit, statistics and configuration
-units, and for its free-running boundary registers and synchronizers.
+units, and for its free-running boundary registers and synchronizers. From
+release 1.1 each unit gate also opens while the partition's synchronized
+core reset is low, as the top's gates do, so that a simulation that starts
+in reset clears the registers behind it (see Verification).
 
 ================================== ============ ================================
 Segment                            Slow corner  Note
