@@ -183,14 +183,14 @@ patterns are delivered with the block.
 Hand-off views
 --------------
 
-The ECO database is the one to integrate. ``make handoff-eco`` writes its
-views from the ECO databases of both levels (``6_final.odb`` in
-``build/rmh_port_pair_eco`` and ``build/rmh_top_eco``, or
-``HANDOFF_ECO_PAIR_DB`` and ``HANDOFF_ECO_TOP_DB``) into
-``build/handoff/eco/LEVEL/``, and ``make handoff`` writes the frozen design's
+Release 1.1 is the one to integrate. ``make handoff`` writes its views from
+the 1.1 databases of both levels (``6_final.odb`` in
+``build/rmh_port_pair_1_1`` and ``build/rmh_top_1_1``) into
+``build/handoff/release_1_1/LEVEL/``. Release 1.0's views stay buildable:
+``make handoff-eco`` writes the kit-update ECO's into
+``build/handoff/eco/LEVEL/`` and ``make handoff-frozen`` the frozen design's
 into ``build/handoff/frozen/LEVEL/``. Each database needs its DEF and GDS
-beside it. ``make signoff`` builds both sets after the sign-off runs, and
-each set takes about 12 s.
+beside it. ``make signoff`` builds all three sets after the sign-off runs.
 
 ================== ============================ ===============================================
 View               File                         How it is made
@@ -208,7 +208,12 @@ SPEF               ``LEVEL_slow.spef`` and so   OpenRCX, one extraction a corner
 SDC                ``sdc/LEVEL_func.sdc``,      The committed constraints as the timer read
                    ``sdc/LEVEL_shift.sdc``      them on the database, standalone (below)
 Pin order          ``pin_order.csv``            ``flow/common/pin_order.py`` on the routed DEF
+Spare cells        ``spare_cells.csv``          ``eco/release_1_1/spare_list.tcl`` on the final
+                                                database, release 1.1 only
 ================== ============================ ===============================================
+
+Every GDS is written with its dates set to zero, so that the same database
+gives the same bytes and a view can be compared by checksum.
 
 The netlist of ``rmh_top`` instantiates ``rmh_port_pair`` four times, and the
 partition's SPEF serves each instance. The top's Liberty reads the
@@ -338,3 +343,31 @@ Keep-outs
   rail pins at the south corners reach 0.22 um below the die.
 - The Metal1 rail ends on the west and east edges are supply pins. Chip rows
   or Metal1 wires there must keep the Metal1 spacing from them.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 is release 1.0's kit-update ECO with one function changed, a
+reset fix and spare cells. Ports, pins, pin order, outline, register
+offsets, latency, throughput, clocks and modes are as in 1.0, and the
+abstracts have the same size and pins.
+
+- RX_CRC_N and RX_LEN_N stop at 0xFFFFFFFF instead of wrapping. RX_GOOD_N,
+  TX_SENT_N and STALLS still wrap, and a core reset still clears every
+  counter (Dochart-RMH interface note, register map).
+- The partition's eight unit gates also open while the synchronized core
+  reset is low, as the top's gates already did. This changes nothing in
+  silicon, where the flops reset on the level. A two-state simulation of
+  release 1.0 from a random start can leave registers behind a closed gate
+  uncleared through the whole reset, and release 1.1 cannot.
+- Spare-cell groups sit in each partition's logic band (16 groups of 16
+  cells) and in the top's south cluster and centre column (13 groups of 17).
+  A group holds two scan flops with reset, two each of NAND2, NOR2 and
+  inverter, a MUX2, an AND-OR (``sg13g2_a21o_1``), an XNOR2, one tie-high and
+  four tie-low cells, and at the top a ``sg13g2_buf_4``. Every input is
+  tied (flops' clock, data and scan pins low, reset high), every output is
+  open, and no spare flop is on a scan chain. ``spare_cells.csv`` in each
+  level's hand-off folder lists every spare cell with its group, lower-left
+  corner in um and orientation, so a metal-only fix can name its cells.
+- Each delivered SDC stands alone (see "Corners and modes"), and each GDS
+  repeats byte for byte from its database.
