@@ -146,7 +146,7 @@ ONE_SHARES = (0.5, 0.97, 0.03)
 def stable_name(instance):
     """A register or gate by its RTL name, without the suffix that synthesis
     gives a flop for its kind, which changes where its enable does."""
-    return re.sub(r'\$_[A-Z0-9]+_$', '', instance)
+    return re.sub(r'\$_[A-Z0-9_]+_$', '', instance)
 
 
 def end_name(netlist, net):

@@ -30,7 +30,7 @@ proc patch_registers {} {
   set found [dict create]
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] isSequential]} {
-      dict set found [regsub {\$_[A-Z0-9]+_$} [$inst getName] ""] $inst
+      dict set found [regsub {\$_[A-Z0-9_]+_$} [$inst getName] ""] $inst
     }
   }
   return $found
