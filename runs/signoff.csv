@@ -64,6 +64,23 @@ rmh_top,setup_slack_ns,1.06518
 rmh_top,synth_cells,8979
 rmh_top,timed_endpoints,14053
 rmh_top,wire_length_um,1.00509e+06
+rmh_top_1_1,bench_idle_end_ns,27752
+rmh_top_1_1,bench_idle_start_ns,2342
+rmh_top_1_1,bench_tx_cycles_per_packet,20
+rmh_top_1_1,bench_wake_transit_cycles,12
+rmh_top_1_1,cell_area_um2,268678
+rmh_top_1_1,core_area_um2,5.92857e+06
+rmh_top_1_1,die_area_um2,5.92857e+06
+rmh_top_1_1,excepted_endpoints,5558
+rmh_top_1_1,exceptions,16
+rmh_top_1_1,hold_slack_ns,0.057119
+rmh_top_1_1,max_delays_ns,8.47
+rmh_top_1_1,period_ns,8.47
+rmh_top_1_1,power_mw,136.534
+rmh_top_1_1,setup_slack_ns,0.319217
+rmh_top_1_1,synth_cells,9656
+rmh_top_1_1,timed_endpoints,14053
+rmh_top_1_1,wire_length_um,1.08118e+06
 rmh_top_eco,bench_idle_end_ns,27752
 rmh_top_eco,bench_idle_start_ns,2342
 rmh_top_eco,bench_tx_cycles_per_packet,20
