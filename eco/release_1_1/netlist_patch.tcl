@@ -25,12 +25,12 @@ proc patch_net {name} {
 }
 
 # Registers and gates by their RTL name, without the suffix that synthesis
-# gives a flop for its kind
+# gives a flop for its kind and without the layout's escapes of brackets
 proc patch_registers {} {
   set found [dict create]
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] isSequential]} {
-      dict set found [regsub {\$_[A-Z0-9_]+_$} [$inst getName] ""] $inst
+      dict set found [regsub {\$_[A-Z0-9_]+_$} [string map {\\ ""} [$inst getName]] ""] $inst
     }
   }
   return $found
