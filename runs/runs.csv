@@ -61,3 +61,9 @@ eco_pair_signoff_02,ECO sign-off (extracted; SIGNOFF PASS),0.445,0.000,0.102,-,0
 eco_top_02,ECO detailed route on top_route_08,0.684,0.000,0.050,-,0,255199
 eco_top_signoff_02,ECO sign-off (extracted; SIGNOFF PASS),0.657,0.000,0.058,-,0,263505
 release_1_0,release sign-off from a clean checkout (all four SIGNOFF PASS),0.445,0.000,0.039,0,0,-
+pair_1_1_trial_01,1.1 partition change as whole copied enable cones (not kept),-0.235,-,0.111,-,0,-
+pair_1_1_trial_02,1.1 partition change with loads on the reset tree's nearest copies (not kept),-2.635,-,0.111,-,0,-
+pair_1_1_01,1.1 netlist change and spares routed on eco_pair_02,0.561,0.000,0.110,-,0,346273
+top_1_1_01,1.1 netlist change and spares routed on eco_top_02,0.439,0.000,0.049,-,0,260372
+pair_1_1_signoff_01,1.1 sign-off (extracted; SIGNOFF PASS),0.411,0.000,0.102,-,0,347084
+top_1_1_signoff_01,1.1 sign-off (extracted; SIGNOFF PASS),0.319,0.000,0.057,-,0,268678
