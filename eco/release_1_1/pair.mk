@@ -151,3 +151,33 @@ $(R11_PAIR_WORK)/frozen.toml: $(R11_PAIR_RESULTS)/5_route.odb $(R11_DIR)/frozen_
 .PHONY: frozen-except-pair-1-1
 frozen-except-pair-1-1: $(R11_PAIR_WORK)/frozen.toml
 	cp $< $(ROOT)/signoff/rmh_port_pair_1_1.frozen.toml
+
+# BAD INPUTS
+# The fill check on a layout with an old cell moved and on one with a cell
+# gone that the record does not list, and the spare-cell list on a layout
+# with one spare input left open. Each must fail.
+R11_CASES := $(BUILD)/release_1_1/cases
+
+.PHONY: check-1-1-cases
+check-1-1-cases: $(R11_PAIR_WORK)/final.gds
+	@mkdir -p $(R11_CASES)
+	@fail=0; \
+	for case in moved unlisted; do \
+	  if python3 $(R11_DIR)/check_fill.py $(ROOT)/tests/cases/fill_check_start.def $(ROOT)/tests/cases/fill_check_$$case.def \
+	    $(ROOT)/tests/cases/fill_check_record.txt $(KIT_DIR)/lef/sg13g2_stdcell.lef --patch eco11_ > $(R11_CASES)/fill_$$case.log \
+	    || ! grep -q "^FILL CHECK FAIL" $(R11_CASES)/fill_$$case.log; then \
+	    fail=1; echo "MISSED fill check on fill_check_$$case.def"; \
+	  else \
+	    echo "caught fill_check_$$case.def: $$(grep -m1 '^FAIL' $(R11_CASES)/fill_$$case.log)"; \
+	  fi; \
+	done; \
+	CASE_DB=$(R11_PAIR_RESULTS)/6_final.odb CASE_OUT=$(R11_CASES)/spare_open.odb \
+	  $(PNR_RUN) $(ROOT)/tests/cases/spare_input_untied.tcl > $(R11_CASES)/spare_open_make.log 2>&1 || fail=1; \
+	if SPARE_DB=$(R11_CASES)/spare_open.odb SPARE_CSV=$(R11_CASES)/spare_open.csv \
+	  $(PNR_RUN) $(R11_DIR)/spare_list.tcl > $(R11_CASES)/spare_open.log 2>&1 \
+	  || ! grep -q "faults in the spare cells" $(R11_CASES)/spare_open.log; then \
+	  fail=1; echo "MISSED spare-cell list on one open spare input"; \
+	else \
+	  echo "caught one open spare input: $$(grep -m1 '^FAIL' $(R11_CASES)/spare_open.log)"; \
+	fi; \
+	[ $$fail -eq 0 ]

@@ -108,7 +108,7 @@ signoff-checks-1-1: source-1-1
 	done; \
 	$(MAKE) --no-print-directory check-idle-power $(R11_CHECK_VARS) || { echo "FAIL 1.1 check-idle-power"; fail=1; }; \
 	$(MAKE) --no-print-directory check-layout $(R11_LAYOUT_VARS) || { echo "FAIL 1.1 check-layout"; fail=1; }; \
-	for check in check-pair-1-1 check-top-1-1 check-counters check-handoff-sdc check-handoff-cases; do \
+	for check in check-pair-1-1 check-top-1-1 check-1-1-cases check-counters check-handoff-sdc check-handoff-cases; do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; fail=1; }; \
 	done; \
 	[ $$fail -eq 0 ]
