@@ -1,10 +1,4 @@
-// Release 1.1 counter bench: the statistics counters at their top counts.
-//
-// 2^32 events are out of reach in simulation, so the bench deposits values
-// into the counter registers of u_statistics through hierarchical references,
-// then moves them with real events from the PCS models and reads them over
-// AHB-Lite. The RTL has no port, register or hook for this. It runs only
-// against release 1.1's copy of the RTL, through make check-counters.
+// Release 1.1 counter bench, which deposits the statistics counters near their top counts.
 module rmh_counter_tb;
 
   import rmh_ref_model::*;
