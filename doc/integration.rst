@@ -125,12 +125,13 @@ grid above. Chip straps that meet the block's straps keep the kit's TopMetal2
 spacing rule (5 um between lines wider than 5 um that run side by side for
 more than 50 um).
 
-At full load the whole block draws 136.4 mW at the typical corner after the
-ECO (133.3 mW before it), of which about 73 mW is SRAM access, from sign-off's
-power check on the workload run (``eco_top_signoff_02``,
-``closure_clean_01``). With the links up and no writes the standard cells
-draw 9.5% of their full-load power after the ECO and 9.7% before it
-(``check-idle-power``).
+At full load the whole block draws 136.5 mW at the typical corner in release
+1.1, 136.4 mW in release 1.0's ECO and 133.3 mW in its frozen design, of
+which about 73 mW is SRAM access, from sign-off's power check on the workload
+run (``top_1_1_signoff_01``, ``eco_top_signoff_02``, ``closure_clean_01``).
+With the links up and no writes the standard cells draw 9.5% of their
+full-load power in release 1.1 and after the ECO, and 9.7% before it
+(``check-idle-power`` in ``release_1_1``).
 
 Register access
 ---------------
@@ -280,14 +281,19 @@ Clock latency
 
 The clock pin latency is the Liberty's ``min_clock_tree_path`` and
 ``max_clock_tree_path`` at the smallest input transition of its table, from
-the views that ``make handoff-eco`` and ``make handoff`` wrote from the
-databases signed off in ``eco_pair_signoff_02``, ``eco_top_signoff_02`` and
-``closure_clean_01``. In the partition the minimum belongs to the SRAM clock
+the views that ``make handoff``, ``make handoff-eco`` and ``make
+handoff-frozen`` wrote in the release run ``release_1_1`` from the databases
+signed off there, in ``pair_1_1_signoff_01`` and ``top_1_1_signoff_01``
+(release 1.1), ``eco_pair_signoff_02`` and ``eco_top_signoff_02`` (ECO), and
+``closure_clean_01`` (frozen). In the partition the minimum belongs to the SRAM clock
 pins, which are clocked early on purpose.
 
 ================= ============== ====== ======== ======== ======== ======== ======== ========
 Level             Clock pin      Design Slow min Slow max Typ min  Typ max  Fast min Fast max
 ================= ============== ====== ======== ======== ======== ======== ======== ========
+``rmh_top``       ``clk_core``   1.1    1.961    3.178    1.203    1.963    0.785    1.303
+``rmh_top``       ``clk_fabric`` 1.1    0.864    1.226    0.532    0.746    0.344    0.472
+``rmh_port_pair`` ``clk_core``   1.1    1.130    2.288    0.696    1.417    0.458    0.951
 ``rmh_top``       ``clk_core``   ECO    1.960    3.176    1.202    1.962    0.784    1.302
 ``rmh_top``       ``clk_fabric`` ECO    0.861    1.223    0.530    0.744    0.343    0.471
 ``rmh_port_pair`` ``clk_core``   ECO    1.130    2.286    0.696    1.417    0.458    0.951

@@ -67,3 +67,4 @@ pair_1_1_01,1.1 netlist change and spares routed on eco_pair_02,0.561,0.000,0.11
 top_1_1_01,1.1 netlist change and spares routed on eco_top_02,0.439,0.000,0.049,-,0,260372
 pair_1_1_signoff_01,1.1 sign-off (extracted; SIGNOFF PASS),0.411,0.000,0.102,-,0,347084
 top_1_1_signoff_01,1.1 sign-off (extracted; SIGNOFF PASS),0.319,0.000,0.057,-,0,268678
+release_1_1,release sign-off from a clean checkout (all six SIGNOFF PASS),0.319,0.000,0.039,0,0,-

@@ -8,7 +8,7 @@ enabled port. It is built as four hardened port-pair partitions
 (`rmh_port_pair`) around a top (`rmh_top`) that holds the sequencer, the
 AHB-Lite register slave and the clock crossing, with 16 two-port SRAMs.
 
-![ECO top with its four partitions, as handed over (release run)](runs/rmh_top_eco_final.png)
+![Release 1.1 top with its four partitions and the spare-cell groups in red](runs/rmh_top_1_1_spares.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and
 registers are in [doc/interface.rst](doc/interface.rst), the review
@@ -19,71 +19,98 @@ is in [doc/integration.rst](doc/integration.rst).
 Status
 ------
 
-This is release 1.0 of Dochart-RMH. Both the frozen design and the
-kit-update ECO are signed off: `signoff run --release` gives **SIGNOFF PASS**
-on all four configurations (`rmh_port_pair`, `rmh_top`,
-`rmh_port_pair_eco`, `rmh_top_eco`) in the release run `release_1_0`, made
-with `make signoff` from a fresh clone with an empty `build/` on commit
-`f5f474d`, and every own check of the project passes on both
-designs. `signoff/pending` is empty. The ECO database is what chip
-integration takes; `make handoff-eco` builds its views, and runs/release_1_0.rst
-records the run.
+Release 1.1 is the current release. Its error counters (RX_CRC_N and
+RX_LEN_N) stop at 0xFFFFFFFF instead of wrapping, the partition's unit gates
+also open during reset, and both levels carry spare-cell groups for fixes in
+the metal layers. It is built as a functional ECO on release 1.0's
+kit-update ECO layout, which chip integration already holds: no old cell
+moves, the old counter logic is swept, and the router lays the nets that
+change (it also moved some neighbours, see Open items). `signoff run --release` gives **SIGNOFF PASS** on
+`rmh_port_pair_1_1` and `rmh_top_1_1`, and on release 1.0's four
+configurations, in the release run `release_1_1` (commit `051b486`, made with `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty `build/`), and every
+own check passes on both releases. `signoff/pending` is empty. The run is
+recorded in runs/release_1_1.rst and the ECO in runs/rmh_top_1_1_01.rst.
+
+Release 1.0 (`release_1_0`, commit `f5f474d`) stays buildable and signed off
+as released. Its RTL, bench, constraints and flow are the committed files,
+and `make signoff` rebuilds it before 1.1 and gives the figures of
+runs/signoff.csv again.
+
+Both releases are kept apart by making 1.1 a patch. Release 1.0's `rtl/`
+and `tb/` are the released sources, and `make source-1-1` copies them to
+`build/release_1_1/src` and applies the patches in `eco/release_1_1`
+(the saturating counters with their reference model, and the gates open
+in reset). A fix to shared code then reaches both releases, 1.0 can never
+pick up a 1.1 change by accident, and the difference between the two is
+the patches alone. The 1.1 configurations name the copy through
+`designs/rmh_top_1_1.json` and `designs/rmh_port_pair_1_1.json`.
 
 Targets and results
 -------------------
 
-The frozen design's figures are from the clean-checkout run
-`closure_clean_01` (commit `549d66c`, runs/closure_01.rst), the ECO's from
-`eco_pair_signoff_02` and `eco_top_signoff_02` (runs/rmh_port_pair_eco_02.rst, runs/rmh_top_eco_02.rst), which the release run repeated. The slow corner is 1.08 V and 125 C, the fast one 1.32 V and
--40 C. Sign-off times every mode at the slow, typical and fast corners with
-extracted parasitics; the ECO's are extracted with the kit update's raised
-rules.
+Release 1.0's figures are from the clean-checkout run `closure_clean_01`
+(frozen) and from `eco_pair_signoff_02` and `eco_top_signoff_02` (ECO), which
+`release_1_0` repeated. Release 1.1's are from `pair_1_1_signoff_01`,
+`top_1_1_signoff_01` and the release run `release_1_1`. The slow corner is
+1.08 V and 125 C, the fast one 1.32 V and -40 C. Sign-off times every mode at
+the slow, typical and fast corners with extracted parasitics, the ECO and
+1.1 with the kit update's raised rules.
 
-| Target | Specification | Frozen | ECO | Check |
-|---|---|---|---|---|
-| Egress throughput, all ports loaded | one max-length packet per 20 cycles | 20.00 cycles per packet | same RTL | sign-off `bench` |
-| Core clock, partition | 8.47 ns, 250 ps setup and 50 ps hold uncertainty | setup +0.649 ns, hold +0.039 ns | setup +0.445 ns, hold +0.102 ns | sign-off `slack` |
-| Core and fabric clocks, top | 8.47 ns and 20 ns | setup +1.065 ns, hold +0.069 ns | setup +0.657 ns, hold +0.058 ns | sign-off `slack` |
-| Flat timing across the hierarchy | every mode and corner | setup +0.952 ns, hold +0.069 ns | setup +0.574 ns, hold +0.058 ns | `check-flat-timing` |
-| Idle power, standard cells, whole design | at most 14% of full load | 9.7% (6.50 mW against 66.95 mW) | 9.5% (6.68 mW against 70.54 mW) | `check-idle-power` |
-| Stamp to write | at most 5 cycles, same on all ports | 4 cycles on all eight ports | 4 cycles on all eight ports | `check-latency` |
-| Scan chains | at most 1,000 flops | partition 8 of 352 to 353, top 886, 886 and 362; 35 chains shift | same chains; 35 chains shift | `check-scan` |
-| Control outputs known after reset | none unknown (four-state) | pass, whole design in one simulation | pass | `check-reset-x` |
-| Static IR drop | 2% partition, 1% top | 0.14% and 0.10% | 0.10% and 0.14% | sign-off `ir` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | 10 um | 10 um | `check-tm2-spacing` |
-| Starting utilization, partitions | 52% | 52.0% | unchanged outline | floorplan figures |
-| Channels, die aspect | at most 30 um, 1.2:1 to 1.5:1 | 20.16 um, 2,981.76 x 1,988.28 um (1.4997) | unchanged | floorplan figures, sign-off `frozen` |
-| Banned cells of the kit update | none at any level | 3,351 in a partition, 2,329 at the top | 0 at both levels | `check-eco-pair`, `check-eco-top` |
-| SRAM and partition placement | unchanged by the ECO | | unchanged at both levels | `check-eco-pair`, `check-eco-top` |
-| DRC, LVS | no waiver | 0, clean at both levels | 0, clean at both levels | sign-off `drc`, `lvs` |
-| Coverage | 90% of lines and branches | top 100% / 99.2%, partition 100% / 100% | same RTL | sign-off `coverage` |
-| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 20/20 (19/20 at a release), partition 27/30 and 19/20 | same RTL | sign-off `mutants` |
-
-Sizes against the requirements' estimates, from the same runs (standard
-cells, SRAMs and partitions aside; the routed counts leave out fill and
-antenna diodes):
-
-| Size | Requirements | Synthesized | Placed | Routed | ECO |
+| Target | Specification | 1.0 frozen | 1.0 ECO | 1.1 | Check |
 |---|---|---|---|---|---|
-| Partition | about 14,000 cells | 12,308 | 14,832 | 16,025 | 19,564 |
-| Top's own cells | about 10,000 cells | 8,979 | 10,211 | 11,622 | 13,651 |
-| Whole design | about 66,000 cells, 16 SRAMs | 58,211 | 69,539 | 75,722 | 91,907 |
+| Egress throughput, all ports loaded | one max-length packet per 20 cycles | 20.00 cycles per packet | same RTL | 20.00 | sign-off `bench` |
+| Error counters | RX_CRC_N and RX_LEN_N stop at 0xFFFFFFFF, the others wrap | wrap | wrap | saturate, others wrap | `check-counters` |
+| Core clock, partition | 8.47 ns, 250 ps setup and 50 ps hold uncertainty | setup +0.649 ns, hold +0.039 ns | setup +0.445 ns, hold +0.102 ns | setup +0.411 ns, hold +0.102 ns | sign-off `slack` |
+| Core and fabric clocks, top | 8.47 ns and 20 ns | setup +1.065 ns, hold +0.069 ns | setup +0.657 ns, hold +0.058 ns | setup +0.319 ns, hold +0.057 ns | sign-off `slack` |
+| Flat timing across the hierarchy | every mode and corner | setup +0.952 ns, hold +0.069 ns | setup +0.574 ns, hold +0.058 ns | setup +0.319 ns, hold +0.057 ns | `check-flat-timing` |
+| Idle power, standard cells, whole design | at most 14% of full load | 9.7% (6.50 mW against 66.95 mW) | 9.5% (6.68 mW against 70.54 mW) | 9.5% (6.68 mW against 70.57 mW) | `check-idle-power` |
+| Stamp to write | at most 5 cycles, same on all ports | 4 cycles on all eight ports | 4 cycles on all eight ports | 4 cycles on all eight ports | `check-latency` |
+| Scan chains | at most 1,000 flops | partition 8 of 352 to 353, top 886, 886 and 362; 35 chains shift | same chains; 35 chains shift | same chains, spare flops off them; 35 chains shift | `check-scan` |
+| Control outputs known after reset | none unknown (four-state) | pass, whole design in one simulation | pass | pass | `check-reset-x` |
+| Static IR drop | 2% partition, 1% top | 0.14% and 0.10% | 0.10% and 0.14% | 0.10% and 0.14% | sign-off `ir` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 10 um | 10 um | 10 um | `check-tm2-spacing` |
+| Starting utilization, partitions | 52% | 52.0% | unchanged outline | unchanged outline | floorplan figures |
+| Channels, die aspect | at most 30 um, 1.2:1 to 1.5:1 | 20.16 um, 2,981.76 x 1,988.28 um (1.4997) | unchanged | unchanged | floorplan figures, sign-off `frozen` |
+| Banned cells of the kit update | none at any level | 3,351 in a partition, 2,329 at the top | 0 at both levels | 0 at both levels | `check-eco-pair`, `check-eco-top`, `check-pair-1-1`, `check-top-1-1` |
+| SRAM and partition placement | unchanged by the ECO | | unchanged at both levels | unchanged at both levels, and no old cell moved | the same checks, sign-off `frozen` |
+| Spare cells | about 1 to 2% of each level's cells | none | none | partition 256 (1.3%), top 221 (1.6%) | `spare_list.tcl` |
+| DRC, LVS | no waiver | 0, clean at both levels | 0, clean at both levels | 0, clean at both levels | sign-off `drc`, `lvs` |
+| Coverage | 90% of lines and branches | top 100% / 99.2%, partition 100% / 100% | same RTL | top 100% / 99.2%, partition 100% / 100% | sign-off `coverage` |
+| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 20/20 (19/20 at a release), partition 27/30 and 19/20 | same RTL | top 27/30 and 20/20 (18/20 at a release), partition 27/30 and 20/20 | sign-off `mutants` |
+
+Sizes against the requirements' estimates (standard cells, SRAMs and
+partitions aside; the routed counts leave out fill and antenna diodes). The
+1.1 synthesis keeps out the kit update's banned cells, which the released
+synthesis used, and so has fewer cells.
+
+| Size | Requirements | 1.0 synthesized | 1.0 placed | 1.0 routed | 1.0 ECO | 1.1 synthesized | 1.1 |
+|---|---|---|---|---|---|---|---|
+| Partition | about 14,000 cells | 12,308 | 14,832 | 16,025 | 19,564 | 10,937 | 19,829 |
+| Top's own cells | about 10,000 cells | 8,979 | 10,211 | 11,622 | 13,651 | 9,656 | 14,059 |
+
+The 1.1 layout counts are the ECO's 19,564 and 13,651 cells with the cells
+added and removed by the 1.1 change (sign-off `frozen`): 265 and 0 in the
+partition, 1,421 and 1,013 at the top.
 
 Tools and sign-off
 ------------------
 
 The project needs the `signoff` command, which is the project's sign-off.
 Only its `SIGNOFF PASS` verdict signs a level off. Its configurations are
-`signoff/rmh_port_pair.toml` and `signoff/rmh_top.toml` for the frozen
-design and `signoff/rmh_port_pair_eco.toml` and `signoff/rmh_top_eco.toml`
-for the kit-update ECO, and each includes the specification's locked
-limits.
+`signoff/rmh_port_pair.toml` and `signoff/rmh_top.toml` for release 1.0's
+frozen design, `signoff/rmh_port_pair_eco.toml` and
+`signoff/rmh_top_eco.toml` for its kit-update ECO, and
+`signoff/rmh_port_pair_1_1.toml` and `signoff/rmh_top_1_1.toml` for release
+1.1, and each includes the specification's locked limits. The 1.1
+configurations also include the frozen check's exceptions, which
+`make frozen-except-1-1` and `make frozen-except-pair-1-1` write from the ECO's
+record and sign-off compares with the build.
 
 Synthesis, layout, simulation and equivalence run on the team's tools, which
 are named, with their versions and the step each runs, in
 [tools/README.rst](tools/README.rst). The rest uses OpenROAD-flow-scripts,
-OpenROAD, Verilator, KLayout and the IHP SG13G2 PDK as installed on the
-machine.
+OpenROAD, Verilator, KLayout, ImageMagick and the IHP SG13G2 PDK as installed
+on the machine.
 
 Building and testing
 --------------------
@@ -93,17 +120,19 @@ The test command is:
     make ci
 
 It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and
-`mutants` on both levels, takes the partition from synthesis through
-placement with its own checks (unconstrained endpoints, unmatched
-constraints, illegal macros, unconnected supplies, floorplan and scan
-targets), proves the placed netlist equal to the RTL, builds the partition's
-views so that the top can be synthesized, and runs the early sign-off on each
-level. It took 9 minutes on a loaded machine. Other targets:
+`mutants` on both levels of both releases and release 1.1's counter bench,
+takes the partition from synthesis through placement with its own checks
+(unconstrained endpoints, unmatched constraints, illegal macros, unconnected
+supplies, floorplan and scan targets), proves the placed netlist equal to the
+RTL, builds the partition's views so that the top can be synthesized, and
+runs the early sign-off on each level. It took 10.4 minutes from a clean
+clone with an empty HOME. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make bench`, `make bench-quick RUN=+test=NAME` | testbench runs in Verilator |
 | `make sim-four-state` | testbench runs in the four-state simulator, with random starts |
+| `make gate-idle`, `make gate-idle-1-1` | the idle gate bench, on release 1.0's RTL or the 1.1 copy |
 | `make model` | the two protocol models (needs the Debian package rumur) |
 | `make place-pair`, `make equiv-pair` | partition through placement, equivalence |
 | `make cts-pair`, `grt-pair`, `route-pair`, `final-pair` | partition stages to GDS |
@@ -111,10 +140,45 @@ level. It took 9 minutes on a loaded machine. Other targets:
 | `make place-top`, `cts-top`, `grt-top`, `route-top`, `final-top` | top stages on the partition's routed views |
 | `make eco-kit`, `eco-pair`, `eco-top` | the kit update derived from the installed kit, and the ECO of each level on its frozen routed database |
 | `make check-eco-pair`, `check-eco-top`, `check-eco-cases` | no banned cell at any level, SRAMs and partitions where the frozen layout has them, and both checks on bad inputs |
-| `make handoff`, `make handoff-eco` | GDS, netlist, LEF, Liberty and SPEF at three corners, SDC per mode and pin order of both levels, from the frozen or the ECO databases |
-| `make signoff` | every level to GDS, frozen and ECO, the sign-off command on all four configurations, every own check on both designs, and the hand-off views |
+| `make source-1-1`, `make check-counters` | the 1.1 copy of the RTL and bench, and its counter bench |
+| `make synth-pair-1-1`, `synth-top-1-1` | the 1.1 synthesis of each level |
+| `make pair-1-1`, `make top-1-1` | release 1.1 of each level on release 1.0's ECO layout: netlist change, spare cells, GDS, views and spare-cell list |
+| `make check-pair-1-1`, `check-top-1-1` | no banned cell, SRAMs and partitions in place, and only the swept gates and the fill under new cells gone |
+| `make handoff`, `make handoff-eco`, `make handoff-frozen` | GDS, netlist, LEF, Liberty and SPEF at three corners, standalone SDC per mode and pin order of both levels (and the spare-cell list in 1.1), from release 1.1 or release 1.0's ECO or frozen databases |
+| `make check-handoff-sdc`, `check-handoff-cases` | the delivered SDCs give the project's worst slacks in one session, and the check fails on its bad inputs |
+| `make signoff` | both releases to GDS, the sign-off command on all six configurations (1.1's with the release bars), every own check on every design, and the hand-off views |
 | `make check-latency`, `check-scan`, `check-reset-x` `LEVEL=...`, `make check-idle-power` | the project's own simulation checks |
 | `make check-layout` | flat timing, TopMetal2 spacing, floorplan figures, clock-path slew |
 | `make check-cases` | each own simulation check on its bad input |
 
 `build/` holds every result and is rebuilt from the committed files.
+
+Open items
+----------
+
+What stays open, and the weaknesses we know of:
+
+- The router moved 199 old nets of the top and 21 of the partition whose
+  pins did not change, to reach new pins beside them. The spare groups
+  avoid sites under old Metal2 wires for that reason; the top's new cones
+  do not yet.
+- The top's worst setup path is now a saturating counter's carry chain
+  (+0.319 ns, against +0.657 ns in release 1.0's ECO).
+- The netlist change is found by simulating both syntheses over 3,072
+  patterns; sign-off's `equiv` and `rtl` prove the result. The partition's
+  change is built from one gate per unit gate, which the derived points
+  must match, because copying the synthesized enable cones missed the
+  gating check.
+- No fault is planted for the partition's gates opening in reset: no bench
+  run fails on the released enables from every start. Release 1.0's RTL
+  keeps the weakness (15 of 300 random starts of `reset_core` fail in
+  Verilator), which its own runs do not meet.
+- The top's control mutants read 18 of 20 at a release of 1.1 (bar 14),
+  against 19 in 1.0, since one drawn mutant is a gate held open that only
+  the idle gate bench catches.
+- The scan chain check leaves out flops named `spare_*`, which are scan flops
+  kept off the chains.
+- As in release 1.0: the hand-off SPEF corners are the nominal or raised
+  extraction scaled as sign-off scales it, the top's Liberty leaves out
+  clock-to-clock exceptions, and the protocol models were not run in the
+  release run.
