@@ -125,7 +125,7 @@ takes the partition from synthesis through placement with its own checks
 (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies, floorplan and scan targets), proves the placed netlist equal to the
 RTL, builds the partition's views so that the top can be synthesized, and
-runs the early sign-off on each level. It took 10.4 minutes from a clean
+runs the early sign-off on each level. It took 11.9 minutes from a clean
 clone with an empty HOME. Other targets:
 
 | Target | What it does |
