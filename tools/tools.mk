@@ -9,6 +9,13 @@ synthesize = $(SYNTH_EXE) $(ROOT)/tools/synth.tcl top $(1) filelist $(2) sdc $(3
   stages $(5) libs "$(6)" lefs "$(7)" blackboxes "$(8)" parameters "$(9)" dont_use "$(10)" \
   sdc_dir $(SYNTH_SDC_DIR) threads $(THREADS)
 
+# $(call map_cells,top,verilog,liberty,lefs,netlist,cells)
+# A small function mapped onto the listed cells alone: every other cell of the
+# library is don't-use.
+map_cells = $(SYNTH_EXE) --top $(1) --lib $(3) $(foreach lef,$(4),--lef $(lef)) \
+  $$(grep -o 'cell *( *"\?[A-Za-z0-9_]*' $(3) | sed 's/.*( *"\?//' | sort -u | grep -v -x $(foreach cell,$(6),-e $(cell)) | sed 's/^/--dont-use /') \
+  -o $(5) $(2)
+
 # $(call synthesis_summary,log): the cell count and timing lines of a synthesis log
 synthesis_summary = grep -E "FLOW-040|FLOW-046" $(1)
 
