@@ -64,18 +64,20 @@ ci-early: place-pair synth-top
 	@$(call signoff_only,rmh_top,--early build/rmh_top/synth.v,top_early)
 
 # SIGN-OFF
-# Both releases from the committed files to GDS: release 1.0's frozen design
-# and kit-update ECO, then release 1.1's ECO on top of them. The sign-off
-# command runs on every configuration (1.1's with the release bars), then
-# the project's own checks on each design, and the hand-off views. Failures
-# are listed at the end and are the next work.
+# Every release from the committed files to GDS: release 1.0's frozen design
+# and kit-update ECO, release 1.1's ECO on top of them, and release 1.2's
+# metal-only ECO of 1.1's top. The sign-off command runs on every
+# configuration (1.1's and 1.2's with the release bars), then the project's
+# own checks on each design, and the hand-off views. Failures are listed at
+# the end and are the next work.
 PROJECT_CHECKS := check-latency check-reset-x check-scan
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := rmh_port_pair rmh_top rmh_port_pair_eco rmh_top_eco
 R11_SIGNOFF_FLAGS ?= --release
 R11_SIGNOFF_LEVELS := rmh_port_pair_1_1 rmh_top_1_1
+R12_SIGNOFF_FLAGS ?= --release
 
-.PHONY: signoff signoff-levels signoff-levels-1-1 signoff-checks signoff-checks-eco pin-order-eco pin-order-1-1
+.PHONY: signoff signoff-levels signoff-levels-1-1 signoff-levels-1-2 signoff-checks signoff-checks-eco pin-order-eco pin-order-1-1 pin-order-1-2
 signoff:
 	@fail=0; \
 	$(MAKE) --no-print-directory signoff-levels || fail=1; \
@@ -84,7 +86,10 @@ signoff:
 	$(MAKE) --no-print-directory handoff-frozen handoff-eco || { echo "FAIL handoff of release 1.0"; fail=1; }; \
 	$(MAKE) --no-print-directory signoff-levels-1-1 || fail=1; \
 	$(MAKE) --no-print-directory signoff-checks-1-1 || fail=1; \
-	$(MAKE) --no-print-directory handoff || { echo "FAIL handoff of release 1.1"; fail=1; }; \
+	$(MAKE) --no-print-directory handoff-1-1 || { echo "FAIL handoff of release 1.1"; fail=1; }; \
+	$(MAKE) --no-print-directory signoff-levels-1-2 || fail=1; \
+	$(MAKE) --no-print-directory signoff-checks-1-2 || fail=1; \
+	$(MAKE) --no-print-directory handoff || { echo "FAIL handoff of release 1.2"; fail=1; }; \
 	[ $$fail -eq 0 ]
 
 signoff-levels: handoff-pair final-top pin-order-frozen eco-top pin-order-eco
@@ -96,6 +101,12 @@ signoff-levels-1-1: source-1-1 pair-1-1 top-1-1 pin-order-1-1 $(R11_TOP_WORK)/fr
 	@fail=0; for level in $(R11_SIGNOFF_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml $(R11_SIGNOFF_FLAGS) || fail=1; \
 	done; [ $$fail -eq 0 ]
+
+signoff-levels-1-2: source-1-2 top-1-2 pin-order-1-2
+	$(SIGNOFF) run signoff/rmh_top_1_2.toml $(R12_SIGNOFF_FLAGS)
+
+pin-order-1-2: top-1-2
+	$(MAKE) --no-print-directory pin-order HANDOFF_SOURCE=release_1_2
 
 pin-order-eco: eco-top
 	$(MAKE) --no-print-directory pin-order HANDOFF_SOURCE=eco

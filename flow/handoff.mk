@@ -1,9 +1,10 @@
 # HAND-OFF
 # Every view of a level comes from one routed database. HANDOFF_SOURCE names
-# the databases: release_1_1, the default, or release 1.0's frozen and eco.
-# Each source's views go through the same rules into build/handoff/SOURCE.
-HANDOFF_SOURCES := release_1_1 frozen eco
-HANDOFF_SOURCE ?= release_1_1
+# the databases: release_1_2, the default, release_1_1, or release 1.0's
+# frozen and eco. Each source's views go through the same rules into
+# build/handoff/SOURCE.
+HANDOFF_SOURCES := release_1_2 release_1_1 frozen eco
+HANDOFF_SOURCE ?= release_1_2
 ifeq ($(filter $(HANDOFF_SOURCE),$(HANDOFF_SOURCES)),)
 $(error HANDOFF_SOURCE is one of $(HANDOFF_SOURCES), not $(HANDOFF_SOURCE))
 endif
@@ -32,6 +33,16 @@ HANDOFF_TOP_LAYOUT_release_1_1 = $(R11_TOP_WORK)/final.gds
 HANDOFF_SPARES_rmh_port_pair_release_1_1 = $(R11_PAIR_WORK)/spare_cells.csv
 HANDOFF_SPARES_rmh_top_release_1_1 = $(R11_TOP_WORK)/spare_cells.csv
 
+# Release 1.2 changes the top alone and keeps 1.1's partition. Its top also
+# hands over the mask list, and its spare list marks the cells it uses.
+HANDOFF_PAIR_DB_release_1_2 = $(R11_PAIR_RESULTS)/6_final.odb
+HANDOFF_TOP_DB_release_1_2 = $(R12_TOP_RESULTS)/6_final.odb
+HANDOFF_PAIR_LAYOUT_release_1_2 = $(R11_PAIR_WORK)/final.gds
+HANDOFF_TOP_LAYOUT_release_1_2 = $(R12_TOP_WORK)/final.gds
+HANDOFF_SPARES_rmh_port_pair_release_1_2 = $(R11_PAIR_WORK)/spare_cells.csv
+HANDOFF_SPARES_rmh_top_release_1_2 = $(R12_TOP_WORK)/spare_cells.csv
+HANDOFF_MASKS_rmh_top_release_1_2 = $(R12_TOP_WORK)/mask_list.csv
+
 HANDOFF_PAIR_DB ?= $(HANDOFF_PAIR_DB_$(HANDOFF_SOURCE))
 HANDOFF_TOP_DB ?= $(HANDOFF_TOP_DB_$(HANDOFF_SOURCE))
 HANDOFF_PAIR_LAYOUT ?= $(HANDOFF_PAIR_LAYOUT_$(HANDOFF_SOURCE))
@@ -46,6 +57,7 @@ HANDOFF_TOP_LAYOUT ?= $(HANDOFF_TOP_LAYOUT_$(HANDOFF_SOURCE))
 HANDOFF_RULES_SOURCE_frozen = $(KIT_DIR)/rcx_patterns.rules
 HANDOFF_RULES_SOURCE_eco = $(ECO_RULES)
 HANDOFF_RULES_SOURCE_release_1_1 = $(ECO_RULES)
+HANDOFF_RULES_SOURCE_release_1_2 = $(ECO_RULES)
 HANDOFF_RULES_SOURCE := $(HANDOFF_RULES_SOURCE_$(HANDOFF_SOURCE))
 HANDOFF_RULES_FACTOR_slow := 1.12
 HANDOFF_RULES_FACTOR_typ := 1
@@ -66,14 +78,18 @@ HANDOFF_VIEWS = $(foreach level,$(HANDOFF_LEVELS),\
   $(addprefix $(HANDOFF_DIR)/$(level)/$(level),.gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/sdc/$(level)_$(mode).sdc) \
   $(HANDOFF_DIR)/$(level)/pin_order.csv \
-  $(if $(HANDOFF_SPARES_$(level)_$(HANDOFF_SOURCE)),$(HANDOFF_DIR)/$(level)/spare_cells.csv))
+  $(if $(HANDOFF_SPARES_$(level)_$(HANDOFF_SOURCE)),$(HANDOFF_DIR)/$(level)/spare_cells.csv) \
+  $(if $(HANDOFF_MASKS_$(level)_$(HANDOFF_SOURCE)),$(HANDOFF_DIR)/$(level)/mask_list.csv))
 
-.PHONY: handoff handoff-frozen handoff-eco pin-order pin-order-frozen pin-order-update
+.PHONY: handoff handoff-1-1 handoff-frozen handoff-eco pin-order pin-order-frozen pin-order-update
 
 handoff: $(HANDOFF_VIEWS)
 	@cd $(HANDOFF_DIR) && ls -l $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS))
 
-# Release 1.0's two sets of views
+# Release 1.1's views, and release 1.0's two sets
+handoff-1-1:
+	$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=release_1_1
+
 handoff-frozen handoff-eco: handoff-%:
 	$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=$*
 
@@ -147,6 +163,10 @@ $(HANDOFF_DIR)/$(1)/pin_order.csv: $(3) $(HANDOFF_SCRIPTS)/pin_order.py
 	python3 $(HANDOFF_SCRIPTS)/pin_order.py $(basename $(2)).def $$@
 
 $(if $(HANDOFF_SPARES_$(1)_$(HANDOFF_SOURCE)),$(HANDOFF_DIR)/$(1)/spare_cells.csv: $(HANDOFF_SPARES_$(1)_$(HANDOFF_SOURCE))
+	mkdir -p $$(@D)
+	cp $$< $$@)
+
+$(if $(HANDOFF_MASKS_$(1)_$(HANDOFF_SOURCE)),$(HANDOFF_DIR)/$(1)/mask_list.csv: $(HANDOFF_MASKS_$(1)_$(HANDOFF_SOURCE))
 	mkdir -p $$(@D)
 	cp $$< $$@)
 

@@ -26,11 +26,12 @@ rcx = "build/eco/kit/IHP_rcx_patterns.rules"
 
 # FROZEN
 # Every cell, fill included, stays where release 1.1 has it, and so do the
-# wires on the layers that the change leaves alone.
+# wires and vias above Metal3, which the change leaves alone: its new wires
+# run on Metal1 to Metal3 only.
 [frozen]
 start = "build/rmh_top_1_1/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = []
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # PIN ORDER
 [[rebuilt]]

@@ -108,9 +108,10 @@ signoff-checks-1-1: source-1-1
 	done; \
 	$(MAKE) --no-print-directory check-idle-power $(R11_CHECK_VARS) || { echo "FAIL 1.1 check-idle-power"; fail=1; }; \
 	$(MAKE) --no-print-directory check-layout $(R11_LAYOUT_VARS) || { echo "FAIL 1.1 check-layout"; fail=1; }; \
-	for check in check-pair-1-1 check-top-1-1 check-1-1-cases check-counters check-handoff-sdc check-handoff-cases; do \
+	for check in check-pair-1-1 check-top-1-1 check-1-1-cases check-counters check-handoff-cases; do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; fail=1; }; \
 	done; \
+	$(MAKE) --no-print-directory check-handoff-sdc HANDOFF_SOURCE=release_1_1 || { echo "FAIL check-handoff-sdc"; fail=1; }; \
 	[ $$fail -eq 0 ]
 
 # No banned instance in either level's 1.1 netlist, the partitions where
