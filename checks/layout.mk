@@ -49,7 +49,7 @@ for mode in $(FLAT_MODES); do \
   FLAT_TOP=$(FLAT_TOP) FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_NETLISTS="$(3)" FLAT_SPEFS="$(2)" \
     FLAT_SDC=$${FLAT_SDC_OVERRIDE:-$(ROOT)/constraints/$(FLAT_TOP)_$$mode.sdc} FLAT_LABEL=$$mode/$(1) \
     timeout 1200 sta -no_init -exit -threads 3 $(CHECKS_DIR)/flat_timing.tcl > $$log 2>&1; \
-  grep -h -E '^FLAT' $$log || echo "FLAT ERROR: $$mode/$(1): no result, see $$log"; \
+  grep -h -E '^(FLAT|THROUGH)' $$log | grep . || echo "FLAT ERROR: $$mode/$(1): no result, see $$log"; \
 done
 endef
 

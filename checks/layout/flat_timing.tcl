@@ -83,3 +83,25 @@ report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 3
 puts [format "FLAT %s setup %.3f hold %.3f unannotated %d" $label \
   [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $unannotated]
+
+# PATHS THROUGH GIVEN PINS
+# The worst setup and hold path through FLAT_THROUGH, such as a netlist
+# change's cells, when it is set.
+if {[info exists ::env(FLAT_THROUGH)] && $::env(FLAT_THROUGH) ne ""} {
+  set pins [get_pins -quiet $::env(FLAT_THROUGH)]
+  if {[llength $pins] == 0} {
+    puts "FLAT ERROR: $label: no pin matches $::env(FLAT_THROUGH)"
+    exit 2
+  }
+  set through {}
+  foreach side {max min} {
+    set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1]
+    if {[llength $ends] == 0} {
+      puts "FLAT ERROR: $label: no timed path through $::env(FLAT_THROUGH)"
+      exit 2
+    }
+    lappend through [sta::time_sta_ui [[lindex $ends 0] slack]]
+    report_checks -through $pins -path_delay $side -format full_clock_expanded -digits 3
+  }
+  puts [format "THROUGH %s setup %.3f hold %.3f" $label {*}$through]
+}

@@ -107,7 +107,8 @@ R12_CHECK_VARS = CHECKS_BUILD=$(BUILD)/checks_sim_1_2 \
 R12_LAYOUT_VARS = CHECKS_OUT=$(BUILD)/checks_layout_1_2 CHECKS_PAIR_WORK=$(R11_PAIR_WORK) \
   CHECKS_TOP_WORK=$(R12_TOP_WORK) CHECKS_PAIR_LEF=$(R11_PAIR_WORK)/views/$(PAIR_TOP).lef \
   FIGURES_PAIR_NETLIST=$(PAIR_RESULTS)/1_2_yosys.v \
-  FLAT_PAIR_SIGNOFF=$(BUILD)/signoff/rmh_port_pair_1_1 FLAT_TOP_SIGNOFF=$(BUILD)/signoff/rmh_top_1_2
+  FLAT_PAIR_SIGNOFF=$(BUILD)/signoff/rmh_port_pair_1_1 FLAT_TOP_SIGNOFF=$(BUILD)/signoff/rmh_top_1_2 \
+  FLAT_THROUGH="spare_*/X spare_*/Y"
 R12_OWN_CHECKS := check-top-1-2 check-counters-1-2 check-reset-starts mask-list-1-2 check-mask-list-cases check-handoff-sdc
 
 .PHONY: signoff-checks-1-2 check-top-1-2
