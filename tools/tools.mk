@@ -13,7 +13,7 @@ synthesize = $(SYNTH_EXE) $(ROOT)/tools/synth.tcl top $(1) filelist $(2) sdc $(3
 # A small function mapped onto the listed cells alone: every other cell of the
 # library is don't-use.
 map_cells = $(SYNTH_EXE) --top $(1) --lib $(3) $(foreach lef,$(4),--lef $(lef)) \
-  $$(grep -o 'cell *( *"\?[A-Za-z0-9_]*' $(3) | sed 's/.*( *"\?//' | sort -u | grep -v -x $(foreach cell,$(6),-e $(cell)) | sed 's/^/--dont-use /') \
+  $$(grep -o 'cell *( *"\?[A-Za-z0-9_]*' $(3) | sed 's/.*( *"\?//' | grep . | sort -u | grep -v -x $(foreach cell,$(6),-e $(cell)) | sed 's/^/--dont-use /') \
   -o $(5) $(2)
 
 # $(call synthesis_summary,log): the cell count and timing lines of a synthesis log
