@@ -46,6 +46,8 @@ $(R12_PATCH): $(R12_PATCH_DIR)/mapped.v $(R11_TOP_WORK)/spare_cells.csv $(R12_DI
 	  --point $(R12_POINT) --mapped $< --layout $(R11_TOP_LAYOUT_NETLIST) --def $(R11_TOP_WORK)/final.def \
 	  --spares $(R11_TOP_WORK)/spare_cells.csv --tcl $@ --report $(@D)/spares.rpt --used $(R12_TOP_WORK)/spare_cells.csv
 
+$(R12_TOP_WORK)/spare_cells.csv: $(R12_PATCH) ;
+
 # ROUTING
 # In a session of its own, every net but the changed ones is held as special
 # wiring, and the changed nets are routed on Metal1 to Metal3 alone: with
@@ -133,3 +135,12 @@ check-top-1-2: $(R12_TOP_WORK)/final.gds
 	: > $(R12_TOP_WORK)/taken_out.txt
 	python3 $(R11_DIR)/check_fill.py $(R11_TOP_WORK)/final.def $(R12_TOP_WORK)/final.def \
 	  $(R12_TOP_WORK)/taken_out.txt $(KIT_DIR)/lef/sg13g2_stdcell.lef --refill FILLER_R12_ --patch eco12_
+
+# The changed nets' wiring over the cells around it: kept 1.1 wires grey,
+# new ones by layer, used spare cells dark
+.PHONY: picture-change-1-2
+picture-change-1-2: $(R12_TOP_WORK)/final.gds $(R12_DIR)/change_picture.py
+	$(PYTHON_QUIET) $(R12_DIR)/change_picture.py --def $(R12_TOP_WORK)/final.def --start $(R11_TOP_WORK)/final.def \
+	  --lef $(KIT_DIR)/lef/sg13g2_stdcell.lef --nets $(R12_ROUTE_DIR)/nets.txt --used $(R12_TOP_WORK)/spare_cells.csv \
+	  --svg $(R12_TOP_WORK)/change.svg --width 1000 --title "rmh_top release 1.2: wiring of the changed nets (new wires by layer)"
+	convert $(R12_TOP_WORK)/change.svg -colors 48 PNG8:$(ROOT)/runs/rmh_top_1_2_change.png
