@@ -112,10 +112,10 @@ top cell ``rmh_top_missing``     1    ``MASK LIST FAIL: top cell rmh_top_missing
 1.1 partition against itself     0    ``MASK LIST PASS: 0 layers differ, none below Metal1``   3.3 s  168 MB
 ================================ ==== ======================================================== ====== ======
 
-The moved cell also changed Metal1.drawing (7), Metal1.pin (4) and
-Metal1.text (20, the cell's ten labels at both places). ``make
-check-mask-list-cases`` ran the first six cases in 52 s and 63 s (two runs), with 558 MB at most,
-writing the three derived streams included, and printed:
+The moved cell also changed Metal1.drawing (7), Metal1.pin (4) and Metal1.text
+(20, the cell's ten labels at both places). ``make check-mask-list-cases`` ran
+the first six cases in 52 s and 63 s (two runs), with 558 MB at most, writing
+the three derived streams included, and printed:
 
 .. code-block:: text
 
