@@ -144,3 +144,9 @@ picture-change-1-2: $(R12_TOP_WORK)/final.gds $(R12_DIR)/change_picture.py
 	  --lef $(KIT_DIR)/lef/sg13g2_stdcell.lef --nets $(R12_ROUTE_DIR)/nets.txt --used $(R12_TOP_WORK)/spare_cells.csv \
 	  --svg $(R12_TOP_WORK)/change.svg --width 1000 --title "rmh_top release 1.2: wiring of the changed nets (new wires by layer)"
 	convert $(R12_TOP_WORK)/change.svg -colors 48 PNG8:$(ROOT)/runs/rmh_top_1_2_change.png
+
+# MASK LIST
+# The hand-off's copy, made once the 1.2 stream exists; mask-list-1-2 in
+# eco/release_1_2/mask.mk is the check that always runs again.
+$(R12_TOP_WORK)/mask_list.csv: $(R12_TOP_WORK)/final.gds $(R11_TOP_WORK)/final.gds $(R12_DIR)/mask_list.py
+	$(call mask_list,$(R11_TOP_WORK)/final.gds,$<,rmh_top,$@)
