@@ -32,17 +32,22 @@ $(R11_SRC)/applied.txt: $(R11_PATCHES) $(wildcard $(ROOT)/rtl/*) $(wildcard $(RO
 # The error counters' saturation and the other counters' wrap at their top
 # counts, reached by deposits into the counter registers (tb/rmh_counter_tb.sv),
 # on the 1.1 copy in the simulator. One PASS or FAIL line; exit 1 on failure.
+# A later release runs it on its own copy by setting the three COUNTERS_
+# variables below.
+COUNTERS_COPY := source-1-1
+COUNTERS_SOURCE := $(R11_SRC)
 COUNTERS_BUILD := $(R11)/counters
 COUNTERS_LOG := $(COUNTERS_BUILD)/run.log
 COUNTERS_BENCH := rmh_ref_model.sv rmh_pcs_source.sv rmh_pcs_sink.sv rmh_ahb_master.sv rmh_counter_tb.sv
 COUNTERS_WHAT := RX_CRC and RX_LEN of 8 ports saturate at ffffffff, RX_GOOD, TX_SENT and STALLS wrap, a core reset clears them
 
-check-counters: source-1-1 $(TB_BUILD)/kit_cells.v
+check-counters: $(COUNTERS_COPY) $(TB_BUILD)/kit_cells.v
 	@mkdir -p $(COUNTERS_BUILD)
 	@{ printf '%s\n' $(TB_BUILD)/kit_cells.v $(TB_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	    $(TB_SRAM)/$(SRAM_NAME).v; \
-	  awk '!seen[$$0]++' $(R11_SRC)/rtl/rmh_port_pair.f $(R11_SRC)/rtl/rmh_top.f | sed 's#^#$(R11_SRC)/#'; \
-	  printf '$(R11_SRC)/tb/%s\n' $(COUNTERS_BENCH); } > $(COUNTERS_BUILD)/files.f
+	  awk '!seen[$$0]++' $(COUNTERS_SOURCE)/rtl/rmh_port_pair.f $(COUNTERS_SOURCE)/rtl/rmh_top.f \
+	    | sed 's#^#$(COUNTERS_SOURCE)/#'; \
+	  printf '$(COUNTERS_SOURCE)/tb/%s\n' $(COUNTERS_BENCH); } > $(COUNTERS_BUILD)/files.f
 	@$(call check_simulate,$(COUNTERS_BUILD)/files.f,rmh_counter_tb,+period_ns=$(TB_PERIOD),$(COUNTERS_LOG)); \
 	  status=$$?; \
 	  grep -h '^ERROR' $(COUNTERS_LOG) | head -20; \
