@@ -1,9 +1,10 @@
 # RELEASE 1.2 SOURCES
 # Release 1.1's copy with these patches applied after 1.1's: byte and
-# halfword reads of the registers.
+# halfword reads of the registers, and the bench that checks them.
 R12 := $(BUILD)/release_1_2
 R12_SRC := $(R12)/src
 R12_PATCHES := $(R11_PATCHES) $(ROOT)/eco/release_1_2/narrow_reads.patch
+R12_PATCHES += $(ROOT)/eco/release_1_2/narrow_reads_bench.patch
 
 .PHONY: source-1-2 r12-stale
 source-1-2: $(R12_SRC)/applied.txt
