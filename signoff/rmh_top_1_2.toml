@@ -123,9 +123,10 @@ timescale = "1ns/1ps"
 plusargs = ["+seed=1", "+seed=2"]
 
 # RELEASE 1.1 COUNTERS
-# The 1.1 RTL exists only as the release patch, so each fault patch edits
-# that patch. The counter bench, which deposits top counts into the
-# statistics registers, must fail; the sign-off bench cannot reach 2^32.
+# The saturating counters exist only as release 1.1's patch, which the 1.2
+# copy applies too, so each fault patch edits that patch. The counter bench on
+# the 1.2 copy, which deposits top counts into the statistics registers, must
+# fail; the sign-off bench cannot reach 2^32.
 [[fault]]
 patch = "tests/faults/error_counter_wraps.patch"
 build = "make source-1-2"
@@ -140,16 +141,30 @@ says = "FAIL check-counters: COUNTERS FAIL"
 
 # HELD-OPEN SEQUENCER GATE
 # A gate held open changes no function, so only the idle gate bench, run as
-# an own test on the 1.1 copy, can catch it.
+# an own test on the 1.2 copy, can catch it.
 [[fault]]
 patch = "tests/faults/sequencer_gate_held_open.patch"
 build = "make source-1-2"
 command = "make gate-idle-1-2"
 says = "GATE IDLE FAIL"
 
+# NARROW READS
+# The 1.2 RTL exists only as its release patch, so each fault patch edits that
+# patch. One keeps release 1.1's ERROR for byte and halfword reads, the other
+# lets byte and halfword writes through, and the bench must fail.
+[[fault]]
+patch = "tests/faults/narrow_reads_refused.patch"
+build = "make source-1-2"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/narrow_writes_accepted.patch"
+build = "make source-1-2"
+fails = "bench"
+
 # REVIEW FIXES
 # Each patch takes out the fix of one serious review finding from the released
-# RTL, which the 1.1 copy is made from again, and the bench must fail.
+# RTL, which the 1.2 copy is made from again, and the bench must fail.
 [[fault]]
 patch = "tests/faults/ingress_input_behind_gate.patch"
 build = "make source-1-2"
