@@ -258,10 +258,34 @@ whatever the queue's clock gate is doing. A threshold of 0 holds pause high.
 AHB-Lite slave
 --------------
 
-The slave supports 32-bit single transfers (``hsize`` = 2, word-aligned).
-Any other size, an address outside the map below, or a write to a read-only
-register gets an ERROR response and has no effect. ``hrdata`` is 0 for writes
-and errors. ``htrans`` BUSY and IDLE are answered OKAY with no wait.
+The slave takes single transfers. Every register is 32 bits wide and is
+written by word (``hsize`` = 2, word-aligned). From release 1.2 a register can
+also be read by byte or halfword, because C code that reads one field of a
+register through a volatile bit-field struct is often compiled to such a
+load. A narrow read is answered as a word read of the register that holds the
+addressed byte, with OKAY and the whole 32-bit register on ``hrdata``. Each
+byte of the register is on its own byte lane, so a master that takes only the
+addressed lanes gets its field. A read of a core-side register stalls and
+returns as a word read does, whatever its size. Releases 1.0 and 1.1 answer
+every size but a word with ERROR.
+
+============== ============ ================== ==================
+``hsize``      Address      Read               Write
+============== ============ ================== ==================
+0 (byte)       any          whole register     ERROR
+1 (halfword)   even         whole register     ERROR
+1 (halfword)   odd          ERROR              ERROR
+2 (word)       aligned      register           register
+2 (word)       not aligned  ERROR              ERROR
+3 to 7         any          ERROR              ERROR
+============== ============ ================== ==================
+
+A halfword at an odd address gets ERROR because it is not a legal AHB-Lite
+transfer, which must be aligned to its size. An address outside the map below
+and a write to a read-only register also get ERROR. A transfer answered with
+ERROR has no effect, so a refused write leaves no trace in either copy of the
+configuration. ``hrdata`` is 0 for writes and errors. ``htrans`` BUSY and IDLE
+are answered OKAY with no wait.
 
 Register map
 ~~~~~~~~~~~~
@@ -282,6 +306,8 @@ Offset       Name         Access Side   Fields
 0x184        SEQUENCE     RO     core   Next sequence number
 ============ ============ ====== ====== ==================================================
 
+Offsets are those of word reads and writes. A narrow read at any address
+inside a register's word returns that register, as given in the table above.
 Unused bits read 0 and are ignored on write. Statistics are 32-bit counters in
 the core domain. From release 1.1 the error counters RX_CRC_N and RX_LEN_N
 stop at 0xFFFFFFFF, so that a link with many errors never reads as one with
@@ -363,7 +389,7 @@ An enable change during a packet                            The packet keeps the
 A threshold change during a packet                          Pause follows the new threshold within two
                                                             cycles; the packet is not affected
 AHB write while a transfer is pending                       Impossible: the bus is stalled
-Counter read as it increments                               Old or new value, whole
+Counter read as it increments, at any size                  Old or new value, whole
 Fabric reset during a transfer                              The core completes its side; the fabric
                                                             reloads after release
 Core reset during a transfer                                The access ends with ERROR

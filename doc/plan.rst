@@ -260,6 +260,15 @@ Total                                            85.4 ns
 An access to a core-side register therefore holds ``ahb_hreadyout`` low for
 at most five fabric cycles.
 
+The slave decodes each transfer from its captured address phase. Address bits
+8 to 2 give the register, and a size term decides whether the transfer is
+taken at all. In release 1.2 that term also takes a byte read, and a halfword
+read with address bit 0 clear, which then go through the same decode, crossing
+and stall as a word read of the register. Writes other than by word, and every
+size above a word, are still refused before anything is sent to the core. The
+change is confined to this term, so the offsets, counters, latency,
+throughput, clocks, modes and resets stay as in release 1.1.
+
 Resets
 ------
 
@@ -995,6 +1004,35 @@ framer sends words it never received. Silicon resets on the level and is not
 affected, but every two-state simulation of the released RTL is: 15 of 300
 random starts of the ``reset_core`` run fail in Verilator, and none with the
 fix (run ``gate_held_open_01``).
+
+Release 1.2's narrow reads are checked in the 1.2 copy of the sign-off bench,
+made by the release's bench patch, which also gives the reference model the
+size rule that predicts each transfer's response. Sign-off allows twelve bench
+runs and release 1.1 uses all of them, so the ``ahb`` run (seed 7) goes on
+into the ``narrow`` test (``+test=ahb,narrow``). The ``ahb`` test expects the
+1.2 rule, and the ``narrow`` test adds:
+
+- Reads of ENABLE, STATUS, every THRESH_N, RX_GOOD_N, RX_CRC_N, RX_LEN_N and
+  TX_SENT_N, STALLS and SEQUENCE by byte, halfword and word at each of the
+  four byte offsets, back to back. Each read must return the whole register
+  or ERROR as the size rule says. The registers then hold fields in three
+  bytes and counts on every port.
+- Byte and halfword writes at every offset, and writes of sizes 3 to 7, to
+  writable and read-only registers, and reads of sizes 3 to 7. All must get
+  ERROR. Every register must read back unchanged, and again after a fabric
+  reset alone, which reloads the fabric copy from the core.
+- A narrow read in the first fabric cycle after a core reset alone, which must
+  get ERROR for ENABLE and show the core not ready in STATUS, and after a
+  fabric reset alone, which must stall until the reload and return the core's
+  value.
+- RX_GOOD_N and TX_SENT_N read by byte and halfword as they count, which must
+  lie between the model's count a little before the access and at its end,
+  and STALLS read narrow between two word reads while a full egress queue
+  blocks every decision.
+
+Two faults, ``tests/faults/narrow_reads_refused.patch`` and
+``tests/faults/narrow_writes_accepted.patch``, edit the release's patch and
+must make this bench fail.
 
 What has been run
 -----------------
