@@ -17,6 +17,7 @@ include eco/release_1_1/source.mk
 include eco/release_1_1/pair.mk
 include eco/release_1_1/top.mk
 include eco/release_1_2/source.mk
+include tb/reset_starts.mk
 include flow/handoff.mk
 include checks/checks.mk
 include checks/layout.mk
