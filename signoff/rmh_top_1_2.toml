@@ -206,3 +206,13 @@ fails = "bench"
 patch = "tests/faults/fabric_copy_gate_misses_acknowledge.patch"
 build = "make source-1-2"
 fails = "bench"
+
+# PARTITION GATES IN RESET
+# The patch closes the partition's unit gates in reset again, as in release
+# 1.0. Only a reset from a random start shows it, so the main bench's
+# reset_core runs from 300 of them as an own test.
+[[fault]]
+patch = "tests/faults/partition_gates_closed_in_reset.patch"
+build = "make source-1-2"
+command = "make check-reset-starts"
+says = "RESET STARTS FAIL"
