@@ -435,3 +435,38 @@ other fixes are in the flow and serve both releases.
        under new cells, so no old cell moves
      - Sign-off ``frozen`` with ``placement`` kept, and the own fill check
        of each level (``check-pair-1-1``, ``check-top-1-1``)
+
+Review of release 1.1
+---------------------
+
+The review of release 1.1 found two cases. Their fixes serve release 1.2,
+and the signed-off releases stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The partition's gates open in reset (V1) had no planted fault,
+       although a test was known to fail without them: the released RTL
+       fails ``reset_core`` from 15 of 300 Verilator random starts
+       (``gate_held_open_01``). A change that closed the gates in reset again
+       would have passed every sign-off check
+     - minor
+     - An own test runs ``reset_core`` from those 300 starts on release 1.2's
+       copy, and the 1.2 top's sign-off configuration plants fault
+       ``partition_gates_closed_in_reset``, which takes the fix out of the
+       1.1 release patch
+     - ``make check-reset-starts`` (``reset_starts_01``). Release 1.0 and the
+       planted fault fail the same 15 starts, the 1.1 and 1.2 copies pass
+       300 of 300
+   * - W2
+     - Old top nets were moved by the router in release 1.1's ECO
+     -
+     -
+     - Handled by release 1.2's metal-only ECO, to be filled in
