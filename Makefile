@@ -19,6 +19,7 @@ include eco/release_1_1/top.mk
 include eco/release_1_2/source.mk
 include eco/release_1_2/top.mk
 include eco/release_1_2/mask.mk
+include tb/reset_starts.mk
 include flow/handoff.mk
 include checks/checks.mk
 include checks/layout.mk
