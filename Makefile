@@ -29,10 +29,10 @@ help:
 	@echo "make model | bench | bench-quick RUN=... | sim-four-state | place-pair | equiv-pair | place-top | ci"
 
 # CONTINUOUS INTEGRATION
-# Sign-off's function checks at both levels of both releases with release
-# 1.1's counter bench, the partition flow through placement with its own
-# checks, equivalence of the placed netlist, and the early sign-off of each
-# level's constraints.
+# Sign-off's function checks at both levels of releases 1.0 and 1.1 and on
+# release 1.2's top, with the counter bench on the 1.1 and 1.2 copies, the
+# partition flow through placement with its own checks, equivalence of the
+# placed netlist, and the early sign-off of each level's constraints.
 CI_OUT := $(BUILD)/ci
 SIGNOFF := signoff
 comma := ,
@@ -48,15 +48,19 @@ endef
 .PHONY: ci ci-function ci-layout ci-early
 ci: ci-function ci-layout ci-early
 
-ci-function:
+# The releases' copies, the kit update and the bench's cell file are made
+# first, since the parallel runs below all read them.
+ci-function: source-1-1 source-1-2 eco-kit $(TB_BUILD)/kit_cells.v
 	@mkdir -p $(CI_OUT)
 	@( $(call signoff_only,rmh_top,--only $(FUNCTION_CHECKS) -j 3,top_function) ) & top=$$!; \
 	( $(call signoff_only,rmh_port_pair,--only $(FUNCTION_CHECKS) -j 3,pair_function) ) & pair=$$!; \
 	$(MAKE) --no-print-directory ci-1-1 CI_1_1_JOBS=3 > $(CI_OUT)/release_1_1.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory ci-1-2 CI_1_2_JOBS=3 > $(CI_OUT)/release_1_2.log 2>&1 & release_1_2=$$!; \
 	wait $$top; top_status=$$?; wait $$pair; pair_status=$$?; wait $$release; release_status=$$?; \
-	tail -3 $(CI_OUT)/release_1_1.log; \
-	echo "function checks: top $$top_status, partition $$pair_status, release 1.1 $$release_status"; \
-	[ $$top_status -eq 0 ] && [ $$pair_status -eq 0 ] && [ $$release_status -eq 0 ]
+	wait $$release_1_2; release_1_2_status=$$?; \
+	tail -3 $(CI_OUT)/release_1_1.log; tail -3 $(CI_OUT)/release_1_2.log; \
+	echo "function checks: top $$top_status, partition $$pair_status, release 1.1 $$release_status, release 1.2 $$release_1_2_status"; \
+	[ $$top_status -eq 0 ] && [ $$pair_status -eq 0 ] && [ $$release_status -eq 0 ] && [ $$release_1_2_status -eq 0 ]
 
 ci-layout: place-pair equiv-pair
 
