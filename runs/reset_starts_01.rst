@@ -88,6 +88,24 @@ signoff/rmh_top_1_2.toml plants it:
    command = "make check-reset-starts"
    says = "RESET STARTS FAIL"
 
+In a copy of this branch whose configuration held only this fault,
+``signoff run signoff/rmh_top_1_2.toml --only faults -j 1`` caught it. The
+clean copy printed ``RESET STARTS PASS: 300 of 300 random starts``:
+
+.. code-block:: text
+
+   PASS  faults       1 of 1 items passed, 833 s
+           pass partition_gates_closed_in_reset: the command exited with 2 and printed 'RESET STARTS FAIL'
+
+The whole faults run of this branch, ``signoff run
+signoff/rmh_top_1_2.toml --only faults -j 1`` after ``make eco-kit``, took
+13 min and ended ``SIGNOFF FAIL``, with ``ERROR faults 1 of 15 items
+passed``. The item that passed is this fault, caught as above. The other 14
+could not run on this branch: the counter faults and the held-open gate name
+the targets ``check-counters-1-2`` and ``gate-idle-1-2``, which it does not
+have (``No rule to make target``), and every ``fails = "bench"`` fault stops
+on ``there is no file designs/rmh_top_1_2.json``.
+
 Not checked
 -----------
 
@@ -98,3 +116,4 @@ Not checked
 - The time-out and no-verdict path was seen once, by hand, with a limit of
   0.05 s on starts 1 to 6: ``RESET STARTS FAIL: 6 of 6 random starts fail (1
   2 3 4 5 6)``, every start with exit 124 and no verdict.
+- The other faults of the 1.2 top were not judged, for the reasons above.
