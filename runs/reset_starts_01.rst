@@ -61,8 +61,9 @@ by a minute or so.
 The seven starts that report ``rxN_ready`` in reset (6, 36, 191, 236, 270,
 277 and 290) also stop on the assertion ``a_queued_words`` of an ingress
 queue at 123 ns (``Aborting...``, exit 1). The other eight end with ``BENCH
-FAIL`` and 2 to 82 errors, from a framer that takes the first header after
-reset for a word inside a packet. The 1.1 and 1.2 copies end on ``RESET
+FAIL`` and 2 to 82 errors on the transmit side (a length field that does not
+match the packet, or 20 words without last), the framer failure that
+``gate_held_open_01`` traced. The 1.1 and 1.2 copies end on ``RESET
 STARTS PASS: 300 of 300 random starts``.
 
 The planted fault
