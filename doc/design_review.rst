@@ -466,7 +466,14 @@ and the signed-off releases stay as they are.
        planted fault fail the same 15 starts, the 1.1 and 1.2 copies pass
        300 of 300
    * - W2
-     - Old top nets were moved by the router in release 1.1's ECO
-     -
-     -
-     - Handled by release 1.2's metal-only ECO, to be filled in
+     - The router moved the wires of 199 old top nets whose pins did not
+       change in release 1.1's ECO (and 21 in the partition). In a
+       metal-only change every moved wire is a mask change
+     - minor
+     - Release 1.2's ECO session holds every net whose pins do not change as
+       fixed special wiring, routes only the changed nets and splices their
+       wiring into 1.1's DEF. A net that only gains pins keeps its wires and
+       gets a branch
+     - Sign-off ``frozen`` on 1.2's top: 14 nets rerouted, every one with a
+       changed pin, so 0 old nets moved (``rmh_top_1_2_01``). The partition
+       is unchanged in 1.2
