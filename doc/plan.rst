@@ -1034,6 +1034,9 @@ Two faults, ``tests/faults/narrow_reads_refused.patch`` and
 ``tests/faults/narrow_writes_accepted.patch``, edit the release's patch and
 must make this bench fail.
 
+Sign-off's function checks of the 1.2 top pass with this bench, and every
+one of the configuration's 16 faults is caught (run ``narrow_reads_01``).
+
 What has been run
 -----------------
 
