@@ -184,14 +184,16 @@ patterns are delivered with the block.
 Hand-off views
 --------------
 
-Release 1.1 is the one to integrate. ``make handoff`` writes its views from
-the 1.1 databases of both levels (``6_final.odb`` in
-``build/rmh_port_pair_1_1`` and ``build/rmh_top_1_1``) into
-``build/handoff/release_1_1/LEVEL/``. Release 1.0's views stay buildable:
-``make handoff-eco`` writes the kit-update ECO's into
-``build/handoff/eco/LEVEL/`` and ``make handoff-frozen`` the frozen design's
-into ``build/handoff/frozen/LEVEL/``. Each database needs its DEF and GDS
-beside it. ``make signoff`` builds all three sets after the sign-off runs.
+Release 1.2 is the one to integrate. ``make handoff`` writes its views from
+the 1.2 top database (``6_final.odb`` in ``build/rmh_top_1_2``) and release
+1.1's partition database (in ``build/rmh_port_pair_1_1``), which 1.2 keeps,
+into ``build/handoff/release_1_2/LEVEL/``. The earlier releases' views stay
+buildable: ``make handoff-1-1`` writes release 1.1's into
+``build/handoff/release_1_1/LEVEL/``, ``make handoff-eco`` release 1.0's
+kit-update ECO's into ``build/handoff/eco/LEVEL/`` and ``make
+handoff-frozen`` the frozen design's into ``build/handoff/frozen/LEVEL/``.
+Each database needs its DEF and GDS beside it. ``make signoff`` builds all
+four sets after the sign-off runs.
 
 ================== ============================ ===============================================
 View               File                         How it is made
@@ -210,7 +212,12 @@ SDC                ``sdc/LEVEL_func.sdc``,      The committed constraints as the
                    ``sdc/LEVEL_shift.sdc``      them on the database, standalone (below)
 Pin order          ``pin_order.csv``            ``flow/common/pin_order.py`` on the routed DEF
 Spare cells        ``spare_cells.csv``          ``eco/release_1_1/spare_list.tcl`` on the final
-                                                database, release 1.1 only
+                                                database, releases 1.1 and 1.2. In 1.2 the
+                                                top's list has a column ``used_by`` that
+                                                marks the cells its change takes
+Mask list          ``mask_list.csv``            ``eco/release_1_2/mask_list.py``: 1.1's and
+                                                1.2's top GDS compared layer by layer, release
+                                                1.2's top only
 ================== ============================ ===============================================
 
 Every GDS is written with its dates set to zero, so that the same database
@@ -377,3 +384,44 @@ abstracts have the same size and pins.
   corner in um and orientation, so a metal-only fix can name its cells.
 - Each delivered SDC stands alone (see "Corners and modes"), and each GDS
   repeats byte for byte from its database.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 is release 1.1 with one rule of the AHB-Lite slave changed, made
+in the metal layers alone. Ports, pins, pin order, outline, every cell and
+its place, fill, register offsets, counters, latency, throughput, clocks,
+modes and resets are as in 1.1. The partition is release 1.1's, with its
+database, views and sign-off.
+
+- A read of byte or halfword size at a legal address inside a register's
+  word is answered like a word read of that register, with the whole 32-bit
+  register on ``ahb_hrdata``. A halfword read at an odd address, every
+  narrow write and every size above a word still get ERROR, and a refused
+  write leaves no trace (Dochart-RMH interface note, section "AHB-Lite
+  slave"). Releases 1.0 and 1.1 answer every size but a word with ERROR.
+- The change takes five spare cells of the top's group ``ts2`` (two NOR2,
+  one inverter, one NAND2, one AND-OR) and reroutes 14 nets. The top's
+  ``spare_cells.csv`` marks them in its ``used_by`` column. Group ``ts2``
+  keeps 7 of its 12 logic spares (no NOR2 and no AND-OR), and the other
+  twelve groups keep all of theirs.
+- Only these masks change. ``mask_list.csv`` in the top's hand-off folder
+  lists them with their differing shapes against release 1.1's top GDS:
+
+  ========== =================== ========================
+  Mask       GDS layer/datatype  Differing shapes
+  ========== =================== ========================
+  Metal1     8/0                 9
+  Via1       19/0                12
+  Metal2     10/0                42
+  Via2       29/0                44
+  Metal3     30/0                21
+  ========== =================== ========================
+
+  No layer below Metal1 and no layer from Via3 up differs, so a 1.2 die is
+  made from 1.1's base masks and 1.1's upper masks with five new ones.
+- Timing, power and drop are 1.1's: the top's worst slacks are the same
+  in every mode and corner, the new paths run on the 20 ns fabric clock with
+  15 ns of setup slack and 0.5 ns of hold slack at worst, and the clock
+  latencies of release 1.1 stand. The top's Liberty, LEF and SPEF are
+  written again from the 1.2 database.
