@@ -45,17 +45,28 @@ $(SIGNOFF) run signoff/$(1).toml $(2) --out $(CI_OUT)/$(3) > $(CI_OUT)/$(3).log 
   case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF PARTIAL"*) [ $$status -eq 0 ];; *) false;; esac
 endef
 
-.PHONY: ci ci-function ci-layout ci-early
-ci: ci-function ci-layout ci-early
+.PHONY: ci ci-function ci-layout ci-early ci-layout-early
+ci:
+	@mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory ci-layout-early > $(CI_OUT)/layout.log 2>&1 & layout=$$!; \
+	$(MAKE) --no-print-directory ci-function; function_status=$$?; \
+	wait $$layout; layout_status=$$?; \
+	grep -E '^(SIGNOFF|PASS|FAIL)|check (passed|failed)' $(CI_OUT)/layout.log; \
+	[ $$layout_status -eq 0 ] || tail -40 $(CI_OUT)/layout.log; \
+	echo "function checks $$function_status, layout and early sign-off $$layout_status"; \
+	[ $$function_status -eq 0 ] && [ $$layout_status -eq 0 ]
+
+# The partition's flow and the early sign-off run beside the function checks.
+ci-layout-early: ci-layout ci-early
 
 # The releases' copies, the kit update and the bench's cell file are made
 # first, since the parallel runs below all read them.
 ci-function: source-1-1 source-1-2 eco-kit $(TB_BUILD)/kit_cells.v
 	@mkdir -p $(CI_OUT)
-	@( $(call signoff_only,rmh_top,--only $(FUNCTION_CHECKS) -j 3,top_function) ) & top=$$!; \
-	( $(call signoff_only,rmh_port_pair,--only $(FUNCTION_CHECKS) -j 3,pair_function) ) & pair=$$!; \
+	@( $(call signoff_only,rmh_top,--only $(FUNCTION_CHECKS) -j 4,top_function) ) & top=$$!; \
+	( $(call signoff_only,rmh_port_pair,--only $(FUNCTION_CHECKS) -j 2,pair_function) ) & pair=$$!; \
 	$(MAKE) --no-print-directory ci-1-1 CI_1_1_JOBS=3 > $(CI_OUT)/release_1_1.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory ci-1-2 CI_1_2_JOBS=3 > $(CI_OUT)/release_1_2.log 2>&1 & release_1_2=$$!; \
+	$(MAKE) --no-print-directory ci-1-2 CI_1_2_JOBS=4 > $(CI_OUT)/release_1_2.log 2>&1 & release_1_2=$$!; \
 	wait $$top; top_status=$$?; wait $$pair; pair_status=$$?; wait $$release; release_status=$$?; \
 	wait $$release_1_2; release_1_2_status=$$?; \
 	tail -3 $(CI_OUT)/release_1_1.log; tail -3 $(CI_OUT)/release_1_2.log; \

@@ -8,7 +8,7 @@ enabled port. It is built as four hardened port-pair partitions
 (`rmh_port_pair`) around a top (`rmh_top`) that holds the sequencer, the
 AHB-Lite register slave and the clock crossing, with 16 two-port SRAMs.
 
-![Release 1.1 top with its four partitions and the spare-cell groups in red](runs/rmh_top_1_1_spares.png)
+![Release 1.2's change: the changed nets' wiring around spare group ts2, new wires by layer and release 1.1's kept wires grey](runs/rmh_top_1_2_change.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and
 registers are in [doc/interface.rst](doc/interface.rst), the review
@@ -19,31 +19,32 @@ is in [doc/integration.rst](doc/integration.rst).
 Status
 ------
 
-Release 1.1 is the current release. Its error counters (RX_CRC_N and
-RX_LEN_N) stop at 0xFFFFFFFF instead of wrapping, the partition's unit gates
-also open during reset, and both levels carry spare-cell groups for fixes in
-the metal layers. It is built as a functional ECO on release 1.0's
-kit-update ECO layout, which chip integration already holds: no old cell
-moves, the old counter logic is swept, and the router lays the nets that
-change (it also moved some neighbours, see Open items). `signoff run --release` gives **SIGNOFF PASS** on
-`rmh_port_pair_1_1` and `rmh_top_1_1`, and on release 1.0's four
-configurations, in the release run `release_1_1` (commit `051b486`, made with `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty `build/`), and every
-own check passes on both releases. `signoff/pending` is empty. The run is
-recorded in runs/release_1_1.rst and the ECO in runs/rmh_top_1_1_01.rst.
+Release 1.2 is the current release. A read of byte or halfword size is
+answered like a word read of its register, so that a driver that reads one
+field of a register through a bit-field struct works; narrow writes still
+get ERROR. It is built as a metal-only ECO of release 1.1's routed top on
+1.1's spare cells: no cell is placed, removed, resized or moved, fill stays,
+and only Metal1 to Metal3, Via1 and Via2 change (the mask list in
+runs/rmh_top_1_2_01.rst). The partition is release 1.1's. RELEASE_1_2_STATUS
 
-Release 1.0 (`release_1_0`, commit `f5f474d`) stays buildable and signed off
-as released. Its RTL, bench, constraints and flow are the committed files,
-and `make signoff` rebuilds it before 1.1 and gives the figures of
-runs/signoff.csv again.
+Release 1.1 (`release_1_1`, commit `051b486`) and release 1.0
+(`release_1_0`, commit `f5f474d`) stay buildable and signed off as
+released. Release 1.1's error counters (RX_CRC_N and RX_LEN_N) stop at
+0xFFFFFFFF, its partition's unit gates also open during reset, and both of
+its levels carry spare-cell groups. `make signoff` rebuilds 1.0, then 1.1 on
+top of it, then 1.2 on top of that, and signs each off again.
 
-Both releases are kept apart by making 1.1 a patch. Release 1.0's `rtl/`
-and `tb/` are the released sources, and `make source-1-1` copies them to
-`build/release_1_1/src` and applies the patches in `eco/release_1_1`
-(the saturating counters with their reference model, and the gates open
-in reset). A fix to shared code then reaches both releases, 1.0 can never
-pick up a 1.1 change by accident, and the difference between the two is
-the patches alone. The 1.1 configurations name the copy through
-`designs/rmh_top_1_1.json` and `designs/rmh_port_pair_1_1.json`.
+The releases are kept apart by patches. Release 1.0's `rtl/` and `tb/` are
+the released sources. `make source-1-1` copies them to
+`build/release_1_1/src` and applies the patches in `eco/release_1_1` (the
+saturating counters with their reference model, and the gates open in
+reset), and `make source-1-2` makes `build/release_1_2/src` with those and
+the patches in `eco/release_1_2` (the narrow reads, and the bench and model
+that check them). A fix to shared code then reaches every release, an older
+release can never pick up a newer change by accident, and the difference
+between two releases is the patches alone. The configurations name the
+copies through `designs/rmh_top_1_1.json`, `designs/rmh_port_pair_1_1.json`
+and `designs/rmh_top_1_2.json`.
 
 Targets and results
 -------------------
@@ -51,32 +52,36 @@ Targets and results
 Release 1.0's figures are from the clean-checkout run `closure_clean_01`
 (frozen) and from `eco_pair_signoff_02` and `eco_top_signoff_02` (ECO), which
 `release_1_0` repeated. Release 1.1's are from `pair_1_1_signoff_01`,
-`top_1_1_signoff_01` and the release run `release_1_1`. The slow corner is
+`top_1_1_signoff_01` and the release run `release_1_1`. Release 1.2's are
+from `top_1_2_signoff_01` and the release run `release_1_2`, and its
+partition is release 1.1's. The slow corner is
 1.08 V and 125 C, the fast one 1.32 V and -40 C. Sign-off times every mode at
 the slow, typical and fast corners with extracted parasitics, the ECO and
 1.1 with the kit update's raised rules.
 
-| Target | Specification | 1.0 frozen | 1.0 ECO | 1.1 | Check |
-|---|---|---|---|---|---|
-| Egress throughput, all ports loaded | one max-length packet per 20 cycles | 20.00 cycles per packet | same RTL | 20.00 | sign-off `bench` |
-| Error counters | RX_CRC_N and RX_LEN_N stop at 0xFFFFFFFF, the others wrap | wrap | wrap | saturate, others wrap | `check-counters` |
-| Core clock, partition | 8.47 ns, 250 ps setup and 50 ps hold uncertainty | setup +0.649 ns, hold +0.039 ns | setup +0.445 ns, hold +0.102 ns | setup +0.411 ns, hold +0.102 ns | sign-off `slack` |
-| Core and fabric clocks, top | 8.47 ns and 20 ns | setup +1.065 ns, hold +0.069 ns | setup +0.657 ns, hold +0.058 ns | setup +0.319 ns, hold +0.057 ns | sign-off `slack` |
-| Flat timing across the hierarchy | every mode and corner | setup +0.952 ns, hold +0.069 ns | setup +0.574 ns, hold +0.058 ns | setup +0.319 ns, hold +0.057 ns | `check-flat-timing` |
-| Idle power, standard cells, whole design | at most 14% of full load | 9.7% (6.50 mW against 66.95 mW) | 9.5% (6.68 mW against 70.54 mW) | 9.5% (6.68 mW against 70.57 mW) | `check-idle-power` |
-| Stamp to write | at most 5 cycles, same on all ports | 4 cycles on all eight ports | 4 cycles on all eight ports | 4 cycles on all eight ports | `check-latency` |
-| Scan chains | at most 1,000 flops | partition 8 of 352 to 353, top 886, 886 and 362; 35 chains shift | same chains; 35 chains shift | same chains, spare flops off them; 35 chains shift | `check-scan` |
-| Control outputs known after reset | none unknown (four-state) | pass, whole design in one simulation | pass | pass | `check-reset-x` |
-| Static IR drop | 2% partition, 1% top | 0.14% and 0.10% | 0.10% and 0.14% | 0.10% and 0.14% | sign-off `ir` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | 10 um | 10 um | 10 um | `check-tm2-spacing` |
-| Starting utilization, partitions | 52% | 52.0% | unchanged outline | unchanged outline | floorplan figures |
-| Channels, die aspect | at most 30 um, 1.2:1 to 1.5:1 | 20.16 um, 2,981.76 x 1,988.28 um (1.4997) | unchanged | unchanged | floorplan figures, sign-off `frozen` |
-| Banned cells of the kit update | none at any level | 3,351 in a partition, 2,329 at the top | 0 at both levels | 0 at both levels | `check-eco-pair`, `check-eco-top`, `check-pair-1-1`, `check-top-1-1` |
-| SRAM and partition placement | unchanged by the ECO | | unchanged at both levels | unchanged at both levels, and no old cell moved | the same checks, sign-off `frozen` |
-| Spare cells | about 1 to 2% of each level's cells | none | none | partition 256 (1.3%), top 221 (1.6%) | `spare_list.tcl` |
-| DRC, LVS | no waiver | 0, clean at both levels | 0, clean at both levels | 0, clean at both levels | sign-off `drc`, `lvs` |
-| Coverage | 90% of lines and branches | top 100% / 99.2%, partition 100% / 100% | same RTL | top 100% / 99.2%, partition 100% / 100% | sign-off `coverage` |
-| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 20/20 (19/20 at a release), partition 27/30 and 19/20 | same RTL | top 27/30 and 20/20 (18/20 at a release), partition 27/30 and 20/20 | sign-off `mutants` |
+| Target | Specification | 1.0 frozen | 1.0 ECO | 1.1 | 1.2 | Check |
+|---|---|---|---|---|---|---|
+| Egress throughput, all ports loaded | one max-length packet per 20 cycles | 20.00 cycles per packet | same RTL | 20.00 | 20.00 | sign-off `bench` |
+| Error counters | RX_CRC_N and RX_LEN_N stop at 0xFFFFFFFF, the others wrap | wrap | wrap | saturate, others wrap | saturate, others wrap | `check-counters` |
+| Byte and halfword reads | answered like a word read (from 1.2); narrow writes and an odd halfword get ERROR | ERROR | ERROR | ERROR | whole register, OKAY; writes and odd halfword ERROR | sign-off `bench` (`+test=ahb,narrow`), `faults` |
+| Core clock, partition | 8.47 ns, 250 ps setup and 50 ps hold uncertainty | setup +0.649 ns, hold +0.039 ns | setup +0.445 ns, hold +0.102 ns | setup +0.411 ns, hold +0.102 ns | 1.1's partition | sign-off `slack` |
+| Core and fabric clocks, top | 8.47 ns and 20 ns | setup +1.065 ns, hold +0.069 ns | setup +0.657 ns, hold +0.058 ns | setup +0.319 ns, hold +0.057 ns | setup +0.319 ns, hold +0.057 ns; new paths +15.04 ns and +0.517 ns | sign-off `slack` |
+| Flat timing across the hierarchy | every mode and corner | setup +0.952 ns, hold +0.069 ns | setup +0.574 ns, hold +0.058 ns | setup +0.319 ns, hold +0.057 ns | setup +0.319 ns, hold +0.057 ns | `check-flat-timing` |
+| Idle power, standard cells, whole design | at most 14% of full load | 9.7% (6.50 mW against 66.95 mW) | 9.5% (6.68 mW against 70.54 mW) | 9.5% (6.68 mW against 70.57 mW) | 9.5% (6.68 mW against 70.57 mW) | `check-idle-power` |
+| Stamp to write | at most 5 cycles, same on all ports | 4 cycles on all eight ports | 4 cycles on all eight ports | 4 cycles on all eight ports | 4 cycles on all eight ports | `check-latency` |
+| Scan chains | at most 1,000 flops | partition 8 of 352 to 353, top 886, 886 and 362; 35 chains shift | same chains; 35 chains shift | same chains, spare flops off them; 35 chains shift | as 1.1; 35 chains shift | `check-scan` |
+| Control outputs known after reset | none unknown (four-state) | pass, whole design in one simulation | pass | pass | pass | `check-reset-x` |
+| Static IR drop | 2% partition, 1% top | 0.14% and 0.10% | 0.10% and 0.14% | 0.10% and 0.14% | 0.10% and 0.14% | sign-off `ir` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 10 um | 10 um | 10 um | 10 um | `check-tm2-spacing` |
+| Starting utilization, partitions | 52% | 52.0% | unchanged outline | unchanged outline | unchanged outline | floorplan figures |
+| Channels, die aspect | at most 30 um, 1.2:1 to 1.5:1 | 20.16 um, 2,981.76 x 1,988.28 um (1.4997) | unchanged | unchanged | unchanged | floorplan figures, sign-off `frozen` |
+| Banned cells of the kit update | none at any level | 3,351 in a partition, 2,329 at the top | 0 at both levels | 0 at both levels | 0 at both levels | `check-eco-pair`, `check-eco-top`, `check-pair-1-1`, `check-top-1-1`, `check-top-1-2` |
+| SRAM and partition placement | unchanged by the ECO | | unchanged at both levels | unchanged at both levels, and no old cell moved | unchanged, and no cell of 1.1 added, removed, resized or moved | the same checks, sign-off `frozen` |
+| Spare cells | about 1 to 2% of each level's cells | none | none | partition 256 (1.3%), top 221 (1.6%) | partition 256 as 1.1; top 5 used (group ts2), 216 left | `spare_list.tcl`, `assign_spares.py` |
+| Masks changed from the release before | metal and via only (1.2) | | | | Metal1, Via1, Metal2, Via2, Metal3; none below Metal1 | `mask-list-1-2`, sign-off `frozen` |
+| DRC, LVS | no waiver | 0, clean at both levels | 0, clean at both levels | 0, clean at both levels | 0, clean | sign-off `drc`, `lvs` |
+| Coverage | 90% of lines and branches | top 100% / 99.2%, partition 100% / 100% | same RTL | top 100% / 99.2%, partition 100% / 100% | top 100% / 99.2% | sign-off `coverage` |
+| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 20/20 (19/20 at a release), partition 27/30 and 19/20 | same RTL | top 27/30 and 20/20 (18/20 at a release), partition 27/30 and 20/20 | top 27/30 and 20/20 (18/20 at a release) | sign-off `mutants` |
 
 Sizes against the requirements' estimates (standard cells, SRAMs and
 partitions aside; the routed counts leave out fill and antenna diodes). The
@@ -101,10 +106,13 @@ Only its `SIGNOFF PASS` verdict signs a level off. Its configurations are
 frozen design, `signoff/rmh_port_pair_eco.toml` and
 `signoff/rmh_top_eco.toml` for its kit-update ECO, and
 `signoff/rmh_port_pair_1_1.toml` and `signoff/rmh_top_1_1.toml` for release
-1.1, and each includes the specification's locked limits. The 1.1
+1.1, and `signoff/rmh_top_1_2.toml` for release 1.2's top, whose partition is
+1.1's. Each includes the specification's locked limits. The 1.1
 configurations also include the frozen check's exceptions, which
 `make frozen-except-1-1` and `make frozen-except-pair-1-1` write from the ECO's
-record and sign-off compares with the build.
+record and sign-off compares with the build. The 1.2 configuration's frozen
+table has no exception: it keeps every base layer of 1.1's top and every
+wire and via from Via3 up.
 
 Synthesis, layout, simulation and equivalence run on the team's tools, which
 are named, with their versions and the step each runs, in
@@ -120,7 +128,8 @@ The test command is:
     make ci
 
 It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and
-`mutants` on both levels of both releases and release 1.1's counter bench,
+`mutants` on both levels of releases 1.0 and 1.1 and on release 1.2's top,
+and the counter bench on the 1.1 and 1.2 copies,
 takes the partition from synthesis through placement with its own checks
 (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies, floorplan and scan targets), proves the placed netlist equal to the
@@ -132,7 +141,7 @@ clone with an empty HOME. Other targets:
 |---|---|
 | `make bench`, `make bench-quick RUN=+test=NAME` | testbench runs in Verilator |
 | `make sim-four-state` | testbench runs in the four-state simulator, with random starts |
-| `make gate-idle`, `make gate-idle-1-1` | the idle gate bench, on release 1.0's RTL or the 1.1 copy |
+| `make gate-idle`, `make gate-idle-1-1`, `make gate-idle-1-2` | the idle gate bench, on release 1.0's RTL or the 1.1 or 1.2 copy |
 | `make model` | the two protocol models (needs the Debian package rumur) |
 | `make place-pair`, `make equiv-pair` | partition through placement, equivalence |
 | `make cts-pair`, `grt-pair`, `route-pair`, `final-pair` | partition stages to GDS |
@@ -144,9 +153,14 @@ clone with an empty HOME. Other targets:
 | `make synth-pair-1-1`, `synth-top-1-1` | the 1.1 synthesis of each level |
 | `make pair-1-1`, `make top-1-1` | release 1.1 of each level on release 1.0's ECO layout: netlist change, spare cells, GDS, views and spare-cell list |
 | `make check-pair-1-1`, `check-top-1-1` | no banned cell, SRAMs and partitions in place, and only the swept gates and the fill under new cells gone |
-| `make handoff`, `make handoff-eco`, `make handoff-frozen` | GDS, netlist, LEF, Liberty and SPEF at three corners, standalone SDC per mode and pin order of both levels (and the spare-cell list in 1.1), from release 1.1 or release 1.0's ECO or frozen databases |
+| `make source-1-2`, `make check-counters-1-2` | the 1.2 copy of the RTL and bench, and the counter bench on it |
+| `make synth-top-1-2`, `make top-1-2` | the 1.2 synthesis of the top, and release 1.2 on 1.1's routed top: the derived net, its function on spare cells, routing of the changed nets alone, GDS and the marked spare-cell list |
+| `make check-top-1-2`, `make picture-change-1-2` | no banned cell, SRAMs and partitions in place, every cell of 1.1 in its place; and the picture of the change |
+| `make mask-list-1-2`, `check-mask-list-cases` | 1.1's and 1.2's top GDS compared layer by layer, and the comparison on bad streams |
+| `make check-reset-starts` | the bench's `reset_core` from 300 fixed random starts, on the 1.2 copy (`RESET_STARTS_SOURCE` chooses another) |
+| `make handoff`, `make handoff-1-1`, `make handoff-eco`, `make handoff-frozen` | GDS, netlist, LEF, Liberty and SPEF at three corners, standalone SDC per mode and pin order of both levels (and the spare-cell list from 1.1 on, and the mask list in 1.2), from release 1.2, release 1.1, or release 1.0's ECO or frozen databases |
 | `make check-handoff-sdc`, `check-handoff-cases` | the delivered SDCs give the project's worst slacks in one session, and the check fails on its bad inputs |
-| `make signoff` | both releases to GDS, the sign-off command on all six configurations (1.1's with the release bars), every own check on every design, and the hand-off views |
+| `make signoff` | every release to GDS, the sign-off command on all seven configurations (1.1's and 1.2's with the release bars), every own check on every design, and the hand-off views |
 | `make check-latency`, `check-scan`, `check-reset-x` `LEVEL=...`, `make check-idle-power` | the project's own simulation checks |
 | `make check-layout` | flat timing, TopMetal2 spacing, floorplan figures, clock-path slew |
 | `make check-cases` | each own simulation check on its bad input |
@@ -158,24 +172,33 @@ Open items
 
 What stays open, and the weaknesses we know of:
 
-- The router moved 199 old nets of the top and 21 of the partition whose
-  pins did not change, to reach new pins beside them. The spare groups
-  avoid sites under old Metal2 wires for that reason; the top's new cones
-  do not yet.
-- The top's worst setup path is now a saturating counter's carry chain
-  (+0.319 ns, against +0.657 ns in release 1.0's ECO).
-- The netlist change is found by simulating both syntheses over 3,072
-  patterns; sign-off's `equiv` and `rtl` prove the result. The partition's
-  change is built from one gate per unit gate, which the derived points
-  must match, because copying the synthesized enable cones missed the
-  gating check.
-- No fault is planted for the partition's gates opening in reset: no bench
-  run fails on the released enables from every start. Release 1.0's RTL
-  keeps the weakness (15 of 300 random starts of `reset_core` fail in
-  Verilator), which its own runs do not meet.
-- The top's control mutants read 18 of 20 at a release of 1.1 (bar 14),
-  against 19 in 1.0, since one drawn mutant is a gate held open that only
-  the idle gate bench catches.
+- Release 1.1's router moved 199 old nets of the top and 21 of the partition
+  whose pins did not change. Release 1.2 moves none (its 14 rerouted nets
+  all changed pins), because its session holds every other net as fixed
+  wiring; 1.1's layout stays as released.
+- The top's worst setup path is a saturating counter's carry chain
+  (+0.319 ns since 1.1, against +0.657 ns in release 1.0's ECO).
+- The netlist changes are found by simulation. Release 1.1's 3,072 patterns
+  found no difference at all for 1.2, since a narrow read needs a dozen bits
+  at once; 1.2 uses 16,384 in batches of eight one-shares. The function of
+  the rectified net is the 1.2 synthesis' own, and sign-off's `equiv` and
+  `rtl` prove the result. 1.1's partition change is built from one gate per
+  unit gate, which the derived points must match.
+- Spare group `ts2`, beside the AHB-Lite slave, has no NOR2 and no AND-OR
+  left after 1.2. The next change there falls to `ts3`, the next nearest.
+- The 1.2 bench checks narrow reads in the run `+test=ahb,narrow`, after the
+  AHB test, because sign-off's design check allows at most 12 bench runs.
+  A narrow read right after both resets released together is not tried.
+- 1.2's routing session blocks Via3 over the change's area; five router
+  markers between held nets' own Via3 and that keep-out are left out of its
+  count. Sign-off's routing, DRC and LVS checks pass on the final layout.
+- The top's control mutants read 18 of 20 at a release (bar 14), against 19
+  in 1.0, since one drawn mutant is a gate held open that only the idle gate
+  bench catches.
+- Release 1.0's RTL keeps the random-start weakness of its partition gates
+  (15 of 300 starts of `reset_core` fail in Verilator), which its own runs
+  do not meet. From 1.2 a planted fault and `make check-reset-starts` hold
+  the fix.
 - The scan chain check leaves out flops named `spare_*`, which are scan flops
   kept off the chains.
 - As in release 1.0: the hand-off SPEF corners are the nominal or raised
