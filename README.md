@@ -25,7 +25,7 @@ field of a register through a bit-field struct works; narrow writes still
 get ERROR. It is built as a metal-only ECO of release 1.1's routed top on
 1.1's spare cells: no cell is placed, removed, resized or moved, fill stays,
 and only Metal1 to Metal3, Via1 and Via2 change (the mask list in
-runs/rmh_top_1_2_01.rst). The partition is release 1.1's. RELEASE_1_2_STATUS
+runs/rmh_top_1_2_01.rst). The partition is release 1.1's. Its release run is recorded in runs/release_1_2.rst.
 
 Release 1.1 (`release_1_1`, commit `051b486`) and release 1.0
 (`release_1_0`, commit `f5f474d`) stay buildable and signed off as
