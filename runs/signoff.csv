@@ -81,6 +81,23 @@ rmh_top_1_1,setup_slack_ns,0.319217
 rmh_top_1_1,synth_cells,9656
 rmh_top_1_1,timed_endpoints,14053
 rmh_top_1_1,wire_length_um,1.08118e+06
+rmh_top_1_2,bench_idle_end_ns,27752
+rmh_top_1_2,bench_idle_start_ns,2342
+rmh_top_1_2,bench_tx_cycles_per_packet,20
+rmh_top_1_2,bench_wake_transit_cycles,12
+rmh_top_1_2,cell_area_um2,268678
+rmh_top_1_2,core_area_um2,5.92857e+06
+rmh_top_1_2,die_area_um2,5.92857e+06
+rmh_top_1_2,excepted_endpoints,5558
+rmh_top_1_2,exceptions,16
+rmh_top_1_2,hold_slack_ns,0.057014
+rmh_top_1_2,max_delays_ns,8.47
+rmh_top_1_2,period_ns,8.47
+rmh_top_1_2,power_mw,136.535
+rmh_top_1_2,setup_slack_ns,0.319094
+rmh_top_1_2,synth_cells,9621
+rmh_top_1_2,timed_endpoints,14053
+rmh_top_1_2,wire_length_um,1.08204e+06
 rmh_top_eco,bench_idle_end_ns,27752
 rmh_top_eco,bench_idle_start_ns,2342
 rmh_top_eco,bench_tx_cycles_per_packet,20
