@@ -107,6 +107,22 @@ the targets ``check-counters-1-2`` and ``gate-idle-1-2``, which it does not
 have (``No rule to make target``), and every ``fails = "bench"`` fault stops
 on ``there is no file designs/rmh_top_1_2.json``.
 
+Unoptimized model
+-----------------
+
+In the whole sign-off of the integrated 1.2 top (``top_1_2_signoff_01``) the
+faults check took 3,564 s, most of it two builds of this bench (the clean
+copy and the planted fault), whose 19 MB main source file the compiler
+optimized for over 30 minutes each on a loaded machine. The build now
+compiles the model unoptimized (``OPT_FAST=-O0``): 3 min 16 s for the
+model alone, and about 2 s a start. On release 1.0 (run
+``reset_starts_o0_01``, with CI running beside it) it printed the same line
+as before, in 14.6 minutes:
+
+::
+
+    RESET STARTS FAIL: 15 of 300 random starts fail (6 36 46 53 68 167 191 195 236 238 248 256 270 277 290)
+
 Not checked
 -----------
 
@@ -117,4 +133,5 @@ Not checked
 - The time-out and no-verdict path was seen once, by hand, with a limit of
   0.05 s on starts 1 to 6: ``RESET STARTS FAIL: 6 of 6 random starts fail (1
   2 3 4 5 6)``, every start with exit 124 and no verdict.
-- The other faults of the 1.2 top were not judged, for the reasons above.
+- The other faults of the 1.2 top were not judged on this branch, for the
+  reasons above; the integrated run caught all 17.

@@ -5,7 +5,15 @@ We built release 1.2 with ``make top-1-2`` on release 1.1's routed top and
 ran sign-off's logic, timing and layout groups on it (run
 ``top_1_2_try_01``), then its decks, rebuilt, levels and goals groups
 (``top_1_2_try_02``). Every check that ran passed. The whole sign-off with
-``--record`` and the release run follow in their own records.
+``--record`` (run ``top_1_2_signoff_01``) then gave
+
+::
+
+    PASS  faults       17 of 17 items passed, 3564 s
+    SIGNOFF PASS rmh_top_1_2: 33 passed; not applicable: record
+
+and wrote the figures of runs/signoff.csv. The release run is in
+runs/release_1_2.rst.
 
 Netlist change
 --------------
@@ -154,15 +162,32 @@ Mask list
 Checks
 ------
 
-From ``top_1_2_try_01`` and ``top_1_2_try_02``: ``equiv`` (against the 1.2
-synthesis), ``rtl`` (against the 1.2 RTL), ``frozen`` 13 of 13, ``slack``
-45 of 45, ``routing``, ``antenna``, ``lvs``, ``placement``, ``grid``,
-``power``, ``ir`` (0.14%) and the rest of those groups passed. Of the own
-checks, the flat timing check (worst +0.319 / +0.057 ns over six runs), the
-floorplan figures, TopMetal2 spacing, no banned cell, partitions where
-release 1.0 has them, and the fill check (93,186 cells, all unchanged)
-passed. The bench, coverage, mutants and faults came with the 1.2 bench and
-are in the whole run's record. Nothing else was run here.
+In ``top_1_2_signoff_01``: ``equiv`` (against the 1.2 synthesis), ``rtl``
+(against the 1.2 RTL), ``frozen`` 13 of 13, ``slack`` 45 of 45, ``drc``,
+``lvs``, ``routing``, ``antenna``, ``ir`` (0.14%), ``bench`` 16 of 16,
+``coverage``, ``mutants`` (control 90.0% by the bench alone) and ``faults``
+17 of 17 passed, with the rest. ``make signoff-checks-1-2`` (run
+``own_1_2_01``, 24.7 minutes) gave every own check on 1.2:
+
+::
+
+    top: LATENCY PASS: 768 decisions
+    top: RESET X PASS: every control output known in 400 cycles after reset
+    SCAN CHAINS PASS; SCAN SHIFT PASS: 35 chains
+    IDLE POWER PASS: standard cells idle 6.681 mW, full load 70.567 mW, 9.5% against 14%
+    flat timing: 6 of 6 runs, worst setup 0.319 ns, worst hold 0.057 ns
+    TopMetal2 spacing check passed; Floorplan figures passed at both levels
+    PASS: no banned instance in 2 netlists
+    PASS: 4 macro placements unchanged
+    FILL CHECK PASS: only fill under new cells and the listed swept cells were taken out, and no other cell moved
+    PASS check-counters: RX_CRC and RX_LEN of 8 ports saturate at ffffffff, RX_GOOD, TX_SENT and STALLS wrap, a core reset clears them
+    RESET STARTS PASS: 300 of 300 random starts
+    MASK LIST PASS: 5 layers differ (Metal1 9, Via1 12, Metal2 42, Via2 44, Metal3 21), none below Metal1
+    HANDOFF-SDC PASS rmh_port_pair; HANDOFF-SDC PASS rmh_top
+
+The fill check found all 93,186 cells of 1.1's top unchanged, none taken
+out and none new. ``check-mask-list-cases`` failed the comparison on the
+stream with one cell moved, as it must.
 
 Weaknesses
 ----------

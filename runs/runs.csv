@@ -68,3 +68,5 @@ top_1_1_01,1.1 netlist change and spares routed on eco_top_02,0.439,0.000,0.049,
 pair_1_1_signoff_01,1.1 sign-off (extracted; SIGNOFF PASS),0.411,0.000,0.102,-,0,347084
 top_1_1_signoff_01,1.1 sign-off (extracted; SIGNOFF PASS),0.319,0.000,0.057,-,0,268678
 release_1_1,release sign-off from a clean checkout (all six SIGNOFF PASS),0.319,0.000,0.039,0,0,-
+top_1_2_try_01,1.2 metal-only change on 1.1's routed top (sign-off logic timing layout),0.319,0.000,0.057,-,0,268678
+top_1_2_signoff_01,1.2 sign-off (extracted; SIGNOFF PASS),0.319,0.000,0.057,-,0,268678

@@ -27,9 +27,12 @@ $(RESET_STARTS_BUILD)/sim_files.f: $(TB_BUILD)/kit_cells.v reset-starts-list
 	  $(TB_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(RESET_STARTS_RTL) $(RESET_STARTS_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The model's main source file is 19 MB, which the compiler took 20 to 35
+# minutes to optimize on a loaded machine. Unoptimized it builds in about 3
+# minutes, and a start then runs in about 2 s, so the model is built so.
 $(RESET_STARTS_BUILD)/obj/Vrmh_tb: $(RESET_STARTS_BUILD)/sim_files.f $(RESET_STARTS_RTL) $(RESET_STARTS_FILES)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-	  -DFUNCTIONAL --top-module rmh_tb -Mdir $(RESET_STARTS_BUILD)/obj -j 3 \
+	  -DFUNCTIONAL --top-module rmh_tb -Mdir $(RESET_STARTS_BUILD)/obj -j 3 -MAKEFLAGS OPT_FAST=-O0 \
 	  -f $(RESET_STARTS_BUILD)/sim_files.f > $(RESET_STARTS_BUILD)/verilate.log 2>&1 \
 	  || { tail -20 $(RESET_STARTS_BUILD)/verilate.log; echo "main bench not built from $(RESET_STARTS_SOURCE)"; exit 1; }
 
