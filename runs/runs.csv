@@ -70,3 +70,4 @@ top_1_1_signoff_01,1.1 sign-off (extracted; SIGNOFF PASS),0.319,0.000,0.057,-,0,
 release_1_1,release sign-off from a clean checkout (all six SIGNOFF PASS),0.319,0.000,0.039,0,0,-
 top_1_2_try_01,1.2 metal-only change on 1.1's routed top (sign-off logic timing layout),0.319,0.000,0.057,-,0,268678
 top_1_2_signoff_01,1.2 sign-off (extracted; SIGNOFF PASS),0.319,0.000,0.057,-,0,268678
+release_1_2,release sign-off from a clean checkout (all seven SIGNOFF PASS; rmh_top_1_1 after a rerun for a full disk),0.319,0.000,0.039,0,0,-

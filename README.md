@@ -25,7 +25,14 @@ field of a register through a bit-field struct works; narrow writes still
 get ERROR. It is built as a metal-only ECO of release 1.1's routed top on
 1.1's spare cells: no cell is placed, removed, resized or moved, fill stays,
 and only Metal1 to Metal3, Via1 and Via2 change (the mask list in
-runs/rmh_top_1_2_01.rst). The partition is release 1.1's. Its release run is recorded in runs/release_1_2.rst.
+runs/rmh_top_1_2_01.rst). The partition is release 1.1's. `signoff run
+--release` gives **SIGNOFF PASS** on `rmh_top_1_2`, and on the six
+configurations of releases 1.0 and 1.1, in the release run `release_1_2`
+(commit `ee56aef`, `make signoff SIGNOFF_FLAGS=--release` from a fresh clone
+with an empty `build/`). In that run `rmh_top_1_1` first failed its faults
+check because the disk was full, and passed when run again in the same
+clone (runs/release_1_2.rst). Every own check passes on every release.
+`signoff/pending` is empty.
 
 Release 1.1 (`release_1_1`, commit `051b486`) and release 1.0
 (`release_1_0`, commit `f5f474d`) stay buildable and signed off as
@@ -134,8 +141,11 @@ takes the partition from synthesis through placement with its own checks
 (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies, floorplan and scan targets), proves the placed netlist equal to the
 RTL, builds the partition's views so that the top can be synthesized, and
-runs the early sign-off on each level. It took 11.9 minutes from a clean
-clone with an empty HOME. Other targets:
+runs the early sign-off on each level, the last two beside the function
+checks. It took 17.3 minutes from a clean clone with an empty HOME (commit
+`f55574b`), with another long run on the machine beside it; it was not
+measured alone. Before release 1.2's checks joined it took 11.9 minutes.
+Other targets:
 
 | Target | What it does |
 |---|---|
@@ -199,6 +209,8 @@ What stays open, and the weaknesses we know of:
   (15 of 300 starts of `reset_core` fail in Verilator), which its own runs
   do not meet. From 1.2 a planted fault and `make check-reset-starts` hold
   the fix.
+- CI was last timed at 17.3 minutes with another long run beside it, and
+  not alone; release 1.2 added a third top's function checks to it.
 - The scan chain check leaves out flops named `spare_*`, which are scan flops
   kept off the chains.
 - As in release 1.0: the hand-off SPEF corners are the nominal or raised
