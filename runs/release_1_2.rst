@@ -159,6 +159,7 @@ partition's views come from release 1.1's database. ``handoff-1-1``,
 Not run
 -------
 
-The protocol models were not run. CI was measured from a clean clone of
-commit ``f55574b`` at 17.3 minutes with the reset-starts check of release
-1.0 running beside it; it was not measured alone.
+The protocol models were not run. CI from a clean clone of commit
+``b159a98`` with an empty HOME, after this run and with nothing beside it,
+passed in 8.1 minutes (17.3 minutes on ``f55574b`` with another run beside
+it).

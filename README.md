@@ -142,9 +142,9 @@ takes the partition from synthesis through placement with its own checks
 supplies, floorplan and scan targets), proves the placed netlist equal to the
 RTL, builds the partition's views so that the top can be synthesized, and
 runs the early sign-off on each level, the last two beside the function
-checks. It took 17.3 minutes from a clean clone with an empty HOME (commit
-`f55574b`), with another long run on the machine beside it; it was not
-measured alone. Before release 1.2's checks joined it took 11.9 minutes.
+checks. It took 8.1 minutes from a clean clone with an empty HOME (commit
+`b159a98`, nothing else running), and 17.3 minutes with another long run
+beside it.
 Other targets:
 
 | Target | What it does |
@@ -209,8 +209,6 @@ What stays open, and the weaknesses we know of:
   (15 of 300 starts of `reset_core` fail in Verilator), which its own runs
   do not meet. From 1.2 a planted fault and `make check-reset-starts` hold
   the fix.
-- CI was last timed at 17.3 minutes with another long run beside it, and
-  not alone; release 1.2 added a third top's function checks to it.
 - The scan chain check leaves out flops named `spare_*`, which are scan flops
   kept off the chains.
 - As in release 1.0: the hand-off SPEF corners are the nominal or raised
