@@ -98,19 +98,15 @@ Own checks
     1.2     RESET STARTS PASS: 300 of 300 random starts
     1.2     MASK LIST PASS: 5 layers differ (Metal1 9, Via1 12, Metal2 42, Via2 44, Metal3 21), none below Metal1
     1.2     check-mask-list-cases: moved: MASK LIST FAIL: layers below Metal1 differ (Activ.drawing 4, GatPoly.drawing 4, Cont.drawing 30, pSD.drawing 1)
-    1.2     ``make handoff`` wrote release 1.2's views into
+    1.2     HANDOFF-SDC PASS rmh_port_pair; HANDOFF-SDC PASS rmh_top
+
+``make handoff`` wrote release 1.2's views into
 ``build/handoff/release_1_2``: for each level the GDS, netlist, LEF, Liberty
 and SPEF at three corners, the standalone SDC of each mode, the pin order and
 the spare-cell list. The top's spare list marks the five cells that 1.2 takes
 in its ``used_by`` column, and the top's folder holds ``mask_list.csv``. The
 partition's views come from release 1.1's database. ``handoff-1-1``,
-``handoff-eco`` and ``handoff-frozen`` wrote the older releases' views.-SDC PASS rmh_port_pair; ``make handoff`` wrote release 1.2's views into
-``build/handoff/release_1_2``: for each level the GDS, netlist, LEF, Liberty
-and SPEF at three corners, the standalone SDC of each mode, the pin order and
-the spare-cell list. The top's spare list marks the five cells that 1.2 takes
-in its ``used_by`` column, and the top's folder holds ``mask_list.csv``. The
-partition's views come from release 1.1's database. ``handoff-1-1``,
-``handoff-eco`` and ``handoff-frozen`` wrote the older releases' views.-SDC PASS rmh_top
+``handoff-eco`` and ``handoff-frozen`` wrote the older releases' views.
 
 Releases 1.0 and 1.1 gave the lines of runs/release_1_1.rst again: idle
 power 9.7%, 9.5% and 9.5%, flat timing +0.952 / +0.069, +0.574 / +0.058 and
