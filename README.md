@@ -8,7 +8,7 @@ enabled port. It is built as four hardened port-pair partitions
 (`rmh_port_pair`) around a top (`rmh_top`) that holds the sequencer, the
 AHB-Lite register slave and the clock crossing, with 16 two-port SRAMs.
 
-![Release 1.2's change: the changed nets' wiring around spare group ts2, new wires by layer and release 1.1's kept wires grey](runs/rmh_top_1_2_change.png)
+![Release 1.2's routed die: four partitions, the centre column and the south band (runs/rmh_top_1_2_final.png; the change around spare group ts2 is in runs/rmh_top_1_2_change.png)](runs/rmh_top_1_2_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and
 registers are in [doc/interface.rst](doc/interface.rst), the review
