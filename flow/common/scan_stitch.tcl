@@ -120,6 +120,27 @@ foreach {pattern first last} $groups {
     set start [expr {($strip * $total) / $chains}]
     set end [expr {(($strip + 1) * $total) / $chains - 1}]
     set cells [lrange $ordered $start $end]
+    # A strip with no flop that may end a chain takes the nearest such flop
+    # of the strips after it in exchange for its own last flop, so that
+    # every chain still ends on a flop with a reset.
+    set endable 0
+    foreach entry $cells {
+      if {[flop_has_reset [lindex $entry 2]] && ![string match $last_exclude [[lindex $entry 2] getName]]} {
+        set endable 1
+        break
+      }
+    }
+    for {set k [expr {$end + 1}]} {!$endable && $k < $total} {incr k} {
+      set flop [lindex $ordered $k 2]
+      if {[flop_has_reset $flop] && ![string match $last_exclude [$flop getName]]} {
+        set taken [lindex $ordered $k]
+        lset ordered $k [lindex $ordered $end]
+        lset ordered $end $taken
+        set cells [lrange $ordered $start $end]
+        set endable 1
+        puts "scan_stitch.tcl: strip $strip takes [$flop getName] from a later strip to end its chain"
+      }
+    }
     set half [expr {[llength $cells] / 2}]
     set outward [lrange $cells 0 [expr {$half - 1}]]
     set inward [lrange $cells $half end]
