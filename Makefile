@@ -24,6 +24,7 @@ include tb/reset_starts.mk
 include flow/handoff.mk
 include checks/checks.mk
 include checks/layout.mk
+include checks/release_2_0.mk
 
 .PHONY: help
 help:
