@@ -280,9 +280,14 @@ if {$aspect < $min_aspect || $aspect > $max_aspect} {
 }
 
 # KEEP-OUTS
-# Hard placement blockages as the layout holds them, and at the partition
-# also the halos that the floorplan plans around each SRAM.
+# Each macro's outline and the hard placement blockages as the layout holds
+# them, and at the partition also the halos that the floorplan plans around
+# each SRAM.
 set keepouts {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
     continue
@@ -555,16 +560,25 @@ if {$level eq "pair"} {
       }
     }
   }
+  # A gap to the die edge counts only where no other partition stands in it.
   foreach inst $partitions {
     set box [$inst getBBox]
-    judge_gap "between [$inst getName] and the west edge" [expr {[$box xMin] - [$die xMin]}] \
-      [$die xMin] [$box yMin] [$box xMin] [$box yMax]
-    judge_gap "between [$inst getName] and the east edge" [expr {[$die xMax] - [$box xMax]}] \
-      [$box xMax] [$box yMin] [$die xMax] [$box yMax]
-    judge_gap "between [$inst getName] and the south edge" [expr {[$box yMin] - [$die yMin]}] \
-      [$box xMin] [$die yMin] [$box xMax] [$box yMin]
-    judge_gap "between [$inst getName] and the north edge" [expr {[$die yMax] - [$box yMax]}] \
-      [$box xMin] [$box yMax] [$box xMax] [$die yMax]
+    set sides [list \
+      west [expr {[$box xMin] - [$die xMin]}] [list [$die xMin] [$box yMin] [$box xMin] [$box yMax]] \
+      east [expr {[$die xMax] - [$box xMax]}] [list [$box xMax] [$box yMin] [$die xMax] [$box yMax]] \
+      south [expr {[$box yMin] - [$die yMin]}] [list [$box xMin] [$die yMin] [$box xMax] [$box yMin]] \
+      north [expr {[$die yMax] - [$box yMax]}] [list [$box xMin] [$box yMax] [$box xMax] [$die yMax]]]
+    foreach {edge width region} $sides {
+      set open 1
+      foreach other $partitions {
+        if {$other ne $inst && [overlaps [$other getBBox] {*}$region]} {
+          set open 0
+        }
+      }
+      if {$open} {
+        judge_gap "between [$inst getName] and the $edge edge" $width {*}$region
+      }
+    }
   }
 
   # PINS
@@ -618,8 +632,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[llength $keepouts] == 0 && $level eq "pair"} {
-  miss "no keep-out found"
+if {[llength $macros] == 0} {
+  miss "no macro, so no keep-out to judge"
 } elseif {$intruders > 0} {
   miss "$intruders cells inside a keep-out, $intruding_fill of them fill"
 } else {
@@ -681,23 +695,40 @@ if {$segments == 0} {
   pass "$segments signal wire segments, the highest on $highest"
 }
 
+# Supply pins must reach the planned layer, and no supply pin or wire may
+# lie above it. Shapes on lower layers, such as rail ends at the die edge,
+# are listed only.
 set pin_misses 0
-set supply_pins 0
+set supply_layers [dict create]
+set supply_nets [dict create]
 foreach bterm [$block getBTerms] {
+  set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+  if {$supply} {
+    dict set supply_nets [[$bterm getNet] getName] 0
+  }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]
-      if {[$bterm getSigType] in {POWER GROUND}} {
-        incr supply_pins
-        if {[$layer getName] ne $supply_layer} {
+      set routing_level [$layer getRoutingLevel]
+      if {$supply} {
+        dict incr supply_layers [$layer getName]
+        if {[$layer getName] eq $supply_layer} {
+          dict set supply_nets [[$bterm getNet] getName] 1
+        } elseif {$routing_level > $supply_level} {
           incr pin_misses
-          note "supply pin [$bterm getName] on [$layer getName], planned $supply_layer"
+          note "supply pin [$bterm getName] on [$layer getName], above $supply_layer"
         }
-      } elseif {[$layer getRoutingLevel] > $signal_level} {
+      } elseif {$routing_level > $signal_level} {
         incr pin_misses
         note "pin [$bterm getName] on [$layer getName], above $signal_layer"
       }
     }
+  }
+}
+dict for {net reached} $supply_nets {
+  if {!$reached} {
+    incr pin_misses
+    note "supply net $net has no pin on $supply_layer"
   }
 }
 foreach net [$block getNets] {
@@ -711,12 +742,13 @@ foreach net [$block getNets] {
     }
   }
 }
-if {$supply_pins == 0} {
+if {[dict size $supply_nets] == 0} {
   miss "no supply pin"
 } elseif {$pin_misses > 0} {
-  miss "$pin_misses pins or supply wires on the wrong layer"
+  miss "$pin_misses pins, supply nets or supply wires on the wrong layer"
 } else {
-  pass "signal pins up to $signal_layer, $supply_pins supply pin shapes on $supply_layer"
+  pass "signal pins up to $signal_layer, supply pins of [join [dict keys $supply_nets] { and }] on $supply_layer\
+ (pin shapes by layer: [join [lmap {name count} $supply_layers {format "%s %d" $name $count}] {, }])"
 }
 
 # VERDICT
