@@ -1,33 +1,16 @@
 # PINS
-# Release 2.0 (doc/plan.rst, "Derivative 2.0"). PCS pins on the west edge:
-# port a in the north band and port b in the south band, each in bus order
-# from north. Every other signal pin on the east edge, in a span centred on
-# the core's mid-height: port a's top-side signals above, the shared
-# broadcast, clock, reset and scan ports in the middle, port b's below.
+# PCS pins on the west edge, port a over the north half and port b over the
+# south half, each in bus order from north. At the pitch that this gives
+# (about 6.5 um) the top's die-edge strip has room for the port buffers and
+# their wires; packed into the bands, the pins were 1.5 um apart and the
+# strip's global route overflowed. Every other signal pin on the east edge,
+# in a span centred on the core's mid-height: port a's top-side signals
+# above, the shared broadcast, clock, reset and scan ports in the middle,
+# port b's below.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-
-# The strip's extent with the side halo. The pins are placed before the
-# SRAMs, so the extent is worked out as macros.tcl places them: centred
-# between the north and south core edges, on the row grid, and turned, so
-# that the macro's width is its height.
-set side_halo [expr {round($::env(PAIR_SIDE_HALO) * $dbu)}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set height 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    set height [expr {max($height, [[$inst getMaster] getWidth])}]
-  }
-}
-if {$height == 0} {
-  error "pins.tcl: no SRAM in the netlist"
-}
-set y [expr {([$core yMin] + [$core yMax] - $height) / 2}]
-set y [expr {(($y - [$core yMin]) / $row_height) * $row_height + [$core yMin]}]
-set strip_bottom [expr {$y - $side_halo}]
-set strip_top [expr {$y + $height + $side_halo}]
 
 set ::pin_layer Metal3
 set layer [[ord::get_db_tech] findLayer $::pin_layer]
@@ -78,7 +61,8 @@ proc port_names {patterns} {
 
 # PCS SIDE
 set pcs_bundle {rx_valid rx_data* rx_last rx_ready rx_pause tx_valid tx_data* tx_last tx_ready}
-foreach port {a b} top [list [$core yMax] $strip_bottom] bottom [list $strip_top [$core yMin]] {
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach port {a b} top [list [$core yMax] $middle] bottom [list $middle [$core yMin]] {
   set patterns {}
   foreach signal $pcs_bundle {
     lappend patterns ${port}_$signal
