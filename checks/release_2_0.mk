@@ -78,20 +78,25 @@ check-floorplan-figures-2-0:
 	[ $$fail -eq 0 ]
 
 # Bad inputs, each of which the script must fail with its own miss: the
-# partition with its first egress SRAM turned the wrong way, and its
-# synthesized netlist with a cell that no LEF holds.
+# partition with its first egress SRAM turned the wrong way, its synthesized
+# netlist with a cell that no LEF holds, and the top with its north-east
+# partition unmirrored.
 R20_FIGURES_CASES := $(R20_FIGURES_OUT)/cases
 
 check-floorplan-figures-2-0-cases:
 	@mkdir -p $(R20_FIGURES_CASES)
 	@sed -E '/^ *- u_a_egress[^ ]*u_macro /s/\) W ;/) E ;/' $(R20_FIGURES_DEF_pair) > $(R20_FIGURES_CASES)/sram_turned.def
 	@sed -E '0,/^ *sg13g2_mux2_1 /s//  sg13g2_mux9_1 /' $(R20_FIGURES_NETLIST_pair) > $(R20_FIGURES_CASES)/unknown_cell.v
+	@sed -E '/^ *- u_pair2 /s/\) FN ;/) N ;/' $(R20_FIGURES_DEF_top) > $(R20_FIGURES_CASES)/partition_unmirrored.def
 	@fail=0; \
-	for case in "sram_turned.def|$(R20_FIGURES_NETLIST_pair)|u_a_egress.* is R270, planned R90" \
-	  "$(R20_FIGURES_DEF_pair)|$(R20_FIGURES_CASES)/unknown_cell.v|in no LEF: sg13g2_mux9_1"; do \
-	  def=$${case%%|*}; rest=$${case#*|}; netlist=$${rest%%|*}; miss=$${rest#*|}; \
+	for case in "pair|sram_turned.def|$(R20_FIGURES_NETLIST_pair)|u_a_egress.* is R270, planned R90" \
+	  "pair|$(R20_FIGURES_DEF_pair)|$(R20_FIGURES_CASES)/unknown_cell.v|in no LEF: sg13g2_mux9_1" \
+	  "top|partition_unmirrored.def|$(R20_FIGURES_NETLIST_top)|u_pair2 is R0, planned MY"; do \
+	  level=$${case%%|*}; rest=$${case#*|}; def=$${rest%%|*}; rest=$${rest#*|}; netlist=$${rest%%|*}; miss=$${rest#*|}; \
 	  case $$def in /*) ;; *) def=$(R20_FIGURES_CASES)/$$def;; esac; \
-	  $(call figures_run,pair,$$def,$$netlist,$(R20_FIGURES_CASES)/last.log); \
+	  lefs="$(R20_FIGURES_LEFS_pair)"; [ $$level = top ] && lefs="$(R20_FIGURES_LEFS_top)"; \
+	  FIGURES_LEVEL=$$level FIGURES_DEF=$$def FIGURES_NETLIST=$$netlist FIGURES_LEFS="$$lefs" \
+	    timeout 900 openroad -no_init -no_splash -exit $(R20_FIGURES_SCRIPT) > $(R20_FIGURES_CASES)/last.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 1 ] && grep -q -E "^MISS: .*$$miss" $(R20_FIGURES_CASES)/last.log \
 	    && grep -q '^Floorplan figures FAIL' $(R20_FIGURES_CASES)/last.log; then \

@@ -295,7 +295,7 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-note "[llength $keepouts] hard placement blockages in the DEF"
+note "[expr {[llength $keepouts] - [llength $macros]}] hard placement blockages in the DEF"
 
 if {$level eq "pair"} {
   set core_x0 [expr {[$die xMin] + round($core_margin_x * $dbu)}]
