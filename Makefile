@@ -25,6 +25,7 @@ include tb/reset_starts.mk
 include flow/handoff.mk
 include checks/checks.mk
 include checks/layout.mk
+include checks/boundary_wires.mk
 include checks/release_2_0.mk
 
 .PHONY: help
@@ -85,20 +86,36 @@ ci-early: place-pair synth-top
 
 # SIGN-OFF
 # Every release from the committed files to GDS: release 1.0's frozen design
-# and kit-update ECO, release 1.1's ECO on top of them, and release 1.2's
-# metal-only ECO of 1.1's top. The sign-off command runs on every
-# configuration (1.1's and 1.2's with the release bars), then the project's
-# own checks on each design, and the hand-off views. Failures are listed at
-# the end and are the next work.
+# and kit-update ECO, release 1.1's ECO on top of them, release 1.2's
+# metal-only ECO of 1.1's top, and release 2.0's new layout of both levels.
+# The sign-off command runs on every configuration (1.1's, 1.2's and 2.0's
+# with the release bars), then the project's own checks on each design, and
+# the hand-off views. The release copies and the kit update, which both
+# lanes read, are made first. Failures are listed at the end and are the
+# next work.
 PROJECT_CHECKS := check-latency check-reset-x check-scan
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := rmh_port_pair rmh_top rmh_port_pair_eco rmh_top_eco
 R11_SIGNOFF_FLAGS ?= --release
 R11_SIGNOFF_LEVELS := rmh_port_pair_1_1 rmh_top_1_1
 R12_SIGNOFF_FLAGS ?= --release
+R20_SIGNOFF_FLAGS ?= --release
+SIGNOFF_LANES := $(BUILD)/signoff_lanes
 
-.PHONY: signoff signoff-levels signoff-levels-1-1 signoff-levels-1-2 signoff-checks signoff-checks-eco pin-order-eco pin-order-1-1 pin-order-1-2
+.PHONY: signoff signoff-1-x signoff-2-0 signoff-levels-2-0 signoff-levels signoff-levels-1-1 signoff-levels-1-2 signoff-checks signoff-checks-eco pin-order-eco pin-order-1-1 pin-order-1-2
 signoff:
+	@mkdir -p $(SIGNOFF_LANES)
+	@$(MAKE) --no-print-directory source-1-1 source-1-2 eco-kit $(TB_BUILD)/kit_cells.v
+	@$(MAKE) --no-print-directory signoff-2-0 > $(SIGNOFF_LANES)/release_2_0.log 2>&1 & lane=$$!; \
+	fail=0; \
+	$(MAKE) --no-print-directory signoff-1-x || fail=1; \
+	wait $$lane || fail=1; \
+	echo "RELEASE 2.0 (build/signoff_lanes/release_2_0.log):"; \
+	grep -E '^(SIGNOFF|FAIL|[A-Z -]+(PASS|FAIL))' $(SIGNOFF_LANES)/release_2_0.log; \
+	[ $$fail -eq 0 ]
+
+# Releases 1.0 to 1.2, one after another, since each builds on the last
+signoff-1-x:
 	@fail=0; \
 	$(MAKE) --no-print-directory signoff-levels || fail=1; \
 	$(MAKE) --no-print-directory signoff-checks || fail=1; \
@@ -109,8 +126,23 @@ signoff:
 	$(MAKE) --no-print-directory handoff-1-1 || { echo "FAIL handoff of release 1.1"; fail=1; }; \
 	$(MAKE) --no-print-directory signoff-levels-1-2 || fail=1; \
 	$(MAKE) --no-print-directory signoff-checks-1-2 || fail=1; \
-	$(MAKE) --no-print-directory handoff || { echo "FAIL handoff of release 1.2"; fail=1; }; \
+	$(MAKE) --no-print-directory handoff-1-2 || { echo "FAIL handoff of release 1.2"; fail=1; }; \
 	[ $$fail -eq 0 ]
+
+# Release 2.0 builds on nothing but the 1.2 copy and the kit update, so it
+# runs beside the others. Its partition's sign-off run comes first, because
+# the top's configuration reads its report.
+signoff-2-0:
+	@fail=0; \
+	$(MAKE) --no-print-directory signoff-levels-2-0 || fail=1; \
+	$(MAKE) --no-print-directory signoff-checks-2-0 || fail=1; \
+	$(MAKE) --no-print-directory handoff || { echo "FAIL handoff of release 2.0"; fail=1; }; \
+	[ $$fail -eq 0 ]
+
+signoff-levels-2-0: source-1-2 eco-kit pair-2-0 top-2-0
+	@fail=0; for level in rmh_port_pair_2_0 rmh_top_2_0; do \
+	  $(SIGNOFF) run signoff/$$level.toml $(R20_SIGNOFF_FLAGS) || fail=1; \
+	done; [ $$fail -eq 0 ]
 
 signoff-levels: handoff-pair final-top pin-order-frozen eco-top pin-order-eco
 	@fail=0; for level in $(SIGNOFF_LEVELS); do \
