@@ -34,9 +34,11 @@ help:
 
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks at both levels of releases 1.0 and 1.1 and on
-# release 1.2's top, with the counter bench on the 1.1 and 1.2 copies, the
-# partition flow through placement with its own checks, equivalence of the
-# placed netlist, and the early sign-off of each level's constraints.
+# release 1.2's top, with the counter bench on the 1.1 and 1.2 copies, and
+# beside them release 2.0's partition flow to its hand-off views with the
+# placement's own checks, equivalence of the placed netlist, and the early
+# sign-off of both 2.0 levels. The partition is routed, because the floorplan
+# figures read its wiring and the top's synthesis its views.
 CI_OUT := $(BUILD)/ci
 SIGNOFF := signoff
 comma := ,
@@ -52,15 +54,17 @@ endef
 .PHONY: ci ci-function ci-layout ci-early ci-layout-early
 ci:
 	@mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory source-1-1 source-1-2 eco-kit $(TB_BUILD)/kit_cells.v
 	@$(MAKE) --no-print-directory ci-layout-early > $(CI_OUT)/layout.log 2>&1 & layout=$$!; \
 	$(MAKE) --no-print-directory ci-function; function_status=$$?; \
 	wait $$layout; layout_status=$$?; \
-	grep -E '^(SIGNOFF|PASS|FAIL)|check (passed|failed)' $(CI_OUT)/layout.log; \
+	grep -E '^(SIGNOFF|PASS|FAIL|Floorplan figures)|check (passed|failed)' $(CI_OUT)/layout.log; \
 	[ $$layout_status -eq 0 ] || tail -40 $(CI_OUT)/layout.log; \
 	echo "function checks $$function_status, layout and early sign-off $$layout_status"; \
 	[ $$function_status -eq 0 ] && [ $$layout_status -eq 0 ]
 
-# The partition's flow and the early sign-off run beside the function checks.
+# The 2.0 partition's flow and the early sign-off run beside the function
+# checks.
 ci-layout-early: ci-layout ci-early
 
 # The releases' copies, the kit update and the bench's cell file are made
@@ -77,12 +81,13 @@ ci-function: source-1-1 source-1-2 eco-kit $(TB_BUILD)/kit_cells.v
 	echo "function checks: top $$top_status, partition $$pair_status, release 1.1 $$release_status, release 1.2 $$release_1_2_status"; \
 	[ $$top_status -eq 0 ] && [ $$pair_status -eq 0 ] && [ $$release_status -eq 0 ] && [ $$release_1_2_status -eq 0 ]
 
-ci-layout: place-pair equiv-pair
+ci-layout: equiv-pair-2-0 $(P20_WORK)/final.gds
+	$(MAKE) --no-print-directory check-floorplan-figures-2-0 R20_FIGURES_LEVELS=pair R20_FIGURES_OUT=$(CI_OUT)/figures_2_0
 
-ci-early: place-pair synth-top
+ci-early: place-pair-2-0 synth-top-2-0
 	@mkdir -p $(CI_OUT)
-	@$(call signoff_only,rmh_port_pair,--early build/rmh_port_pair/place.def,pair_early)
-	@$(call signoff_only,rmh_top,--early build/rmh_top/synth.v,top_early)
+	@$(call signoff_only,rmh_port_pair_2_0,--early $(P20_WORK)/place.def,pair_2_0_early)
+	@$(call signoff_only,rmh_top_2_0,--early $(T20_NETLIST),top_2_0_early)
 
 # SIGN-OFF
 # Every release from the committed files to GDS: release 1.0's frozen design

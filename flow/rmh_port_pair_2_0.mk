@@ -17,7 +17,7 @@ P20_THREADS ?= 8
 P20_PLATFORM_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 P20_FLOW = cd $(P20_WORK) && $(ORFS) DESIGN_CONFIG=$(P20_CONFIG) WORK_HOME=$(P20_WORK) \
   SDC_FILE=$(abspath $(PAIR_SDC)) RCX_RULES=$(ECO_RULES) LAYER_PARASITICS_FILE=$(ECO_RC) \
-  DONT_USE_CELLS="$(P20_PLATFORM_DONT_USE) $$(cat $(ECO_KIT)/dont_use.txt)"
+  DONT_USE_CELLS="$(P20_PLATFORM_DONT_USE) $$(tr '\n' ' ' < $(ECO_KIT)/dont_use.txt)"
 
 P20_LATE := $(addprefix $(P20_DIR)/,post_cts.tcl) $(addprefix $(ROOT)/flow/rmh_port_pair/,pre_cts.tcl pre_global_route.tcl post_global_route.tcl)
 P20_EARLY := $(P20_CONFIG) $(filter-out $(P20_LATE),$(wildcard $(P20_DIR)/*.tcl)) \
@@ -80,7 +80,7 @@ final-pair-2-0: $(P20_WORK)/final.gds
 $(P20_WORK)/final.gds: $(P20_RESULTS)/5_route.odb
 	$(P20_FLOW) do-finish do-gds
 	cp $(P20_RESULTS)/6_final.def $(P20_WORK)/final.def
-	cp $(P20_NETLIST) $(P20_WORK)/synth_final.v
+	tclsh $(ROOT)/eco/check_banned.tcl $(ECO_KIT)/dont_use.txt $(P20_RESULTS)/6_final.v
 	$(call gds_final,$(P20_RESULTS)/6_final.gds,$@)
 
 # PICTURE OF THE PLACEMENT

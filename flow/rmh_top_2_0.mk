@@ -13,7 +13,7 @@ T20_THREADS ?= 8
 T20_FLOW = cd $(T20_WORK) && $(ORFS) DESIGN_CONFIG=$(T20_CONFIG) WORK_HOME=$(T20_WORK) \
   FLOW_COMMON=$(ROOT)/flow/common RMH_TOP_NETLIST=$(T20_NETLIST) RMH_TOP_SDC=$(TOP_SDC) PAIR_VIEWS=$(P20_VIEWS) \
   PAIR_GDS=$(P20_WORK)/final.gds RCX_RULES=$(ECO_RULES) LAYER_PARASITICS_FILE=$(ECO_RC) \
-  DONT_USE_CELLS="$(P20_PLATFORM_DONT_USE) $$(cat $(ECO_KIT)/dont_use.txt)" \
+  DONT_USE_CELLS="$(P20_PLATFORM_DONT_USE) $$(tr '\n' ' ' < $(ECO_KIT)/dont_use.txt)" \
   -o $(T20_RESULTS)/1_2_yosys.v -o $(T20_RESULTS)/1_2_yosys.sdc
 
 T20_LATE := $(addprefix $(ROOT)/flow/rmh_top/,post_cts.tcl pre_global_route.tcl post_global_route.tcl) $(T20_DIR)/pre_cts.tcl
@@ -82,6 +82,7 @@ final-top-2-0: $(T20_WORK)/final.gds
 $(T20_WORK)/final.gds: $(T20_RESULTS)/5_route.odb $(P20_WORK)/final.gds
 	$(T20_FLOW) do-finish do-gds
 	cp $(T20_RESULTS)/6_final.def $(T20_WORK)/final.def
+	tclsh $(ROOT)/eco/check_banned.tcl $(ECO_KIT)/dont_use.txt $(T20_RESULTS)/6_final.v
 	$(call gds_final,$(T20_RESULTS)/6_final.gds,$@)
 
 # SPARE-CELL LIST AND PIN ORDER

@@ -10,13 +10,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# As in release 1.x: Metal1 rails under vertical TopMetal1 straps, which are
-# the partition's supply pins, in a pattern symmetric about the vertical
-# centre line so that the mirrored copies land on the same top-level grid.
+# Metal1 rails under vertical TopMetal1 straps, which are the partition's
+# supply pins, in a pattern symmetric about the vertical centre line so that
+# the mirrored copies land on the same top-level grid. The pitch is half of
+# 1.x's: each turned SRAM's VDD! bars lie in a zone 47 um wide along its pin
+# edge, and only a VDD strap every 37.8 um is sure to cross every such zone.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_width [expr {[[$block getCoreArea] dx] / double($dbu)}]
-set strap_pitch 75.6
+set strap_pitch 37.8
 set strap_width 4.0
 set strap_pitches [expr {int(floor(($core_width - $strap_width) / $strap_pitch))}]
 set strap_offset [expr {($core_width - $strap_pitches * $strap_pitch) / 2.0}]
@@ -33,6 +35,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # apart, so no single set of Metal5 straps lands on all of them. The vertical
 # TopMetal1 straps cross every pin instead, and each crossing of a strap
 # with a pin of its own net gets a via stack from Metal4 to TopMetal1.
+# Crossings that only graze a pin get no via and are reported.
 set sram_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -71,13 +71,15 @@ foreach port {a b} top [list [$core yMax] $middle] bottom [list $middle [$core y
 }
 
 # TOP SIDE
-# Three tracks a pin, centred on the core's mid-height.
+# Six tracks a pin, centred on the core's mid-height, so that the boundary
+# nets spread over about 410 um of the top's centre column. At three tracks
+# the column's global route was 121% full beside the north partitions' pins.
 set groups {}
 foreach port {a b} {
   dict set groups $port [port_names [list hd_${port}_valid hd_${port}_data* gnt_${port} cr_${port} ev_${port}_* cfg_${port}_*]]
 }
 dict set groups shared [port_names {bc_valid bc_wen* bc_data* scan_en scan_in* clk_core rst_core_n scan_out*}]
-set pitch [expr {3 * $::track_pitch}]
+set pitch [expr {6 * $::track_pitch}]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set count_a [llength [dict get $groups a]]
 set count_shared [llength [dict get $groups shared]]
