@@ -20,3 +20,23 @@ boundary-wires:
 
 boundary-wires-1-2:
 	@$(call boundary_run,$(BUILD)/rmh_top_1_2/final.def,$(BUILD)/rmh_port_pair_1_1/views/rmh_port_pair.lef,$(BUILD)/checks_layout_1_2/boundary_wires.csv)
+
+# BOUNDARY SLACK
+# The top's worst setup through each bus at the slow corner, from the flow's
+# own extraction with the raised rules, on 2.0 and on 1.2
+SLACK_LIBS = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(1)/$(PAIR_TOP)_slow.lib
+
+# $(call slack_run,results folder,partition views,label,log)
+define slack_run
+mkdir -p $(dir $(4))
+BOUNDARY_LIBS="$(call SLACK_LIBS,$(2))" BOUNDARY_DB=$(1)/6_final.odb BOUNDARY_SDC=$(1)/6_final.sdc \
+  BOUNDARY_SPEF=$(1)/6_final.spef BOUNDARY_LABEL="$(3)" $(PNR_RUN) $(ROOT)/checks/layout/boundary_slack.tcl > $(4) 2>&1; \
+  status=$$?; grep "^BOUNDARY SLACK" $(4) || tail -5 $(4); exit $$status
+endef
+
+.PHONY: boundary-slack boundary-slack-1-2
+boundary-slack:
+	@$(call slack_run,$(T20_RESULTS),$(P20_VIEWS),2.0 top slow,$(BUILD)/checks_layout_2_0/boundary_slack.log)
+
+boundary-slack-1-2:
+	@$(call slack_run,$(R12_TOP_RESULTS),$(R11_PAIR_VIEWS),1.2 top slow,$(BUILD)/checks_layout_1_2/boundary_slack.log)

@@ -477,3 +477,151 @@ and the signed-off releases stay as they are.
      - Sign-off ``frozen`` on 1.2's top: 14 nets rerouted, every one with a
        changed pin, so 0 old nets moved (``rmh_top_1_2_01``). The partition
        is unchanged in 1.2
+
+Review of the 2.0 plan
+----------------------
+
+The derivative's plan (specification, "Derivative 2.0: compact outline")
+was reviewed twice. D1 to D3 were found in the first plan, before the
+layout work, against its budgets. E1 to E10 were found by a second reading,
+by a reviewer who had no part in the 2.0 section, of the specification and
+that section, checked against the first routed layouts of both levels
+(``pair20_03``, ``top20_02``). Runs named ``pair20_NN`` and ``top20_NN`` are
+recorded in runs/rmh_2_0_layout_01.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The first partition outline, 1,250 x 910 um with 1.x's cell area,
+       started at 53.2% (56.9% with a 40 um gap between SRAMs), before the
+       updated kit's larger netlist and the spares. Back at 52% the planned
+       south strip made the die 5.30 to 5.43 mm2, up to 92,000 um2 over
+       the target
+     - serious
+     - The outline is sized from the 2.0 netlist with its spares, the
+       strip's halos and pin channels. The SRAMs' backs stand 4.8 um apart,
+       the strip is centred with a band on each side, and there is no south
+       strip at the top
+     - Floorplan figures at both levels: partition 52.0%, die 5,205,717 um2
+       at 1.44:1 (``top20_03``), and the die-area goal of
+       ``rmh_top_2_0``
+   * - D2
+     - A strip of turned SRAMs 705 um tall left logic on the inner edge
+       only at one end, so one partition's top-side pins would land 790 to
+       850 um from the die centre and the longest ``hd_`` wire would grow
+       to 900 to 960 um
+     - serious
+     - The strip keeps off the inner edge (an inner column of 108.56 um),
+       the top-side pins are centred on the inner edge's mid-height, and
+       the top's shares were measured again with the raised capacitance
+     - ``make boundary-wires`` and ``make boundary-slack``: every bus keeps
+       over 1.6 ns of setup at the top, ``hd_`` +1.686 ns against +0.952 in
+       1.2 (``top20_03``); flat timing at every mode and corner; stamp
+       latency 4 cycles on every port
+   * - D3
+     - 0.25 mm2 of the top's cells in a 220 um column started at 62%, in the
+       column that also carries the boundary nets of both sides
+     - minor
+     - The column is sized for the top's synthesized cells and spares to
+       start at 52% of its rows: 191.04 um
+     - Floorplan figures of the top; global route of the top with no
+       overflow (``top20_03``)
+   * - E1
+     - The kit update's don't-use list reached the flow's repairs as one
+       joined name, so placement, the tree and routing repairs mapped 36
+       banned cells (a21oi_1, o21ai_1, a22oi_1, a221oi_1, dlygate4sd1_1)
+       into the routed netlists. The synthesized netlists were clean
+     - serious
+     - The list is passed with spaces. The final stage of each level now
+       runs the banned-cell check and stops on a banned instance
+     - ``PASS: no banned instance`` at the end of both levels' flows
+       (``pair20_04``, ``top20_03``) and in the own checks of 2.0
+   * - E2
+     - The specification's 1.x text counts every flop at its scan twin's
+       area, but the 2.0 figure counts the synthesized plain flops. By the
+       text's rule the partition starts at 60.8% and the die needs about
+       5.61 mm2
+     - serious (found to be a fault of the 1.x text)
+     - The 1.x floorplan check has always counted the cells as synthesis
+       maps them, and its 52.0% is that figure. 2.0 counts the same way, so
+       the two are comparable. The 1.x text is corrected. Routed, both
+       partitions fill about 68% of the free core
+     - Floorplan figures of 1.x and 2.0, which read the synthesized netlist
+       (``pair_place_08``, ``pair20_04``)
+   * - E3
+     - The SRAMs' ``VDD!`` bars lie within 47 um of the pin edge, and no
+       VDD TopMetal1 strap at 1.x's pitch of 75.6 um crossed that zone on
+       any of the four SRAMs, so those pins had no via stack (PSM-9101 in
+       the flow's drop report, 57% of ``VDD!`` unjoined)
+     - serious
+     - TopMetal1 straps at half the pitch, 37.8 um, so that a VDD strap
+       crosses every 47 um zone
+     - No PSM-9101 in the partition's drop report, and its drop fell from
+       1.22% to 0.29% (``pair20_04``); sign-off ``grid`` and ``ir`` of
+       ``rmh_port_pair_2_0``
+   * - E4
+     - The top's own drop report read 1.07% at the slow corner, over its 1%
+     - serious
+     - The partitions' doubled TopMetal1 straps give the top twice the
+       TopVia2 joints
+     - The flow's report reads 0.90% (``top20_03``); sign-off ``ir`` of
+       ``rmh_top_2_0``
+   * - E5
+     - 1.x's shares assume a register near each partition pin, which 2.0
+       does not hold: ``cr_a`` comes from a register about 950 um from its
+       pin, and each partition's clock pin is 570 um from the split rather
+       than 460 um
+     - minor
+     - The shares stay, since each partition meets its own port budgets
+       with margin and the top keeps over 1.6 ns on every bus. The top's
+       tree is balanced to the 2.0 partitions' own leaf latency
+     - Sign-off ``slack`` of both levels; ``make boundary-slack``
+       (``top20_03``); the top's clock balance report
+   * - E6
+     - The top's die-edge strips still overflowed in the first global
+       route beside the PCS pins, and they hold port buffer rows, so they
+       are not plain channels
+     - minor
+     - The strips are cell strips of 10.08 um for the port buffers, and the
+       floorplan figures list them apart from the plain channels. Detailed
+       routing of the strips is clean
+     - Top global route with no overflow and detailed route with no
+       violation (``top20_03``); floorplan figures of the top
+   * - E7
+     - The column's global route was 121% full beside the north partitions'
+       210 um span of top-side pins
+     - minor
+     - The top-side pins stand six tracks apart, over about 420 um
+     - Global route at 115% at its fullest spot with no overflow
+       (``top20_03``)
+   * - E8
+     - Several figures of the 2.0 section disagreed with the build: the
+       core width sum without the site snapping, the bands, the column's
+       share, the die area, the margins, the east pin count, the clock
+       latencies and the SRAM advance
+     - minor
+     - The section now gives the figures of the final runs, with the
+       snapping stated
+     - ``pair20_04``, ``top20_03`` and the floorplan figures
+   * - E9
+     - The least SRAM clock advance of 0.73 ns was worked out for 1.x's
+       short SRAM clock, while 2.0's chains have 4 to 9 repeaters, so the
+       derates act on longer branches
+     - minor
+     - Left at 0.73 ns: sign-off times hold at the SRAM pins with the 5%
+       derates at every corner, and the built advance is 1.06 to 1.17 ns
+       at the slow corner
+     - Sign-off ``slack`` (hold, fast corner) of ``rmh_port_pair_2_0``
+   * - E10
+     - The idle-power and banned-cell checks of 2.0 had not yet given a
+       verdict
+     - minor
+     - Both run in 2.0's own checks
+     - ``make signoff-checks-2-0``

@@ -641,10 +641,13 @@ The SRAM (685.49 x 219.77 um) has all its signal pins on one long edge on
 Metal2, blocks Metal1 to Metal4, and has its supply on Metal4. Two lie end to
 end in each row, which fixes the partition width whatever the cell area. The
 band height then follows from the cell area at the specification's starting
-utilization of 52%. We count utilization as standard-cell area over the core
-area outside the SRAM rows and their halos, with every flop at the area of
-its scan twin, so that the swap to scan flops after the floorplan does not
-raise it.
+utilization of 52%. We count utilization as the synthesized standard-cell
+area over the core area outside the SRAM rows and their halos, with the flops
+as synthesis maps them. The swap to scan flops after the floorplan adds
+about 41,000 um2 (2,822 flops at 14.5 um2 each), which the 52% start leaves
+room for. An earlier text of this section said that every flop counts at its
+scan twin's area, but the floorplan check and the 52.0% below have always
+counted the synthesized cells.
 
 The first estimate (14,000 placed cells, ``DESC_DEPTH`` 16, a band of 499 um
 and a partition of 1,411.20 x 960.12 um) was replaced by the synthesized area
@@ -961,6 +964,212 @@ the project's own check compares both layouts and allows only the fill under
 the spares to go. The project's chain check counts every scan flop onto a
 chain and must leave out the spares, whose scan inputs the spare-cell list
 shows tied.
+
+Derivative 2.0: compact outline
+-------------------------------
+
+Release 2.0 is a derivative die with release 1.2's function (the 1.2 copy of
+the RTL and bench, ``DESC_DEPTH`` 8) on a new layout of both levels. In
+releases 1.0 to 1.2 two SRAMs lie end to end in each partition row, which
+makes the partition 1.78:1, and the 1.5:1 bound then adds a 363 um south
+band across the die that holds only a cluster of the top's logic. In 2.0 the SRAMs stand turned in
+one strip, the partition is 1.36:1, and the die is two partitions wide and
+two tall with the top's cells in a wider centre column and no band. The die
+gives back 0.72 mm2 (12.2%).
+
+2.0 uses the kit update from its first synthesis. The update's don't-use
+cells are never mapped, in synthesis or in any repair, and the raised Metal2
+to Metal5 capacitance is in placement RC, in the flow's extraction and in
+every sign-off corner. No kit-update ECO follows.
+
+Partition arrangement
+~~~~~~~~~~~~~~~~~~~~~
+
+Turned by 90 degrees, an SRAM is 219.77 um wide and 685.49 um tall, with its
+signal pins on a side edge (R90 puts them on the east, R270 on the west). The
+four stand in one strip across the middle of the core, from west to east:
+
+- ``u_a_egress`` (R90) and ``u_b_egress`` (R270), their pin edges facing
+  across the first pin channel,
+- a back gap of 4.8 um, which keeps the macros' boundary shapes apart,
+- ``u_a_ingress`` (R90) and ``u_b_ingress`` (R270) across the second pin
+  channel.
+
+The egress SRAMs sit near the PCS pins on the west edge, so the framers read
+them locally, and the ingress SRAMs near the top-side pins on the east edge.
+Logic runs in five places: a band north of the strip (port ``a``), a band
+south of it (port ``b``), the two pin channels, an outer column along the
+west edge and an inner column along the east edge. Every SRAM keeps a halo
+of 20 um on its pin edge, where the router reaches 376 signal pins, and
+10 um on its other edges. Rows are cut across the SRAMs and their side halo
+in both directions, because a Metal1 rail along a turned SRAM's north or south
+edge shorts to the macro's Metal1 (seen in the first route, ``pair20_01``).
+
+We count the starting utilization as 1.x's floorplan check does, with the
+spare cells added: the synthesized standard-cell area (plain flops, as
+synthesis maps them) plus the spare cells, over the core area outside the
+SRAMs and their halos. Routed, with scan flops, the tree and repair, the
+partition's cells fill 68.2% of that area (``pair20_04``), against about
+68.5% in 1.x (300,310 um2 in ``pair_route_03``).
+
+================================== ====================== ==============================
+Figure                             Value                  Source
+================================== ====================== ==============================
+Synthesized standard-cell area     236,184 um2            2.0 synthesis, updated kit
+Spare cells, 16 groups             256 cells, 3,977 um2   ``pair20_04``
+Outer column, pin channels         40 um, 2 x 100 um      60 um of each channel is free
+Back gap, side halo, pin halo      4.8 um, 10 um, 20 um
+Core width                         1,253.76 um            40 + 10 + 4 x 219.77 + 200
+                                                          + 4.8 + 10 + 108.56 inner,
+                                                          SRAMs on the 0.48 um sites
+Strip with its halos               705.49 um tall         on the row nearest the middle:
+                                                          bands of 109.65 um (north)
+                                                          and 107.18 um (south)
+Core height                        922.32 um, 244 rows    from the area at 52%
+Core outside SRAMs and halos       462,201 um2            1,156,368 less 694,167
+Starting utilization               51.96%                 (236,184 + 3,977) / 462,201
+Partition outline                  1,263.36 x 929.88 um   margins 4.80 and 3.78 um
+Aspect                             1.36:1
+================================== ====================== ==============================
+
+PCS pins sit on the west edge, port ``a``'s 71 over the north half and port
+``b``'s 71 over the south half, about 6.4 um apart on Metal3. The first
+floorplan packed them into the bands, 1.5 um apart, and the top's die-edge
+strip then overflowed in global routing beside them (``top20_01``). The 164
+other signal pins sit on the east edge in a span of about 420 um centred on
+the partition's mid-height, six Metal3 tracks (2.52 um) apart: port ``a``'s
+above, then the broadcast, clock, reset and scan pins, then port ``b``'s. At
+three tracks the top's centre column was 121% full in global routing beside
+the north partitions' pins (``top20_02``), at six 115% at its fullest spot
+and with no overflow (``top20_03``).
+
+Die
+~~~
+
+``u_pair0`` (north-west) and ``u_pair1`` (south-west) are R0, ``u_pair2`` and
+``u_pair3`` their MY images on the east, so port ``a`` stays north and ports
+0 to 3 run from north on the west edge. The top's own cells all sit in the
+centre column, sized so that they start at 52% of its rows. The clock, reset,
+test and AHB-Lite pins sit at the foot of the column on the south edge.
+
+====================================== ================= ======================
+Figure                                 Value             Source
+====================================== ================= ======================
+Top's synthesized standard-cell area   185,622 um2       2.0 synthesis
+Top's spare cells, 14 groups           238 cells,        ``top20_03``
+                                       3,683 um2
+Centre column                          191.04 um         (185,622 + 3,683)
+                                                         / (0.52 x 1,901.34)
+Column rows                            363,232 um2
+Top utilization of the column's rows   51.1%             52.1% with the spares
+Margin at the west and east            10.08 um          PCS port buffers
+Margin at the north and south          9.66, 11.76 um    on the Metal3 pitch
+Channel between north and south        20.16 um          plain
+Die width                              2,737.92 um       2 x 1,263.36 + 191.04
+                                                         + 2 x 10.08, on sites
+Die height                             1,901.34 um       2 x 929.88 + 20.16
+                                                         + margins, on rows
+Die area                               5,205,717 um2     12.2% under 1.x
+Aspect                                 1.440             1.2 to 1.5
+====================================== ================= ======================
+
+The only plain channels are the 20.16 um between the north and south
+partitions and the strips of 9.66 and 11.76 um along the north and south
+die edges, under the specification's 30 um. The 10.08 um strips along the
+west and east edges get rows beside the PCS pins for the port buffers. The
+project's floorplan figures count the top's own cells against every row,
+these included, and give 47.9% (``top20_03``). The 163 south pins stand two Metal2 tracks (0.96 um)
+apart, centred under the column: scan inputs, AHB-Lite inputs, then the
+clocks, resets and test pins under the clock trunk, then AHB-Lite outputs and
+scan outputs. The committed pin order of each level holds the places, and
+sign-off compares the built one with it.
+
+Power grid
+~~~~~~~~~~
+
+The partition keeps 1.x's Metal1 rails and vertical TopMetal1 straps of
+4 um, symmetric about the vertical centre line, at half of 1.x's pitch: VDD
+and VSS 18.9 um apart, a pair every 37.8 um. Turned, the SRAMs' Metal4 supply pins run east to
+west, 8.84 um apart with VDD and VSS alternating. The macro's two halves sit
+on lattices 3.06 um apart (VDD at 8.355 um modulo 17.68 um in one half and
+5.295 um in the other, read from the macro's LEF), so no single set of Metal5
+straps can lie along all of them. The TopMetal1 straps cross every pin
+instead, and each crossing of a strap with a pin of its own net gets a via
+stack from Metal4 to TopMetal1. The SRAM's ``VDD!`` bars reach only 47 um in
+from its pin edge and ``VDDARRAY!`` the rest, so a VDD strap must cross each
+of the two zones. At 1.x's pitch of 75.6 um no VDD strap crossed the
+``VDD!`` zone of any of the four SRAMs (``pair20_03``); with VDD straps
+37.8 um apart one crosses every 47 um zone, and every full-length pin has
+five or six stacks. The top keeps 1.x's grid: TopMetal2 straps of
+10 um over the whole die, TopMetal1 pairs in the centre column and Metal4
+pairs in the die-edge strips, joined to the partitions' TopMetal1 pins by
+TopVia2. Static IR drop is held to 2% in the partition and 1% in the top by
+sign-off.
+
+Clock tree
+~~~~~~~~~~
+
+In the partition the unit clock gates stand beside the clock pin at the
+middle of the inner edge, as in 1.x. Each SRAM's clock comes from its gate
+through a chain of repeaters, 250 um apart, to the front of its pin edge.
+The chains to the egress SRAMs are about 800 um longer than those to the
+ingress SRAMs, so the shorter chains are padded with delay cells until all
+four arrive together; the registers' trees are then held back to arrive
+1.0 ns after the SRAMs. In ``pair20_04`` the SRAMs have 6, 8, 4 and 9
+repeaters and their registers arrive 1.06 to 1.17 ns later at the slow corner
+(0.49 to 0.55 ns at the fast one), above the least advance of 0.73 ns.
+
+At the top the clock pin stands at the foot of the column. A trunk of
+repeaters runs up the column to the split at the die centre, level with the
+middle of the four partition clock pins, and one buffer a partition drives
+an equal branch of about 570 um to its pin. The top's own gates stand at the
+split and are balanced to the partitions' leaves as in 1.x: in ``top20_03``
+the partition pins see the clock at 1.004 ns, their leaf latency is 2.430 ns,
+and the top's registers are brought to 3.432 ns.
+
+Boundary budgets
+~~~~~~~~~~~~~~~~
+
+The partition's port delays, and so the top's shares, stay those of 1.x
+("Boundary budgets" above). What changes is the wire between a partition pin
+and the top's registers. Each ``hd_`` bit feeds the broadcast register of
+every port it may win, and those registers spread along the column, so the
+longest path runs from one partition's pin to the far end of the column.
+With the raised capacitance a repeated Metal3 or Metal4 wire costs about
+0.3 ns a millimetre at the slow corner (buffers every 500 um, 0.1 ns a
+buffer, 0.04 ns of wire a segment), so the longest 2.0 wire of about 1.6 mm
+takes some 0.5 ns of a share of at least 2.02 ns. We measured the longest
+distance per bus on both routed tops (``make boundary-wires``) and the
+worst setup through each bus at the slow corner with the flow's extraction
+(``make boundary-slack``, run ``top20_03``).
+
+======== ============ ======================== ==========================
+Bus      Top share    Longest pin-to-register  Worst setup at the top,
+         (ns)         distance, 1.2 / 2.0 (um) slow, 1.2 / 2.0 (ns)
+======== ============ ======================== ==========================
+``hd_``  2.02         1,589 / 1,541            +0.952 / +1.686
+``gnt_`` 4.02         737 / 1,280              +3.600 / +2.970
+``bc_``  2.02         976 / 1,315              +4.275 / +4.209
+``cr_``  2.02         518 / 1,489              +6.309 / +4.919
+``ev_``  2.02         1,727 / 1,263            +4.036 / +5.061
+``cfg_`` 2.02         1,600 / 1,530            +4.019 / +4.957
+======== ============ ======================== ==========================
+
+Every bus keeps over 1.6 ns at the top, so the shares need no change. The
+``hd_`` decision path gains 0.73 ns: the partitions' pins
+now sit at mid-height of their inner edges, and the top's cells fill a
+column 191 um wide rather than a 120 um column and a band.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry release 1.1's groups (16 in the partition, 14 at the top,
+the table in "Spare cells (release 1.1)"), placed in the flow after global
+placement and settled by the legalizer, with the same ties and don't-touch
+rules. In the partition five groups run along the middle of each band, and
+two stand in each pin channel and in the inner column at a third and two
+thirds of the strip's height. At the top two files of seven groups run up
+the column at a quarter and three quarters of its width.
 
 Verification
 ------------
