@@ -19,7 +19,7 @@ P20_FLOW = cd $(P20_WORK) && $(ORFS) DESIGN_CONFIG=$(P20_CONFIG) WORK_HOME=$(P20
   SDC_FILE=$(abspath $(PAIR_SDC)) RCX_RULES=$(ECO_RULES) LAYER_PARASITICS_FILE=$(ECO_RC) \
   DONT_USE_CELLS="$(P20_PLATFORM_DONT_USE) $$(tr '\n' ' ' < $(ECO_KIT)/dont_use.txt)"
 
-P20_LATE := $(addprefix $(P20_DIR)/,post_cts.tcl) $(addprefix $(ROOT)/flow/rmh_port_pair/,pre_cts.tcl pre_global_route.tcl post_global_route.tcl)
+P20_LATE := $(addprefix $(P20_DIR)/,post_cts.tcl pre_global_route.tcl) $(addprefix $(ROOT)/flow/rmh_port_pair/,pre_cts.tcl pre_global_route.tcl post_global_route.tcl)
 P20_EARLY := $(P20_CONFIG) $(filter-out $(P20_LATE),$(wildcard $(P20_DIR)/*.tcl)) \
   $(addprefix $(ROOT)/flow/rmh_port_pair/,tracks.tcl post_floorplan.tcl post_detail_place.tcl fastroute.tcl) \
   $(filter-out %/handoff_%.tcl,$(wildcard $(ROOT)/flow/common/*.tcl))

@@ -94,13 +94,16 @@ export SRAM_CLOCK_ADVANCE = 1.0
 export SRAM_CLOCK_LEAST_ADVANCE = 0.73
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
-export HOLD_SLACK_MARGIN = 0.1
+# The flow repairs the functional mode, where the cfg_ inputs arrive at least
+# 0.1 ns after the clock; in shift mode they may arrive with it, so the
+# margin is 0.05 ns above the 0.1 ns that the SRAM inputs need.
+export HOLD_SLACK_MARGIN = 0.15
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(PAIR1X_DIR)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(PAIR1X_DIR)/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PAIR20_DIR)/pre_global_route.tcl
 export PORT_BUFFER_CELL = sg13g2_buf_4
 export PORT_DIODE_CELL = sg13g2_antennanp
 export POST_GLOBAL_ROUTE_TCL = $(PAIR1X_DIR)/post_global_route.tcl
