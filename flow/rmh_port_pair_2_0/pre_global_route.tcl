@@ -1,8 +1,8 @@
 # INPUT BUFFERS
 # Timing repair may take a port's loads off the buffer that the flow put at
-# the port, which left bc_valid driving two unit gates straight from its pin
-# (signoff_p20_03). Every signal input whose pin still meets more than a
-# buffer and its diode gets a buffer again, for all those loads.
+# the port: in one layout bc_valid drove two unit gates straight from its
+# pin. Every signal input whose pin still meets more than one cell gets a
+# buffer again, for all those loads.
 set block [ord::get_db_block]
 set rebuffered 0
 foreach bterm [$block getBTerms] {
