@@ -494,18 +494,36 @@ if {$level eq "pair"} {
   }
 
   # UTILIZATION
-  # The top's own synthesized cells against its rows, reported only
+  # The top's own synthesized cells against all its rows and against the
+  # rows of the centre column alone, reported only
+  set column_left [$die xMin]
+  set column_right [$die xMax]
+  foreach inst $partitions {
+    set box [$inst getBBox]
+    if {[$box xMax] <= $centre_x} {
+      set column_left [expr {max($column_left, [$box xMax])}]
+    } elseif {[$box xMin] >= $centre_x} {
+      set column_right [expr {min($column_right, [$box xMin])}]
+    }
+  }
   set row_area 0.0
+  set column_area 0.0
   foreach row [$block getRows] {
     set box [$row getBBox]
-    set row_area [expr {$row_area + [$box dx] * double([$box dy])}]
+    set area [expr {[$box dx] * double([$box dy])}]
+    set row_area [expr {$row_area + $area}]
+    if {[$box xMin] >= $column_left && [$box xMax] <= $column_right} {
+      set column_area [expr {$column_area + $area}]
+    }
   }
   lassign [netlist_area $::env(FIGURES_NETLIST)] synthesized_area synthesized_cells
-  if {$row_area == 0} {
-    miss "the top has no rows"
+  if {$row_area == 0 || $column_area == 0} {
+    miss "the top has no rows in its centre column"
   } else {
     note [format "starting utilization of the top's rows %.1f%%: %s um2 of cells (%d) in %s um2 of rows" \
       [expr {100 * $synthesized_area / $row_area}] [um2 $synthesized_area] $synthesized_cells [um2 $row_area]]
+    note [format "starting utilization of the centre column's rows %.1f%%: %s um2 of rows from %s to %s um" \
+      [expr {100 * $synthesized_area / $column_area}] [um2 $column_area] [um $column_left] [um $column_right]]
   }
 
   # CHANNELS
