@@ -31,6 +31,22 @@ rmh_port_pair_1_1,setup_slack_ns,0.411463
 rmh_port_pair_1_1,synth_cells,10937
 rmh_port_pair_1_1,timed_endpoints,12916
 rmh_port_pair_1_1,wire_length_um,907185
+rmh_port_pair_2_0,bench_idle_end_ns,27752
+rmh_port_pair_2_0,bench_idle_start_ns,2342
+rmh_port_pair_2_0,bench_tx_cycles_per_packet,20
+rmh_port_pair_2_0,bench_wake_transit_cycles,12
+rmh_port_pair_2_0,cell_area_um2,315499
+rmh_port_pair_2_0,core_area_um2,1.15637e+06
+rmh_port_pair_2_0,die_area_um2,1.17477e+06
+rmh_port_pair_2_0,excepted_endpoints,0
+rmh_port_pair_2_0,exceptions,2
+rmh_port_pair_2_0,hold_slack_ns,0.026741
+rmh_port_pair_2_0,period_ns,8.47
+rmh_port_pair_2_0,power_mw,32.5266
+rmh_port_pair_2_0,setup_slack_ns,0.498775
+rmh_port_pair_2_0,synth_cells,10937
+rmh_port_pair_2_0,timed_endpoints,12916
+rmh_port_pair_2_0,wire_length_um,978901
 rmh_port_pair_eco,bench_idle_end_ns,27752
 rmh_port_pair_eco,bench_idle_start_ns,2342
 rmh_port_pair_eco,bench_tx_cycles_per_packet,20

@@ -111,9 +111,15 @@ R12_LAYOUT_VARS = CHECKS_OUT=$(BUILD)/checks_layout_1_2 CHECKS_PAIR_WORK=$(R11_P
   FIGURES_PAIR_NETLIST=$(PAIR_RESULTS)/1_2_yosys.v \
   FLAT_PAIR_SIGNOFF=$(BUILD)/signoff/rmh_port_pair_1_1 FLAT_TOP_SIGNOFF=$(BUILD)/signoff/rmh_top_1_2 \
   FLAT_THROUGH="spare_*/X spare_*/Y"
-R12_OWN_CHECKS := check-top-1-2 check-counters-1-2 check-reset-starts mask-list-1-2 check-mask-list-cases check-handoff-sdc
+R12_OWN_CHECKS := check-top-1-2 check-counters-1-2 check-reset-starts mask-list-1-2 check-mask-list-cases check-handoff-sdc-1-2
 
-.PHONY: signoff-checks-1-2 check-top-1-2
+.PHONY: signoff-checks-1-2 check-top-1-2 check-handoff-sdc-1-2
+
+# The hand-off SDC check on 1.2's own views, since the default source is
+# now a later release's
+check-handoff-sdc-1-2:
+	$(MAKE) --no-print-directory check-handoff-sdc HANDOFF_SOURCE=release_1_2
+
 signoff-checks-1-2: source-1-2
 	@fail=0; for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check LEVEL=rmh_top $(R12_CHECK_VARS) || { echo "FAIL 1.2 $$check"; fail=1; }; \
