@@ -140,8 +140,8 @@ signoff-1-x:
 signoff-2-0:
 	@fail=0; \
 	$(MAKE) --no-print-directory signoff-levels-2-0 || fail=1; \
-	$(MAKE) --no-print-directory signoff-checks-2-0 || fail=1; \
 	$(MAKE) --no-print-directory handoff || { echo "FAIL handoff of release 2.0"; fail=1; }; \
+	$(MAKE) --no-print-directory signoff-checks-2-0 || fail=1; \
 	[ $$fail -eq 0 ]
 
 signoff-levels-2-0: source-1-2 eco-kit pair-2-0 top-2-0

@@ -23,6 +23,8 @@ R20_LAYOUT_VARS = CHECKS_OUT=$(BUILD)/checks_layout_2_0 CHECKS_PAIR_WORK=$(R20_P
 .PHONY: signoff-checks-2-0 check-flat-timing-2-0 check-floorplan-figures-2-0 check-floorplan-figures-2-0-cases \
   check-banned-2-0
 
+# The reset-starts and counter benches run in folders of their own, since
+# release 1.2's own checks run the same benches beside these in make signoff.
 signoff-checks-2-0: source-1-2
 	@fail=0; \
 	for level in $(R20_CHECK_LEVELS); do for check in $(PROJECT_CHECKS); do \
@@ -32,9 +34,13 @@ signoff-checks-2-0: source-1-2
 	for check in check-flat-timing-2-0 check-tm2-spacing check-clock-slew; do \
 	  $(MAKE) --no-print-directory $$check $(R20_LAYOUT_VARS) || { echo "FAIL 2.0 $$check"; fail=1; }; \
 	done; \
-	for check in check-floorplan-figures-2-0 check-floorplan-figures-2-0-cases check-banned-2-0 check-reset-starts check-counters-1-2; do \
+	for check in check-floorplan-figures-2-0 check-floorplan-figures-2-0-cases check-banned-2-0 check-handoff-sdc; do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL 2.0 $$check"; fail=1; }; \
 	done; \
+	$(MAKE) --no-print-directory check-reset-starts RESET_STARTS_BUILD=$(BUILD)/reset_starts_2_0 \
+	  || { echo "FAIL 2.0 check-reset-starts"; fail=1; }; \
+	$(MAKE) --no-print-directory check-counters COUNTERS_COPY=source-1-2 COUNTERS_SOURCE=$(R12_SRC) \
+	  COUNTERS_BUILD=$(BUILD)/checks_sim_2_0/counters || { echo "FAIL 2.0 check-counters"; fail=1; }; \
 	[ $$fail -eq 0 ]
 
 # FLAT TIMING
