@@ -114,6 +114,23 @@ rmh_top_1_2,setup_slack_ns,0.319094
 rmh_top_1_2,synth_cells,9621
 rmh_top_1_2,timed_endpoints,14053
 rmh_top_1_2,wire_length_um,1.08204e+06
+rmh_top_2_0,bench_idle_end_ns,27752
+rmh_top_2_0,bench_idle_start_ns,2342
+rmh_top_2_0,bench_tx_cycles_per_packet,20
+rmh_top_2_0,bench_wake_transit_cycles,12
+rmh_top_2_0,cell_area_um2,259760
+rmh_top_2_0,core_area_um2,5.20572e+06
+rmh_top_2_0,die_area_um2,5.20572e+06
+rmh_top_2_0,excepted_endpoints,5558
+rmh_top_2_0,exceptions,16
+rmh_top_2_0,hold_slack_ns,0.097592
+rmh_top_2_0,max_delays_ns,8.47
+rmh_top_2_0,period_ns,8.47
+rmh_top_2_0,power_mw,137.428
+rmh_top_2_0,setup_slack_ns,0.624273
+rmh_top_2_0,synth_cells,9689
+rmh_top_2_0,timed_endpoints,14053
+rmh_top_2_0,wire_length_um,990597
 rmh_top_eco,bench_idle_end_ns,27752
 rmh_top_eco,bench_idle_start_ns,2342
 rmh_top_eco,bench_tx_cycles_per_packet,20
