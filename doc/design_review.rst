@@ -510,7 +510,7 @@ recorded in runs/rmh_2_0_layout_01.rst.
        the strip is centred with a band on each side, and there is no south
        strip at the top
      - Floorplan figures at both levels: partition 52.0%, die 5,205,717 um2
-       at 1.44:1 (``top20_03``), and the die-area goal of
+       at 1.44:1 (``top20_04``), and the die-area goal of
        ``rmh_top_2_0``
    * - D2
      - A strip of turned SRAMs 705 um tall left logic on the inner edge
@@ -522,8 +522,8 @@ recorded in runs/rmh_2_0_layout_01.rst.
        the top-side pins are centred on the inner edge's mid-height, and
        the top's shares were measured again with the raised capacitance
      - ``make boundary-wires`` and ``make boundary-slack``: every bus keeps
-       over 1.6 ns of setup at the top, ``hd_`` +1.686 ns against +0.952 in
-       1.2 (``top20_03``); flat timing at every mode and corner; stamp
+       over 1.2 ns of setup at the top, ``hd_`` +1.263 ns against +0.952 in
+       1.2 (``top20_04``); flat timing at every mode and corner; stamp
        latency 4 cycles on every port
    * - D3
      - 0.25 mm2 of the top's cells in a 220 um column started at 62%, in the
@@ -580,10 +580,10 @@ recorded in runs/rmh_2_0_layout_01.rst.
        than 460 um
      - minor
      - The shares stay, since each partition meets its own port budgets
-       with margin and the top keeps over 1.6 ns on every bus. The top's
+       with margin and the top keeps over 1.2 ns on every bus. The top's
        tree is balanced to the 2.0 partitions' own leaf latency
      - Sign-off ``slack`` of both levels; ``make boundary-slack``
-       (``top20_03``); the top's clock balance report
+       (``top20_04``); the top's clock balance report
    * - E6
      - The top's die-edge strips still overflowed in the first global
        route beside the PCS pins, and they hold port buffer rows, so they

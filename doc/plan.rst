@@ -1009,7 +1009,7 @@ We count the starting utilization as 1.x's floorplan check does, with the
 spare cells added: the synthesized standard-cell area (plain flops, as
 synthesis maps them) plus the spare cells, over the core area outside the
 SRAMs and their halos. Routed, with scan flops, the tree and repair, the
-partition's cells fill 68.2% of that area (``pair20_04``), against about
+partition's cells fill 68.3% of that area (``pair20_05``), against about
 68.5% in 1.x (300,310 um2 in ``pair_route_03``).
 
 ================================== ====================== ==============================
@@ -1058,10 +1058,13 @@ Figure                                 Value             Source
 Top's synthesized standard-cell area   185,622 um2       2.0 synthesis
 Top's spare cells, 14 groups           238 cells,        ``top20_03``
                                        3,683 um2
-Centre column                          191.04 um         (185,622 + 3,683)
-                                                         / (0.52 x 1,901.34)
-Column rows                            363,232 um2
-Top utilization of the column's rows   51.1%             52.1% with the spares
+Centre column                          191.04 um         191 set from (185,622
+                                                         + 3,683) / (0.52 x
+                                                         1,901.34) = 191.5, then
+                                                         on the site grid
+Column rows                            354,160 um2       the column less its cut
+                                                         rows, ``top20_04``
+Top utilization of the column's rows   52.4%             53.5% with the spares
 Margin at the west and east            10.08 um          PCS port buffers
 Margin at the north and south          9.66, 11.76 um    on the Metal3 pitch
 Channel between north and south        20.16 um          plain
@@ -1078,7 +1081,7 @@ partitions and the strips of 9.66 and 11.76 um along the north and south
 die edges, under the specification's 30 um. The 10.08 um strips along the
 west and east edges get rows beside the PCS pins for the port buffers. The
 project's floorplan figures count the top's own cells against every row,
-these included, and give 47.9% (``top20_03``). The 163 south pins stand two Metal2 tracks (0.96 um)
+these included, and give 47.9% (``top20_04``). The 163 south pins stand two Metal2 tracks (0.96 um)
 apart, centred under the column: scan inputs, AHB-Lite inputs, then the
 clocks, resets and test pins under the clock trunk, then AHB-Lite outputs and
 scan outputs. The committed pin order of each level holds the places, and
@@ -1123,9 +1126,9 @@ At the top the clock pin stands at the foot of the column. A trunk of
 repeaters runs up the column to the split at the die centre, level with the
 middle of the four partition clock pins, and one buffer a partition drives
 an equal branch of about 570 um to its pin. The top's own gates stand at the
-split and are balanced to the partitions' leaves as in 1.x: in ``top20_03``
-the partition pins see the clock at 1.004 ns, their leaf latency is 2.430 ns,
-and the top's registers are brought to 3.432 ns.
+split and are balanced to the partitions' leaves as in 1.x: in ``top20_04``
+the partition pins see the clock at 1.003 ns, their leaf latency is 2.393 ns,
+and the top's registers are brought to 3.395 ns.
 
 Boundary budgets
 ~~~~~~~~~~~~~~~~
@@ -1141,22 +1144,22 @@ buffer, 0.04 ns of wire a segment), so the longest 2.0 wire of about 1.6 mm
 takes some 0.5 ns of a share of at least 2.02 ns. We measured the longest
 distance per bus on both routed tops (``make boundary-wires``) and the
 worst setup through each bus at the slow corner with the flow's extraction
-(``make boundary-slack``, run ``top20_03``).
+(``make boundary-slack``, run ``top20_04``).
 
 ======== ============ ======================== ==========================
 Bus      Top share    Longest pin-to-register  Worst setup at the top,
          (ns)         distance, 1.2 / 2.0 (um) slow, 1.2 / 2.0 (ns)
 ======== ============ ======================== ==========================
-``hd_``  2.02         1,589 / 1,541            +0.952 / +1.686
-``gnt_`` 4.02         737 / 1,280              +3.600 / +2.970
-``bc_``  2.02         976 / 1,315              +4.275 / +4.209
-``cr_``  2.02         518 / 1,489              +6.309 / +4.919
-``ev_``  2.02         1,727 / 1,263            +4.036 / +5.061
-``cfg_`` 2.02         1,600 / 1,530            +4.019 / +4.957
+``hd_``  2.02         1,589 / 1,527            +0.952 / +1.263
+``gnt_`` 4.02         737 / 1,074              +3.600 / +3.059
+``bc_``  2.02         976 / 1,319              +4.275 / +4.825
+``cr_``  2.02         518 / 1,497              +6.309 / +5.335
+``ev_``  2.02         1,727 / 1,105            +4.036 / +5.083
+``cfg_`` 2.02         1,600 / 1,562            +4.019 / +4.892
 ======== ============ ======================== ==========================
 
-Every bus keeps over 1.6 ns at the top, so the shares need no change. The
-``hd_`` decision path gains 0.73 ns: the partitions' pins
+Every bus keeps over 1.2 ns at the top, so the shares need no change. The
+``hd_`` decision path gains 0.31 ns: the partitions' pins
 now sit at mid-height of their inner edges, and the top's cells fill a
 column 191 um wide rather than a 120 um column and a band.
 

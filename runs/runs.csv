@@ -71,3 +71,14 @@ release_1_1,release sign-off from a clean checkout (all six SIGNOFF PASS),0.319,
 top_1_2_try_01,1.2 metal-only change on 1.1's routed top (sign-off logic timing layout),0.319,0.000,0.057,-,0,268678
 top_1_2_signoff_01,1.2 sign-off (extracted; SIGNOFF PASS),0.319,0.000,0.057,-,0,268678
 release_1_2,release sign-off from a clean checkout (all seven SIGNOFF PASS; rmh_top_1_1 after a rerun for a full disk),0.319,0.000,0.039,0,0,-
+pair20_01,2.0 partition to detailed route (Metal1 rails shorted at the turned SRAMs' edges),0.48,0.000,-,40,4,-
+pair20_02,2.0 partition to detailed route (rows cut across the side halos),0.57,0.000,-,40,0,-
+top20_01,2.0 top to global route (stopped: die-edge strips overflowed beside packed PCS pins),-,-,-,failed,-,-
+pair20_03,2.0 partition to detailed route (PCS pins spread over the outer edge),0.48,0.000,-,-,0,-
+top20_02,2.0 top to detailed route,0.48,0.000,-,7,0,-
+pair20_04,2.0 partition to detailed route (don't-use list in every repair; TopMetal1 straps at 37.8 um; top-side pins six tracks apart),0.30,0.000,-,358,0,-
+top20_03,2.0 top to detailed route,0.35,0.000,-,0,0,-
+pair20_05,2.0 partition to detailed route (input ports buffered again; hold margin 0.15 ns),0.54,0.000,-,313,0,315499
+top20_04,2.0 top to detailed route,0.41,0.000,-,0,0,259760
+rmh_port_pair_2_0_01,2.0 partition sign-off (extracted; SIGNOFF PASS),0.499,0.000,0.027,-,0,315499
+rmh_top_2_0_01,2.0 top sign-off (extracted; SIGNOFF PASS; faults 17 of 17),0.624,0.000,0.098,-,0,259760
