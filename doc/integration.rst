@@ -425,3 +425,65 @@ database, views and sign-off.
   15 ns of setup slack and 0.5 ns of hold slack at worst, and the clock
   latencies of release 1.1 stand. The top's Liberty, LEF and SPEF are
   written again from the 1.2 database.
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 is a derivative die with release 1.2's function on a smaller
+outline. Ports, registers, resets, modes, latency, throughput and power
+draw are as in 1.2. The chip must take a new footprint, new pin places,
+new power straps and new views.
+
+- The die is 2,737.92 x 1,901.34 um (5,205,717 um2, 1.44:1), against
+  2,981.76 x 1,988.28 um before. The partition is 1,263.36 x 929.88 um.
+  ``u_pair0`` and ``u_pair1`` stand at x = 10.08 um, ``u_pair2`` and
+  ``u_pair3`` (MY) at x = 1,464.48 um, the south pair at y = 11.76 um and
+  the north pair at y = 961.80 um. The centre column between them, 191.04 um
+  wide, holds all the top's own cells. There is no south band.
+- Pins, in ``flow/rmh_top_2_0/pin_order.csv`` and the hand-off's
+  ``pin_order.csv``:
+
+  =========== =================================== ===============================
+  Edge        Pins                                Span (um)
+  =========== =================================== ===============================
+  West        Port 0                              y 1,881.18 to 1,433.04
+  West        Port 1                              y 1,420.02 to 971.88
+  West        Port 2                              y 931.14 to 483.00
+  West        Port 3                              y 469.98 to 21.84
+  East        Ports 4 to 7                        as ports 0 to 3 on the west
+  South       Scan inputs, AHB-Lite inputs,       x 1,291.20 to 1,446.72, under
+              clocks, resets and test pins,       the centre column, in that
+              AHB-Lite outputs, scan outputs      order from west
+  =========== =================================== ===============================
+
+  The PCS pins stand on Metal3, each level with the partition pin that it
+  feeds, about 6.3 um apart within a port, and the south pins on Metal2 at a
+  pitch of 0.96 um. Within each port the pins keep 1.x's order.
+- Power: the top's TopMetal2 straps keep 1.x's pattern (10 um wide, VSS at
+  y = 20 + 100k um and VDD at 40 + 100k um) over the new die height, and the
+  same spacing rule applies to chip straps that meet them. Inside, the
+  partitions' TopMetal1 straps stand 18.9 um apart (a VDD and VSS pair every
+  37.8 um) so that one crosses every supply zone of the turned SRAMs, and
+  the top's TopMetal2 meets them twice as often. Sign-off's static drop is
+  0.06% in the partition and 0.10% in the top (``rmh_port_pair_2_0_01``,
+  ``rmh_top_2_0_01``), with every strap fed as for 1.x.
+- Views: ``make handoff`` now writes release 2.0's views into
+  ``build/handoff/release_2_0/LEVEL/``, from ``build/rmh_port_pair_2_0``
+  and ``build/rmh_top_2_0``, with the same files as 1.2 less the mask list,
+  which a new layout does not have. Both levels hand over their spare-cell
+  list (256 cells in 16 groups in the partition, 238 in 14 groups at the
+  top, none used). ``make handoff-1-2`` writes release 1.2's views, as
+  ``make handoff`` did before.
+- Clock pin latency of the 2.0 views, in ns, read as for 1.x:
+
+  ================= ============== ======== ======== ======== ======== ======== ========
+  Level             Clock pin      Slow min Slow max Typ min  Typ max  Fast min Fast max
+  ================= ============== ======== ======== ======== ======== ======== ========
+  ``rmh_top``       ``clk_core``   1.943    3.183    1.204    1.975    0.796    1.314
+  ``rmh_top``       ``clk_fabric`` 1.262    1.330    0.781    0.819    0.505    0.525
+  ``rmh_port_pair`` ``clk_core``   1.125    2.321    0.700    1.444    0.467    0.969
+  ================= ============== ======== ======== ======== ======== ======== ========
+
+- The kit update's don't-use cells are in none of the 2.0 netlists, and the
+  views are extracted with its raised Metal2 to Metal5 capacitance, as for
+  1.1 and 1.2.
