@@ -457,7 +457,7 @@ new power straps and new views.
   =========== =================================== ===============================
 
   The PCS pins stand on Metal3, each level with the partition pin that it
-  feeds, about 6.3 um apart within a port, and the south pins on Metal2 at a
+  feeds, about 6.4 um apart within a port, and the south pins on Metal2 at a
   pitch of 0.96 um. Within each port the pins keep 1.x's order.
 - Power: the top's TopMetal2 straps keep 1.x's pattern (10 um wide, VSS at
   y = 20 + 100k um and VDD at 40 + 100k um) over the new die height, and the

@@ -23,8 +23,8 @@ stays as released.
 Every Verilator run below is the main bench built as ``make bench`` builds it,
 or the mutants check's own build of the bench on Yosys's reading
 (``mutants/bench0/obj/bench``, repeated from its ``.cmd`` file). Four-state
-runs are ``poppy sim`` as ``sim-four-state`` runs them, with
-``--two-state=random:N`` for start N.
+runs are the simulator's, as ``make sim-four-state`` runs them, with a
+two-state random start N (the option is in tools/).
 
 Reproduction
 ------------
