@@ -82,3 +82,4 @@ pair20_05,2.0 partition to detailed route (input ports buffered again; hold marg
 top20_04,2.0 top to detailed route,0.41,0.000,-,0,0,259760
 rmh_port_pair_2_0_01,2.0 partition sign-off (extracted; SIGNOFF PASS),0.499,0.000,0.027,-,0,315499
 rmh_top_2_0_01,2.0 top sign-off (extracted; SIGNOFF PASS; faults 17 of 17),0.624,0.000,0.098,-,0,259760
+release_2_0,release sign-off from a clean checkout with the lock beside it (all nine SIGNOFF PASS; exit 0),0.319,0.000,0.027,0,0,-

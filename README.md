@@ -8,7 +8,7 @@ enabled port. It is built as four hardened port-pair partitions
 (`rmh_port_pair`) around a top (`rmh_top`) that holds the sequencer, the
 AHB-Lite register slave and the clock crossing, with 16 two-port SRAMs.
 
-![Release 1.2's routed die: four partitions, the centre column and the south band (runs/rmh_top_1_2_final.png; the change around spare group ts2 is in runs/rmh_top_1_2_change.png)](runs/rmh_top_1_2_final.png)
+![Release 2.0's routed die: four partitions with their SRAMs turned in one strip, and the top's cells in the centre column (runs/rmh_top_2_0_final.png)](runs/rmh_top_2_0_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and
 registers are in [doc/interface.rst](doc/interface.rst), the review
@@ -19,19 +19,28 @@ is in [doc/integration.rst](doc/integration.rst).
 Status
 ------
 
-Release 1.2 is the current release. A read of byte or halfword size is
-answered like a word read of its register, so that a driver that reads one
-field of a register through a bit-field struct works; narrow writes still
-get ERROR. It is built as a metal-only ECO of release 1.1's routed top on
-1.1's spare cells: no cell is placed, removed, resized or moved, fill stays,
-and only Metal1 to Metal3, Via1 and Via2 change (the mask list in
-runs/rmh_top_1_2_01.rst). The partition is release 1.1's. `signoff run
---release` gives **SIGNOFF PASS** on `rmh_top_1_2`, and on the six
-configurations of releases 1.0 and 1.1, in the release run `release_1_2`
-(commit `ee56aef`, `make signoff SIGNOFF_FLAGS=--release` from a fresh clone
-with an empty `build/`). In that run `rmh_top_1_1` first failed its faults
-check because the disk was full, and passed when run again in the same
-clone (runs/release_1_2.rst). Every own check passes on every release.
+Release 2.0 is the current release: a derivative die with release 1.2's
+function on a compact outline, 2,737.92 x 1,901.34 um (5,205,717 um2,
+1.44:1), 12.2% smaller than the 5,928,600 um2 of releases 1.0 to 1.2 and
+under the target of 5,335,000 um2. It is a new layout of both levels. The
+partition's four SRAMs stand turned in one strip between a band for each
+port, which makes it 1,263.36 x 929.88 um (1.36:1), and the top's cells all
+sit in a centre column 191 um wide, with no south band (the specification,
+section "Derivative 2.0"; the runs in runs/rmh_2_0_layout_01.rst). It uses
+the kit update from its first synthesis. `signoff run --record` gives
+**SIGNOFF PASS** on `rmh_port_pair_2_0` (30 passed) and `rmh_top_2_0` (32
+passed, faults 17 of 17), and every own check of 2.0 passes. The release run `release_2_0` (commit
+`7dd4a68`, `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with
+an empty `build/` and the lock beside it) ended with exit 0 in 92.7
+minutes: **SIGNOFF PASS** on all nine configurations of releases 1.0 to
+2.0, `lock` compared in each, every own check passing and every layout
+byte for byte as before (runs/release_2_0.rst).
+
+Release 1.2 (`release_1_2`, commit `ee56aef`) answers a read of byte or
+halfword size like a word read of its register, as a metal-only ECO of
+release 1.1's routed top on 1.1's spare cells: no cell is placed, removed,
+resized or moved, and only Metal1 to Metal3, Via1 and Via2 change (the mask
+list in runs/rmh_top_1_2_01.rst). Its partition is release 1.1's.
 `signoff/pending` is empty.
 
 Release 1.1 (`release_1_1`, commit `051b486`) and release 1.0
@@ -39,7 +48,8 @@ Release 1.1 (`release_1_1`, commit `051b486`) and release 1.0
 released. Release 1.1's error counters (RX_CRC_N and RX_LEN_N) stop at
 0xFFFFFFFF, its partition's unit gates also open during reset, and both of
 its levels carry spare-cell groups. `make signoff` rebuilds 1.0, then 1.1 on
-top of it, then 1.2 on top of that, and signs each off again.
+top of it, then 1.2 on top of that, and beside them 2.0 from the 1.2 copy,
+and signs each off again.
 
 The releases are kept apart by patches. Release 1.0's `rtl/` and `tb/` are
 the released sources. `make source-1-1` copies them to
@@ -51,7 +61,9 @@ that check them). A fix to shared code then reaches every release, an older
 release can never pick up a newer change by accident, and the difference
 between two releases is the patches alone. The configurations name the
 copies through `designs/rmh_top_1_1.json`, `designs/rmh_port_pair_1_1.json`
-and `designs/rmh_top_1_2.json`.
+and `designs/rmh_top_1_2.json`, and release 2.0, whose function is the 1.2
+copy, through `designs/rmh_port_pair_2_0.json` and
+`designs/rmh_top_2_0.json`.
 
 Targets and results
 -------------------
@@ -61,44 +73,45 @@ Release 1.0's figures are from the clean-checkout run `closure_clean_01`
 `release_1_0` repeated. Release 1.1's are from `pair_1_1_signoff_01`,
 `top_1_1_signoff_01` and the release run `release_1_1`. Release 1.2's are
 from `top_1_2_signoff_01` and the release run `release_1_2`, and its
-partition is release 1.1's. The slow corner is
+partition is release 1.1's. Release 2.0's are from `rmh_port_pair_2_0_01`,
+`rmh_top_2_0_01`, the own checks of 2.0 and the release run `release_2_0`. The slow corner is
 1.08 V and 125 C, the fast one 1.32 V and -40 C. Sign-off times every mode at
 the slow, typical and fast corners with extracted parasitics, the ECO and
-1.1 with the kit update's raised rules.
+1.1, 1.2 and 2.0 with the kit update's raised rules.
 
-| Target | Specification | 1.0 frozen | 1.0 ECO | 1.1 | 1.2 | Check |
-|---|---|---|---|---|---|---|
-| Egress throughput, all ports loaded | one max-length packet per 20 cycles | 20.00 cycles per packet | same RTL | 20.00 | 20.00 | sign-off `bench` |
-| Error counters | RX_CRC_N and RX_LEN_N stop at 0xFFFFFFFF, the others wrap | wrap | wrap | saturate, others wrap | saturate, others wrap | `check-counters` |
-| Byte and halfword reads | answered like a word read (from 1.2); narrow writes and an odd halfword get ERROR | ERROR | ERROR | ERROR | whole register, OKAY; writes and odd halfword ERROR | sign-off `bench` (`+test=ahb,narrow`), `faults` |
-| Core clock, partition | 8.47 ns, 250 ps setup and 50 ps hold uncertainty | setup +0.649 ns, hold +0.039 ns | setup +0.445 ns, hold +0.102 ns | setup +0.411 ns, hold +0.102 ns | 1.1's partition | sign-off `slack` |
-| Core and fabric clocks, top | 8.47 ns and 20 ns | setup +1.065 ns, hold +0.069 ns | setup +0.657 ns, hold +0.058 ns | setup +0.319 ns, hold +0.057 ns | setup +0.319 ns, hold +0.057 ns; new paths +15.04 ns and +0.517 ns | sign-off `slack` |
-| Flat timing across the hierarchy | every mode and corner | setup +0.952 ns, hold +0.069 ns | setup +0.574 ns, hold +0.058 ns | setup +0.319 ns, hold +0.057 ns | setup +0.319 ns, hold +0.057 ns | `check-flat-timing` |
-| Idle power, standard cells, whole design | at most 14% of full load | 9.7% (6.50 mW against 66.95 mW) | 9.5% (6.68 mW against 70.54 mW) | 9.5% (6.68 mW against 70.57 mW) | 9.5% (6.68 mW against 70.57 mW) | `check-idle-power` |
-| Stamp to write | at most 5 cycles, same on all ports | 4 cycles on all eight ports | 4 cycles on all eight ports | 4 cycles on all eight ports | 4 cycles on all eight ports | `check-latency` |
-| Scan chains | at most 1,000 flops | partition 8 of 352 to 353, top 886, 886 and 362; 35 chains shift | same chains; 35 chains shift | same chains, spare flops off them; 35 chains shift | as 1.1; 35 chains shift | `check-scan` |
-| Control outputs known after reset | none unknown (four-state) | pass, whole design in one simulation | pass | pass | pass | `check-reset-x` |
-| Static IR drop | 2% partition, 1% top | 0.14% and 0.10% | 0.10% and 0.14% | 0.10% and 0.14% | 0.10% and 0.14% | sign-off `ir` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | 10 um | 10 um | 10 um | 10 um | `check-tm2-spacing` |
-| Starting utilization, partitions | 52% | 52.0% | unchanged outline | unchanged outline | unchanged outline | floorplan figures |
-| Channels, die aspect | at most 30 um, 1.2:1 to 1.5:1 | 20.16 um, 2,981.76 x 1,988.28 um (1.4997) | unchanged | unchanged | unchanged | floorplan figures, sign-off `frozen` |
-| Banned cells of the kit update | none at any level | 3,351 in a partition, 2,329 at the top | 0 at both levels | 0 at both levels | 0 at both levels | `check-eco-pair`, `check-eco-top`, `check-pair-1-1`, `check-top-1-1`, `check-top-1-2` |
-| SRAM and partition placement | unchanged by the ECO | | unchanged at both levels | unchanged at both levels, and no old cell moved | unchanged, and no cell of 1.1 added, removed, resized or moved | the same checks, sign-off `frozen` |
-| Spare cells | about 1 to 2% of each level's cells | none | none | partition 256 (1.3%), top 221 (1.6%) | partition 256 as 1.1; top 5 used (group ts2), 216 left | `spare_list.tcl`, `assign_spares.py` |
-| Masks changed from the release before | metal and via only (1.2) | | | | Metal1, Via1, Metal2, Via2, Metal3; none below Metal1 | `mask-list-1-2`, sign-off `frozen` |
-| DRC, LVS | no waiver | 0, clean at both levels | 0, clean at both levels | 0, clean at both levels | 0, clean | sign-off `drc`, `lvs` |
-| Coverage | 90% of lines and branches | top 100% / 99.2%, partition 100% / 100% | same RTL | top 100% / 99.2%, partition 100% / 100% | top 100% / 99.2% | sign-off `coverage` |
-| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 20/20 (19/20 at a release), partition 27/30 and 19/20 | same RTL | top 27/30 and 20/20 (18/20 at a release), partition 27/30 and 20/20 | top 27/30 and 20/20 (18/20 at a release) | sign-off `mutants` |
+| Target | Specification | 1.0 frozen | 1.0 ECO | 1.1 | 1.2 | 2.0 | Check |
+|---|---|---|---|---|---| --- |---|
+| Egress throughput, all ports loaded | one max-length packet per 20 cycles | 20.00 cycles per packet | same RTL | 20.00 | 20.00 | 20.00 | sign-off `bench` |
+| Error counters | RX_CRC_N and RX_LEN_N stop at 0xFFFFFFFF, the others wrap | wrap | wrap | saturate, others wrap | saturate, others wrap | saturate, others wrap | `check-counters` |
+| Byte and halfword reads | answered like a word read (from 1.2); narrow writes and an odd halfword get ERROR | ERROR | ERROR | ERROR | whole register, OKAY; writes and odd halfword ERROR | as 1.2 | sign-off `bench` (`+test=ahb,narrow`), `faults` |
+| Core clock, partition | 8.47 ns, 250 ps setup and 50 ps hold uncertainty | setup +0.649 ns, hold +0.039 ns | setup +0.445 ns, hold +0.102 ns | setup +0.411 ns, hold +0.102 ns | 1.1's partition | setup +0.499 ns, hold +0.027 ns | sign-off `slack` |
+| Core and fabric clocks, top | 8.47 ns and 20 ns | setup +1.065 ns, hold +0.069 ns | setup +0.657 ns, hold +0.058 ns | setup +0.319 ns, hold +0.057 ns | setup +0.319 ns, hold +0.057 ns; new paths +15.04 ns and +0.517 ns | setup +0.624 ns, hold +0.098 ns | sign-off `slack` |
+| Flat timing across the hierarchy | every mode and corner | setup +0.952 ns, hold +0.069 ns | setup +0.574 ns, hold +0.058 ns | setup +0.319 ns, hold +0.057 ns | setup +0.319 ns, hold +0.057 ns | setup +0.506 ns, hold +0.035 ns (partition); +0.624 ns, +0.086 ns (whole design) | `check-flat-timing` |
+| Idle power, standard cells, whole design | at most 14% of full load | 9.7% (6.50 mW against 66.95 mW) | 9.5% (6.68 mW against 70.54 mW) | 9.5% (6.68 mW against 70.57 mW) | 9.5% (6.68 mW against 70.57 mW) | 9.5% (6.80 mW against 71.35 mW) | `check-idle-power` |
+| Stamp to write | at most 5 cycles, same on all ports | 4 cycles on all eight ports | 4 cycles on all eight ports | 4 cycles on all eight ports | 4 cycles on all eight ports | 4 cycles on all eight ports | `check-latency` |
+| Scan chains | at most 1,000 flops | partition 8 of 352 to 353, top 886, 886 and 362; 35 chains shift | same chains; 35 chains shift | same chains, spare flops off them; 35 chains shift | as 1.1; 35 chains shift | partition 8 of 352 to 353, top as 1.x; 35 chains shift | `check-scan` |
+| Control outputs known after reset | none unknown (four-state) | pass, whole design in one simulation | pass | pass | pass | pass | `check-reset-x` |
+| Static IR drop | 2% partition, 1% top | 0.14% and 0.10% | 0.10% and 0.14% | 0.10% and 0.14% | 0.10% and 0.14% | 0.06% and 0.10% | sign-off `ir` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 10 um | 10 um | 10 um | 10 um | 6.5 um | `check-tm2-spacing` |
+| Starting utilization, partitions | 52% | 52.0% | unchanged outline | unchanged outline | unchanged outline | 52.0% with the spare cells | floorplan figures |
+| Channels, die aspect | at most 30 um, 1.2:1 to 1.5:1 | 20.16 um, 2,981.76 x 1,988.28 um (1.4997) | unchanged | unchanged | unchanged | 20.16, 9.66 and 11.76 um, 2,737.92 x 1,901.34 um (1.440) | floorplan figures, sign-off `frozen` |
+| Banned cells of the kit update | none at any level | 3,351 in a partition, 2,329 at the top | 0 at both levels | 0 at both levels | 0 at both levels | 0 at both levels | `check-eco-pair`, `check-eco-top`, `check-pair-1-1`, `check-top-1-1`, `check-top-1-2` |
+| SRAM and partition placement | unchanged by the ECO | | unchanged at both levels | unchanged at both levels, and no old cell moved | unchanged, and no cell of 1.1 added, removed, resized or moved | new layout | the same checks, sign-off `frozen` |
+| Spare cells | about 1 to 2% of each level's cells | none | none | partition 256 (1.3%), top 221 (1.6%) | partition 256 as 1.1; top 5 used (group ts2), 216 left | partition 256 (1.7%), top 238 (1.9%) | `spare_list.tcl`, `assign_spares.py` |
+| Masks changed from the release before | metal and via only (1.2) | | | | Metal1, Via1, Metal2, Via2, Metal3; none below Metal1 | all (new layout) | `mask-list-1-2`, sign-off `frozen` |
+| DRC, LVS | no waiver | 0, clean at both levels | 0, clean at both levels | 0, clean at both levels | 0, clean | 0, clean at both levels | sign-off `drc`, `lvs` |
+| Coverage | 90% of lines and branches | top 100% / 99.2%, partition 100% / 100% | same RTL | top 100% / 99.2%, partition 100% / 100% | top 100% / 99.2% | top 100% / 99.2%, partition 100% / 100% | sign-off `coverage` |
+| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 20/20 (19/20 at a release), partition 27/30 and 19/20 | same RTL | top 27/30 and 20/20 (18/20 at a release), partition 27/30 and 20/20 | top 27/30 and 20/20 (18/20 at a release) | top 27/30 and 18/20 at a release, partition 27/30 and 20/20 | sign-off `mutants` |
 
 Sizes against the requirements' estimates (standard cells, SRAMs and
 partitions aside; the routed counts leave out fill and antenna diodes). The
 1.1 synthesis keeps out the kit update's banned cells, which the released
 synthesis used, and so has fewer cells.
 
-| Size | Requirements | 1.0 synthesized | 1.0 placed | 1.0 routed | 1.0 ECO | 1.1 synthesized | 1.1 |
-|---|---|---|---|---|---|---|---|
-| Partition | about 14,000 cells | 12,308 | 14,832 | 16,025 | 19,564 | 10,937 | 19,829 |
-| Top's own cells | about 10,000 cells | 8,979 | 10,211 | 11,622 | 13,651 | 9,656 | 14,059 |
+| Size | Requirements | 1.0 synthesized | 1.0 placed | 1.0 routed | 1.0 ECO | 1.1 synthesized | 1.1 | 2.0 synthesized | 2.0 placed | 2.0 routed |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Partition | about 14,000 cells | 12,308 | 14,832 | 16,025 | 19,564 | 10,937 | 19,829 | 10,937 | 13,892 | 14,869 |
+| Top's own cells | about 10,000 cells | 8,979 | 10,211 | 11,622 | 13,651 | 9,656 | 14,059 | 9,668 | 11,153 | 12,631 |
 
 The 1.1 layout counts are the ECO's 19,564 and 13,651 cells with the cells
 added and removed by the 1.1 change (sign-off `frozen`): 265 and 0 in the
@@ -113,8 +126,10 @@ Only its `SIGNOFF PASS` verdict signs a level off. Its configurations are
 frozen design, `signoff/rmh_port_pair_eco.toml` and
 `signoff/rmh_top_eco.toml` for its kit-update ECO, and
 `signoff/rmh_port_pair_1_1.toml` and `signoff/rmh_top_1_1.toml` for release
-1.1, and `signoff/rmh_top_1_2.toml` for release 1.2's top, whose partition is
-1.1's. Each includes the specification's locked limits. The 1.1
+1.1, `signoff/rmh_top_1_2.toml` for release 1.2's top, whose partition is
+1.1's, and `signoff/rmh_port_pair_2_0.toml` and `signoff/rmh_top_2_0.toml`
+for release 2.0, with their outlines as goals. Each includes the
+specification's locked limits, 2.0's its own locked set. The 1.1
 configurations also include the frozen check's exceptions, which
 `make frozen-except-1-1` and `make frozen-except-pair-1-1` write from the ECO's
 record and sign-off compares with the build. The 1.2 configuration's frozen
@@ -136,15 +151,15 @@ The test command is:
 
 It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and
 `mutants` on both levels of releases 1.0 and 1.1 and on release 1.2's top,
-and the counter bench on the 1.1 and 1.2 copies,
-takes the partition from synthesis through placement with its own checks
-(unconstrained endpoints, unmatched constraints, illegal macros, unconnected
-supplies, floorplan and scan targets), proves the placed netlist equal to the
-RTL, builds the partition's views so that the top can be synthesized, and
-runs the early sign-off on each level, the last two beside the function
-checks. It took 8.1 minutes from a clean clone with an empty HOME (commit
-`b159a98`, nothing else running), and 17.3 minutes with another long run
-beside it.
+and the counter bench on the 1.1 and 1.2 copies. Beside them it takes
+release 2.0's partition from synthesis to its routed views with the flow's
+own checks (unconstrained endpoints, unmatched constraints, illegal macros,
+unconnected supplies, banned cells), proves the placed netlist equal to the
+RTL, runs 2.0's floorplan figures on the partition, synthesizes the 2.0 top
+on the partition's views, and runs the early sign-off on both 2.0 levels.
+It took 9.1 minutes from a clean clone of commit `6b4183c` with an empty
+HOME and nothing else running, and 10.1 minutes with a sign-off run beside
+it. In a clone with no lock beside it, `lock` reads not applicable.
 Other targets:
 
 | Target | What it does |
@@ -168,9 +183,13 @@ Other targets:
 | `make check-top-1-2`, `make picture-change-1-2` | no banned cell, SRAMs and partitions in place, every cell of 1.1 in its place; and the picture of the change |
 | `make mask-list-1-2`, `check-mask-list-cases` | 1.1's and 1.2's top GDS compared layer by layer, and the comparison on bad streams |
 | `make check-reset-starts` | the bench's `reset_core` from 300 fixed random starts, on the 1.2 copy (`RESET_STARTS_SOURCE` chooses another) |
-| `make handoff`, `make handoff-1-1`, `make handoff-eco`, `make handoff-frozen` | GDS, netlist, LEF, Liberty and SPEF at three corners, standalone SDC per mode and pin order of both levels (and the spare-cell list from 1.1 on, and the mask list in 1.2), from release 1.2, release 1.1, or release 1.0's ECO or frozen databases |
+| `make handoff`, `make handoff-1-2`, `make handoff-1-1`, `make handoff-eco`, `make handoff-frozen` | GDS, netlist, LEF, Liberty and SPEF at three corners, standalone SDC per mode and pin order of both levels (and the spare-cell list from 1.1 on, and the mask list in 1.2), from release 2.0, 1.2, 1.1, or release 1.0's ECO or frozen databases |
 | `make check-handoff-sdc`, `check-handoff-cases` | the delivered SDCs give the project's worst slacks in one session, and the check fails on its bad inputs |
-| `make signoff` | every release to GDS, the sign-off command on all seven configurations (1.1's and 1.2's with the release bars), every own check on every design, and the hand-off views |
+| `make synth-pair-2-0`, `place-pair-2-0`, `cts-pair-2-0`, `grt-pair-2-0`, `route-pair-2-0`, `final-pair-2-0`, `pair-2-0` | release 2.0's partition by stage, and with its views, spare list and pin order |
+| `make synth-top-2-0`, `place-top-2-0`, `cts-top-2-0`, `grt-top-2-0`, `route-top-2-0`, `final-top-2-0`, `top-2-0` | release 2.0's top by stage on the 2.0 partition's views |
+| `make signoff-checks-2-0` | every own check on 2.0: simulation checks at both levels, idle power, flat timing, TopMetal2 spacing, floorplan figures and their bad inputs, banned cells, hand-off SDC, reset starts, counters |
+| `make boundary-wires`, `boundary-wires-1-2`, `boundary-slack`, `boundary-slack-1-2` | longest partition-pin-to-register distance per bus, and the top's worst setup through each bus, on 2.0 or 1.2 |
+| `make signoff` | every release to GDS, the sign-off command on all nine configurations (1.1's, 1.2's and 2.0's with the release bars), every own check on every design, and the hand-off views; 2.0 runs beside 1.0 to 1.2 |
 | `make check-latency`, `check-scan`, `check-reset-x` `LEVEL=...`, `make check-idle-power` | the project's own simulation checks |
 | `make check-layout` | flat timing, TopMetal2 spacing, floorplan figures, clock-path slew |
 | `make check-cases` | each own simulation check on its bad input |
@@ -182,12 +201,32 @@ Open items
 
 What stays open, and the weaknesses we know of:
 
+- Release 2.0's partition shift-mode hold is its closest figure, +0.027 ns
+  at the fast corner, because the flow repairs hold in the functional mode
+  only (with a margin of 0.15 ns). A flow that repairs both modes together
+  would give it more.
+- 2.0's partition global route reports 313 gcell edges over their adjusted
+  capacity, since the via stacks to the turned SRAMs' supply pins take
+  Metal5 tracks over the SRAMs; detailed routing closes with no violation.
+  72 crossings where a TopMetal1 strap only grazes an SRAM supply pin get
+  no via.
+- In 2.0 the top's PCS pins lie on the die edge, and the partitions' own
+  PCS pins 10.08 um inside it, behind the port buffers of the die-edge
+  strip, as in every 1.x release. The plan's bound of 10 um is met by the
+  die pins, not by the partition pins.
+- The 2.0 floorplan figures script holds the halos, margins and the 52%
+  target as its own constants; a new outline must change them there too.
+- 2.0's 36 banned cells of the first layouts came from a don't-use list
+  that reached the flow as one joined name, which sign-off does not check.
+  The flow now stops on a banned cell at each level's end.
+
 - Release 1.1's router moved 199 old nets of the top and 21 of the partition
   whose pins did not change. Release 1.2 moves none (its 14 rerouted nets
   all changed pins), because its session holds every other net as fixed
   wiring; 1.1's layout stays as released.
-- The top's worst setup path is a saturating counter's carry chain
-  (+0.319 ns since 1.1, against +0.657 ns in release 1.0's ECO).
+- The 1.1 and 1.2 top's worst setup path is a saturating counter's carry
+  chain (+0.319 ns, against +0.657 ns in release 1.0's ECO); in 2.0 it
+  is +0.624 ns.
 - The netlist changes are found by simulation. Release 1.1's 3,072 patterns
   found no difference at all for 1.2, since a narrow read needs a dozen bits
   at once; 1.2 uses 16,384 in batches of eight one-shares. The function of
