@@ -27,6 +27,7 @@ include checks/checks.mk
 include checks/layout.mk
 include checks/boundary_wires.mk
 include checks/release_2_0.mk
+include checks/baseline_2_1.mk
 
 .PHONY: help
 help:

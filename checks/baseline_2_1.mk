@@ -1,0 +1,60 @@
+# BASELINE OF RELEASE 2.1
+# Release 2.0's signed-off layout of both levels, timed by sign-off's timing
+# checks alone at the 2.1 core period (7.69 ns) with release 2.0's budgets:
+# 2.0's constraints with only the core period changed. The runs give the
+# failing endpoints by class before any 2.1 change (runs/rmh_2_1_baseline_01.rst).
+B21_OUT := $(BUILD)/baseline_2_1
+B21_SDC := $(B21_OUT)/constraints
+B21_SDCS := $(addprefix $(B21_SDC)/,rmh_port_pair_func.sdc rmh_port_pair_shift.sdc rmh_top_func.sdc rmh_top_shift.sdc rmh_environment.sdc)
+
+.PHONY: baseline-2-1 baseline-2-1-sdc
+baseline-2-1-sdc: $(B21_SDCS)
+
+$(B21_SDC)/%.sdc: $(ROOT)/constraints/%.sdc
+	mkdir -p $(@D)
+	sed -e 's/^set core_period 8.47$$/set core_period 7.69/' $< > $@
+
+# The partition's run first, since the top's configuration reads its report
+# folder only for the levels check, which this run leaves out.
+baseline-2-1: $(B21_SDCS) $(P20_WORK)/final.gds $(T20_WORK)/final.gds $(P20_VIEW_STAMP)
+	grep -c '^set core_period 7.69$$' $(B21_SDC)/rmh_port_pair_func.sdc $(B21_SDC)/rmh_top_func.sdc
+	@fail=0; for level in rmh_port_pair rmh_top; do \
+	  $(SIGNOFF) run signoff/$${level}_2_1_baseline.toml --only timing -j 8 --out $(B21_OUT)/$$level \
+	    > $(B21_OUT)/$$level.log 2>&1; tail -2 $(B21_OUT)/$$level.log; \
+	done
+
+# FAILING ENDPOINTS AND BOUNDARY DELAYS
+# Read from a sign-off run's own database, parasitics and constraints at the
+# slow corner: every endpoint under the given slack, and the top's boundary
+# delays by bus. Sign-off writes its database with OpenROAD, which reads it.
+SIGNOFF_STA := openroad -exit -no_splash -threads 4
+# $(call endpoint_run,sign-off folder,mode,slack,tsv)
+define endpoint_run
+sta=$(1)/timing/$(2)/slow_1p08V_125C/sta.tcl; \
+ENDPOINT_LIBS="$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $$sta | tr -d '"')" \
+ENDPOINT_SDC="$$(sed -n 's/^set ::so::sdc \[list "\(.*\)"\]$$/\1/p' $$sta)" \
+ENDPOINT_DB=$(1)/layout/final.odb ENDPOINT_SPEF=$(1)/parasitics/slow_1p08V_125C.spef \
+ENDPOINT_SLACK=$(3) ENDPOINT_TSV=$(4) ENDPOINT_LABEL="$(notdir $(1)) $(2) slow" \
+  $(SIGNOFF_STA) $(ROOT)/checks/layout/failing_endpoints.tcl > $(4:.tsv=.log) 2>&1; \
+status=$$?; grep '^FAILING ENDPOINTS' $(4:.tsv=.log) || { tail -5 $(4:.tsv=.log); status=1; }; [ $$status -eq 0 ]
+endef
+
+# $(call budget_run,top sign-off folder,csv)
+define budget_run
+sta=$(1)/timing/func/slow_1p08V_125C/sta.tcl; \
+BUDGET_LIBS="$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $$sta | tr -d '"')" \
+BUDGET_SDC="$$(sed -n 's/^set ::so::sdc \[list "\(.*\)"\]$$/\1/p' $$sta)" \
+BUDGET_DB=$(1)/layout/final.odb BUDGET_SPEF=$(1)/parasitics/slow_1p08V_125C.spef \
+BUDGET_UNCERTAINTY=0.25 BUDGET_CSV=$(2) $(SIGNOFF_STA) $(ROOT)/checks/layout/boundary_budget.tcl > $(2:.csv=.log) 2>&1; \
+status=$$?; grep '^BOUNDARY BUDGET' $(2:.csv=.log) || status=1; \
+if grep -q 'BOUNDARY BUDGET ERROR' $(2:.csv=.log); then status=1; fi; [ $$status -eq 0 ]
+endef
+
+.PHONY: baseline-2-1-classes
+baseline-2-1-classes:
+	@for level in rmh_port_pair rmh_top; do for mode in func shift; do \
+	  $(call endpoint_run,$(B21_OUT)/$$level,$$mode,0.0,$(B21_OUT)/$$level.$$mode.failing.tsv) || exit 1; \
+	done; \
+	$(call endpoint_run,$(B21_OUT)/$$level,func,0.3,$(B21_OUT)/$$level.func.near.tsv) || exit 1; \
+	done
+	@$(call budget_run,$(B21_OUT)/rmh_top,$(B21_OUT)/boundary_budget.csv)
