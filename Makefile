@@ -21,6 +21,8 @@ include eco/release_1_2/top.mk
 include eco/release_1_2/mask.mk
 include flow/rmh_port_pair_2_0.mk
 include flow/rmh_top_2_0.mk
+include flow/rmh_port_pair_2_1.mk
+include flow/rmh_top_2_1.mk
 include tb/reset_starts.mk
 include flow/handoff.mk
 include checks/checks.mk

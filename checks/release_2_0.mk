@@ -35,7 +35,7 @@ signoff-checks-2-0: source-1-2
 	  $(MAKE) --no-print-directory $$check $(R20_LAYOUT_VARS) || { echo "FAIL 2.0 $$check"; fail=1; }; \
 	done; \
 	for check in check-floorplan-figures-2-0 check-floorplan-figures-2-0-cases check-banned-2-0 check-handoff-sdc; do \
-	  $(MAKE) --no-print-directory $$check || { echo "FAIL 2.0 $$check"; fail=1; }; \
+	  $(MAKE) --no-print-directory $$check HANDOFF_SOURCE=release_2_0 || { echo "FAIL 2.0 $$check"; fail=1; }; \
 	done; \
 	$(MAKE) --no-print-directory check-reset-starts RESET_STARTS_BUILD=$(BUILD)/reset_starts_2_0 \
 	  || { echo "FAIL 2.0 check-reset-starts"; fail=1; }; \

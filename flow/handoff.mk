@@ -1,10 +1,10 @@
 # HAND-OFF
 # Every view of a level comes from one routed database. HANDOFF_SOURCE names
-# the databases: release_2_0, the default, release_1_2, release_1_1, or
-# release 1.0's frozen and eco. Each source's views go through the same
-# rules into build/handoff/SOURCE.
-HANDOFF_SOURCES := release_2_0 release_1_2 release_1_1 frozen eco
-HANDOFF_SOURCE ?= release_2_0
+# the databases: release_2_1, the default, release_2_0, release_1_2,
+# release_1_1, or release 1.0's frozen and eco. Each source's views go
+# through the same rules into build/handoff/SOURCE.
+HANDOFF_SOURCES := release_2_1 release_2_0 release_1_2 release_1_1 frozen eco
+HANDOFF_SOURCE ?= release_2_1
 ifeq ($(filter $(HANDOFF_SOURCE),$(HANDOFF_SOURCES)),)
 $(error HANDOFF_SOURCE is one of $(HANDOFF_SOURCES), not $(HANDOFF_SOURCE))
 endif
@@ -51,6 +51,16 @@ HANDOFF_TOP_LAYOUT_release_2_0 = $(T20_WORK)/final.gds
 HANDOFF_SPARES_rmh_port_pair_release_2_0 = $(P20_WORK)/spare_cells.csv
 HANDOFF_SPARES_rmh_top_release_2_0 = $(T20_WORK)/spare_cells.csv
 
+# Release 2.1 is a new layout of both levels too. Its constraints stand in a
+# folder of their own.
+HANDOFF_PAIR_DB_release_2_1 = $(P21_RESULTS)/6_final.odb
+HANDOFF_TOP_DB_release_2_1 = $(T21_RESULTS)/6_final.odb
+HANDOFF_PAIR_LAYOUT_release_2_1 = $(P21_WORK)/final.gds
+HANDOFF_TOP_LAYOUT_release_2_1 = $(T21_WORK)/final.gds
+HANDOFF_SPARES_rmh_port_pair_release_2_1 = $(P21_WORK)/spare_cells.csv
+HANDOFF_SPARES_rmh_top_release_2_1 = $(T21_WORK)/spare_cells.csv
+HANDOFF_CONSTRAINTS_release_2_1 = release_2_1/
+
 HANDOFF_PAIR_DB ?= $(HANDOFF_PAIR_DB_$(HANDOFF_SOURCE))
 HANDOFF_TOP_DB ?= $(HANDOFF_TOP_DB_$(HANDOFF_SOURCE))
 HANDOFF_PAIR_LAYOUT ?= $(HANDOFF_PAIR_LAYOUT_$(HANDOFF_SOURCE))
@@ -67,6 +77,7 @@ HANDOFF_RULES_SOURCE_eco = $(ECO_RULES)
 HANDOFF_RULES_SOURCE_release_1_1 = $(ECO_RULES)
 HANDOFF_RULES_SOURCE_release_1_2 = $(ECO_RULES)
 HANDOFF_RULES_SOURCE_release_2_0 = $(ECO_RULES)
+HANDOFF_RULES_SOURCE_release_2_1 = $(ECO_RULES)
 HANDOFF_RULES_SOURCE := $(HANDOFF_RULES_SOURCE_$(HANDOFF_SOURCE))
 HANDOFF_RULES_FACTOR_slow := 1.12
 HANDOFF_RULES_FACTOR_typ := 1
@@ -90,12 +101,15 @@ HANDOFF_VIEWS = $(foreach level,$(HANDOFF_LEVELS),\
   $(if $(HANDOFF_SPARES_$(level)_$(HANDOFF_SOURCE)),$(HANDOFF_DIR)/$(level)/spare_cells.csv) \
   $(if $(HANDOFF_MASKS_$(level)_$(HANDOFF_SOURCE)),$(HANDOFF_DIR)/$(level)/mask_list.csv))
 
-.PHONY: handoff handoff-1-2 handoff-1-1 handoff-frozen handoff-eco pin-order pin-order-frozen pin-order-update
+.PHONY: handoff handoff-2-0 handoff-1-2 handoff-1-1 handoff-frozen handoff-eco pin-order pin-order-frozen pin-order-update
 
 handoff: $(HANDOFF_VIEWS)
 	@cd $(HANDOFF_DIR) && ls -l $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS))
 
-# The older releases' views: 1.2's, 1.1's, and release 1.0's two sets
+# The older releases' views: 2.0's, 1.2's, 1.1's, and release 1.0's two sets
+handoff-2-0:
+	$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=release_2_0
+
 handoff-1-2:
 	$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=release_1_2
 
@@ -122,6 +136,7 @@ pin-order-update: pin-order
 # The SDCs are copied without their driving cells, which would otherwise be
 # counted into every arc. Their neighbours go along, since they source them.
 HANDOFF_SDC_VIEWS := $(HANDOFF_DIR)/sdc_views
+HANDOFF_CONSTRAINTS := $(HANDOFF_CONSTRAINTS_$(HANDOFF_SOURCE))
 
 $(HANDOFF_SDC_VIEWS)/%.sdc: $(ROOT)/constraints/%.sdc
 	mkdir -p $(@D)
@@ -156,8 +171,8 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(3) $(HANDOFF_SCRIPTS)/handoff_spef.tcl $(HAND
 	  || { tail -20 $$(@D)/logs/spef_$$*.log; exit 1; }
 
 $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_DIR)/$(1)/$(1)_%.spef $(4) \
-  $(addprefix $(HANDOFF_SDC_VIEWS)/,$(1)_func.sdc rmh_environment.sdc) $(HANDOFF_SCRIPTS)/handoff_liberty.tcl
-	FREE_TEST_PINS=1 HANDOFF_LIBS="$$(call handoff_libs_$(1),$$*)" HANDOFF_DB=$(2) HANDOFF_SDC=$(HANDOFF_SDC_VIEWS)/$(1)_func.sdc \
+  $(addprefix $(HANDOFF_SDC_VIEWS)/,$(HANDOFF_CONSTRAINTS)$(1)_func.sdc rmh_environment.sdc) $(HANDOFF_SCRIPTS)/handoff_liberty.tcl
+	FREE_TEST_PINS=1 HANDOFF_LIBS="$$(call handoff_libs_$(1),$$*)" HANDOFF_DB=$(2) HANDOFF_SDC=$(HANDOFF_SDC_VIEWS)/$(HANDOFF_CONSTRAINTS)$(1)_func.sdc \
 	  HANDOFF_SPEF=$$< HANDOFF_LIB=$$@ \
 	  $$(PNR_RUN) $(HANDOFF_SCRIPTS)/handoff_liberty.tcl > $$(@D)/logs/liberty_$$*.log 2>&1 \
 	  || { tail -20 $$(@D)/logs/liberty_$$*.log; exit 1; }
@@ -199,7 +214,8 @@ endef
 # ran with the values it took. The port delays' references are the register
 # clock pins that the sign-off's helper gives there, and the comments go
 # along. The environment file is folded in and is no view of its own.
-HANDOFF_SDC_INPUTS := $(HANDOFF_SCRIPTS)/handoff_sdc.tcl $(wildcard $(ROOT)/constraints/*.sdc)
+HANDOFF_SDC_INPUTS := $(HANDOFF_SCRIPTS)/handoff_sdc.tcl $(wildcard $(ROOT)/constraints/*.sdc) \
+  $(if $(HANDOFF_CONSTRAINTS),$(wildcard $(ROOT)/constraints/$(HANDOFF_CONSTRAINTS)*.sdc))
 handoff_delivered_sdcs = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/sdc/$(1)_$(mode).sdc)
 handoff_sdc_views = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef $(call handoff_libs_$(1),$(corner)))
 
@@ -207,7 +223,7 @@ handoff_sdc_views = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)
 handoff_sdc_session = HANDOFF_LEVEL=$(1) HANDOFF_DB=$(2) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" \
   $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call handoff_libs_$(1),$(corner))" \
     HANDOFF_SPEF_$(corner)=$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),HANDOFF_PROJECT_SDC_$(mode)=$(ROOT)/constraints/$(1)_$(mode).sdc \
+  $(foreach mode,$(HANDOFF_MODES),HANDOFF_PROJECT_SDC_$(mode)=$(ROOT)/constraints/$(HANDOFF_CONSTRAINTS)$(1)_$(mode).sdc \
     HANDOFF_DELIVERED_SDC_$(mode)=$(HANDOFF_DIR)/$(1)/sdc/$(1)_$(mode).sdc)
 
 # EQUAL SLACKS
