@@ -71,8 +71,10 @@ $(P21_RESULTS)/4_cts.odb: $(P21_RESULTS)/3_place.odb $(P21_LATE)
 	$(P21_FLOW) do-cts
 
 $(P21_RESULTS)/5_1_grt.odb: $(P21_RESULTS)/4_cts.odb
+	rm -f $(P21_REPORTS)/congestion*.rpt
 	$(P21_FLOW) do-5_1_grt
 	head -4 $(P21_REPORTS)/5_1_grt_timing.rpt
+	grep -A10 'Final congestion report' $(P21_LOGS)/5_1_grt.log | grep '^Total'
 
 $(P21_RESULTS)/5_route.odb: $(P21_RESULTS)/5_1_grt.odb
 	$(P21_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -25,6 +25,11 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 set fabric_clock [at_mean_arrival clk_fabric]
 
+# ELECTRICAL LIMITS
+# The functional mode's limits, which sign-off holds in every mode
+set_max_transition 0.75 [current_design]
+set_max_fanout 8 [current_design]
+
 # PORTS
 # Chains 0 to 33 are clocked by clk_core and chain 34 by clk_fabric.
 set core_inputs {rx*_valid rx*_data[*] rx*_last tx*_ready}

@@ -25,4 +25,4 @@ export PAIR_COLUMN_DENSITY = 60
 # POWER
 # The 2.0 grid with narrower stacks between the rails and the straps
 export PDN_TCL = $(PAIR21_DIR)/pdn.tcl
-export PAIR_STACK_COLUMNS = 2
+export PAIR_STACK_COLUMNS = 1

@@ -27,7 +27,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width \
   -spacing [expr {$strap_pitch / 2 - $strap_width}] -pitch $strap_pitch -offset $strap_offset
-# Each stack from a rail to a strap is two cuts wide. A stack as wide as the
+# Each stack from a rail to a strap is one cut wide. A stack as wide as the
 # strap took 4 um of Metal2 and Metal4 at every rail, and the global router
 # ran out of vertical tracks where those strips met the crowded columns.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $::env(PAIR_STACK_COLUMNS)
