@@ -19,7 +19,7 @@ T21_FLOW = cd $(T21_WORK) && $(ORFS) DESIGN_CONFIG=$(T21_CONFIG) WORK_HOME=$(T21
   -o $(T21_RESULTS)/1_2_yosys.v -o $(T21_RESULTS)/1_2_yosys.sdc
 
 T21_LATE := $(addprefix $(ROOT)/flow/rmh_top/,post_cts.tcl pre_global_route.tcl post_global_route.tcl) $(T20_DIR)/pre_cts.tcl \
-  $(wildcard $(T21_DIR)/*.tcl)
+  $(wildcard $(T21_DIR)/*.tcl) $(P21_DIR)/post_global_route.tcl
 T21_EARLY := $(T21_CONFIG) $(T20_CONFIG) $(filter-out $(T21_LATE),$(wildcard $(T20_DIR)/*.tcl)) \
   $(addprefix $(ROOT)/flow/rmh_top/,edges.tcl fastroute.tcl post_pdn.tcl post_detail_place.tcl) \
   $(filter-out %/handoff_%.tcl,$(wildcard $(ROOT)/flow/common/*.tcl))

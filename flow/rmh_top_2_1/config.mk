@@ -10,3 +10,5 @@ include $(TOP21_DIR)/../rmh_top_2_0/config.mk
 # of the column's long wires read up to 17% more slew than the flow's
 # estimate (run top21_01).
 export SLEW_MARGIN = 20
+export GRT_REPORT_TCL := $(POST_GLOBAL_ROUTE_TCL)
+export POST_GLOBAL_ROUTE_TCL = $(TOP21_DIR)/../rmh_port_pair_2_1/post_global_route.tcl
