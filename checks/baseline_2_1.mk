@@ -58,3 +58,36 @@ baseline-2-1-classes:
 	$(call endpoint_run,$(B21_OUT)/$$level,func,0.3,$(B21_OUT)/$$level.func.near.tsv) || exit 1; \
 	done
 	@$(call budget_run,$(B21_OUT)/rmh_top,$(B21_OUT)/boundary_budget.csv)
+
+# BASELINE CLASSES AFTER THE CHANGE
+# The worst setup path of every baseline class, on the baseline and on
+# release 2.1's sign-off runs, and the table of 2.0 against 2.1 from the
+# sign-off reports and routed netlists.
+B21_CLASSES := $(ROOT)/checks/layout/baseline_classes.tsv
+B21_COMPARE := $(BUILD)/checks_layout_2_1/compare
+
+# $(call class_run,sign-off folder,level,log)
+define class_run
+sta=$(1)/timing/func/slow_1p08V_125C/sta.tcl; \
+CLASS_LIBS="$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $$sta | tr -d '"')" \
+CLASS_SDC="$$(sed -n 's/^set ::so::sdc \[list "\(.*\)"\]$$/\1/p' $$sta)" \
+CLASS_DB=$(1)/layout/final.odb CLASS_SPEF=$(1)/parasitics/slow_1p08V_125C.spef \
+CLASS_TABLE=$(B21_CLASSES) CLASS_LEVEL=$(2) $(SIGNOFF_STA) $(ROOT)/checks/layout/class_slack.tcl > $(3) 2>&1; \
+status=$$?; grep '^CLASS' $(3) || status=1; [ $$status -eq 0 ]
+endef
+
+.PHONY: compare-2-1
+compare-2-1:
+	@mkdir -p $(B21_COMPARE)
+	@for run in baseline release; do \
+	  pair=$(B21_OUT)/rmh_port_pair; top=$(B21_OUT)/rmh_top; \
+	  [ $$run = release ] && pair=$(BUILD)/signoff/rmh_port_pair_2_1 && top=$(BUILD)/signoff/rmh_top_2_1; \
+	  echo "$$run:"; \
+	  $(call class_run,$$pair,pair,$(B21_COMPARE)/classes_pair_$$run.log) || exit 1; \
+	  $(call class_run,$$top,top,$(B21_COMPARE)/classes_top_$$run.log) || exit 1; \
+	done
+	python3 $(ROOT)/checks/layout/release_table.py --labels 2.0 2.1 \
+	  --pair-reports $(BUILD)/signoff/rmh_port_pair_2_0/report.json $(BUILD)/signoff/rmh_port_pair_2_1/report.json \
+	  --top-reports $(BUILD)/signoff/rmh_top_2_0/report.json $(BUILD)/signoff/rmh_top_2_1/report.json \
+	  --pair-netlists $(P20_RESULTS)/6_final.v $(P21_RESULTS)/6_final.v \
+	  --top-netlists $(T20_RESULTS)/6_final.v $(T21_RESULTS)/6_final.v --out $(B21_COMPARE)/release_table.rst
