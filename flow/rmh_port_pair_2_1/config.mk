@@ -33,3 +33,5 @@ export HOLD_SLACK_MARGIN = 0.1
 # ROUTING
 export GRT_REPORT_TCL := $(POST_GLOBAL_ROUTE_TCL)
 export POST_GLOBAL_ROUTE_TCL = $(PAIR21_DIR)/post_global_route.tcl
+export WEAK_DRIVER_REACH = 350
+export WEAK_DRIVER_BUFFER = sg13g2_buf_2

@@ -12,3 +12,5 @@ include $(TOP21_DIR)/../rmh_top_2_0/config.mk
 export SLEW_MARGIN = 20
 export GRT_REPORT_TCL := $(POST_GLOBAL_ROUTE_TCL)
 export POST_GLOBAL_ROUTE_TCL = $(TOP21_DIR)/../rmh_port_pair_2_1/post_global_route.tcl
+export WEAK_DRIVER_REACH = 350
+export WEAK_DRIVER_BUFFER = sg13g2_buf_2
