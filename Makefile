@@ -30,6 +30,7 @@ include checks/layout.mk
 include checks/boundary_wires.mk
 include checks/release_2_0.mk
 include checks/baseline_2_1.mk
+include checks/release_2_1.mk
 
 .PHONY: help
 help:
@@ -38,10 +39,11 @@ help:
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks at both levels of releases 1.0 and 1.1 and on
 # release 1.2's top, with the counter bench on the 1.1 and 1.2 copies, and
-# beside them release 2.0's partition flow to its hand-off views with the
+# beside them release 2.1's partition flow to its hand-off views with the
 # placement's own checks, equivalence of the placed netlist, and the early
-# sign-off of both 2.0 levels. The partition is routed, because the floorplan
-# figures read its wiring and the top's synthesis its views.
+# sign-off of both 2.1 levels. Releases 2.0 and 2.1 have the 1.2 copy's
+# function. The partition is routed, because the floorplan figures read its
+# wiring and the top's synthesis its views.
 CI_OUT := $(BUILD)/ci
 SIGNOFF := signoff
 comma := ,
@@ -66,7 +68,7 @@ ci:
 	echo "function checks $$function_status, layout and early sign-off $$layout_status"; \
 	[ $$function_status -eq 0 ] && [ $$layout_status -eq 0 ]
 
-# The 2.0 partition's flow and the early sign-off run beside the function
+# The 2.1 partition's flow and the early sign-off run beside the function
 # checks.
 ci-layout-early: ci-layout ci-early
 
@@ -84,23 +86,23 @@ ci-function: source-1-1 source-1-2 eco-kit $(TB_BUILD)/kit_cells.v
 	echo "function checks: top $$top_status, partition $$pair_status, release 1.1 $$release_status, release 1.2 $$release_1_2_status"; \
 	[ $$top_status -eq 0 ] && [ $$pair_status -eq 0 ] && [ $$release_status -eq 0 ] && [ $$release_1_2_status -eq 0 ]
 
-ci-layout: equiv-pair-2-0 $(P20_WORK)/final.gds
-	$(MAKE) --no-print-directory check-floorplan-figures-2-0 R20_FIGURES_LEVELS=pair R20_FIGURES_OUT=$(CI_OUT)/figures_2_0
+ci-layout: equiv-pair-2-1 $(P21_WORK)/final.gds
+	$(MAKE) --no-print-directory check-floorplan-figures-2-1 R21_FIGURES_LEVELS=pair R21_FIGURES_OUT=$(CI_OUT)/figures_2_1
 
-ci-early: place-pair-2-0 synth-top-2-0
+ci-early: place-pair-2-1 synth-top-2-1
 	@mkdir -p $(CI_OUT)
-	@$(call signoff_only,rmh_port_pair_2_0,--early $(P20_WORK)/place.def,pair_2_0_early)
-	@$(call signoff_only,rmh_top_2_0,--early $(T20_NETLIST),top_2_0_early)
+	@$(call signoff_only,rmh_port_pair_2_1,--early $(P21_WORK)/place.def,pair_2_1_early)
+	@$(call signoff_only,rmh_top_2_1,--early $(T21_NETLIST),top_2_1_early)
 
 # SIGN-OFF
 # Every release from the committed files to GDS: release 1.0's frozen design
 # and kit-update ECO, release 1.1's ECO on top of them, release 1.2's
-# metal-only ECO of 1.1's top, and release 2.0's new layout of both levels.
-# The sign-off command runs on every configuration (1.1's, 1.2's and 2.0's
-# with the release bars), then the project's own checks on each design, and
-# the hand-off views. The release copies and the kit update, which both
-# lanes read, are made first. Failures are listed at the end and are the
-# next work.
+# metal-only ECO of 1.1's top, and the new layouts of both levels of
+# releases 2.0 and 2.1. The sign-off command runs on every configuration
+# (1.1's, 1.2's, 2.0's and 2.1's with the release bars), then the project's
+# own checks on each design, and the hand-off views. The release copies and
+# the kit update, which every lane reads, are made first. Failures are
+# listed at the end and are the next work.
 PROJECT_CHECKS := check-latency check-reset-x check-scan
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := rmh_port_pair rmh_top rmh_port_pair_eco rmh_top_eco
@@ -108,18 +110,24 @@ R11_SIGNOFF_FLAGS ?= --release
 R11_SIGNOFF_LEVELS := rmh_port_pair_1_1 rmh_top_1_1
 R12_SIGNOFF_FLAGS ?= --release
 R20_SIGNOFF_FLAGS ?= --release
+R21_SIGNOFF_FLAGS ?= --release
 SIGNOFF_LANES := $(BUILD)/signoff_lanes
 
-.PHONY: signoff signoff-1-x signoff-2-0 signoff-levels-2-0 signoff-levels signoff-levels-1-1 signoff-levels-1-2 signoff-checks signoff-checks-eco pin-order-eco pin-order-1-1 pin-order-1-2
+.PHONY: signoff signoff-1-x signoff-2-0 signoff-levels-2-0 signoff-2-1 signoff-levels-2-1 signoff-levels signoff-levels-1-1 signoff-levels-1-2 signoff-checks signoff-checks-eco pin-order-eco pin-order-1-1 pin-order-1-2
 signoff:
 	@mkdir -p $(SIGNOFF_LANES)
 	@$(MAKE) --no-print-directory source-1-1 source-1-2 eco-kit $(TB_BUILD)/kit_cells.v
-	@$(MAKE) --no-print-directory signoff-2-0 > $(SIGNOFF_LANES)/release_2_0.log 2>&1 & lane=$$!; \
+	@$(MAKE) --no-print-directory pair-2-0 top-2-0
+	@$(MAKE) --no-print-directory signoff-2-0 > $(SIGNOFF_LANES)/release_2_0.log 2>&1 & lane_2_0=$$!; \
+	$(MAKE) --no-print-directory signoff-2-1 > $(SIGNOFF_LANES)/release_2_1.log 2>&1 & lane_2_1=$$!; \
 	fail=0; \
 	$(MAKE) --no-print-directory signoff-1-x || fail=1; \
-	wait $$lane || fail=1; \
-	echo "RELEASE 2.0 (build/signoff_lanes/release_2_0.log):"; \
-	grep -E '^(SIGNOFF|FAIL|[A-Z -]+(PASS|FAIL))' $(SIGNOFF_LANES)/release_2_0.log; \
+	wait $$lane_2_0 || fail=1; \
+	wait $$lane_2_1 || fail=1; \
+	for release in 2_0 2_1; do \
+	  echo "RELEASE $${release/_/.} (build/signoff_lanes/release_$$release.log):"; \
+	  grep -E '^(SIGNOFF|FAIL|[A-Z -]+(PASS|FAIL))' $(SIGNOFF_LANES)/release_$$release.log; \
+	done; \
 	[ $$fail -eq 0 ]
 
 # Releases 1.0 to 1.2, one after another, since each builds on the last
@@ -137,19 +145,33 @@ signoff-1-x:
 	$(MAKE) --no-print-directory handoff-1-2 || { echo "FAIL handoff of release 1.2"; fail=1; }; \
 	[ $$fail -eq 0 ]
 
-# Release 2.0 builds on nothing but the 1.2 copy and the kit update, so it
-# runs beside the others. Its partition's sign-off run comes first, because
+# Releases 2.0 and 2.1 build on nothing but the 1.2 copy and the kit update,
+# so they run beside the others, each in a lane of its own. 2.1's frozen
+# check and floorplan figures read 2.0's final layouts, which are made
+# before the lanes start. A partition's sign-off run comes first, because
 # the top's configuration reads its report.
 signoff-2-0:
 	@fail=0; \
 	$(MAKE) --no-print-directory signoff-levels-2-0 || fail=1; \
-	$(MAKE) --no-print-directory handoff || { echo "FAIL handoff of release 2.0"; fail=1; }; \
+	$(MAKE) --no-print-directory handoff-2-0 || { echo "FAIL handoff of release 2.0"; fail=1; }; \
 	$(MAKE) --no-print-directory signoff-checks-2-0 || fail=1; \
 	[ $$fail -eq 0 ]
 
 signoff-levels-2-0: source-1-2 eco-kit pair-2-0 top-2-0
 	@fail=0; for level in rmh_port_pair_2_0 rmh_top_2_0; do \
 	  $(SIGNOFF) run signoff/$$level.toml $(R20_SIGNOFF_FLAGS) || fail=1; \
+	done; [ $$fail -eq 0 ]
+
+signoff-2-1:
+	@fail=0; \
+	$(MAKE) --no-print-directory signoff-levels-2-1 || fail=1; \
+	$(MAKE) --no-print-directory handoff || { echo "FAIL handoff of release 2.1"; fail=1; }; \
+	$(MAKE) --no-print-directory signoff-checks-2-1 || fail=1; \
+	[ $$fail -eq 0 ]
+
+signoff-levels-2-1: source-1-2 eco-kit pair-2-1 top-2-1 $(P20_WORK)/final.gds $(T20_WORK)/final.gds
+	@fail=0; for level in rmh_port_pair_2_1 rmh_top_2_1; do \
+	  $(SIGNOFF) run signoff/$$level.toml $(R21_SIGNOFF_FLAGS) || fail=1; \
 	done; [ $$fail -eq 0 ]
 
 signoff-levels: handoff-pair final-top pin-order-frozen eco-top pin-order-eco

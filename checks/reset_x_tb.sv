@@ -2,10 +2,11 @@
 module reset_x_tb;
 
   localparam int  PORTS = 8;
-  localparam real CORE_PERIOD_NS = 8.47;
   localparam real FABRIC_PERIOD_NS = 20.0;
   localparam real RESET_NS = 100.0;       // the specification's minimum reset length
   localparam int  WATCH_CYCLES = 400;
+
+  real         core_period_ns = 8.47;     // +period_ns overrides
 
   logic        clk_core = 1'b0;
   logic        clk_fabric = 1'b0;
@@ -153,8 +154,9 @@ module reset_x_tb;
   int samples = 0;
 
   initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
     fork
-      forever #(CORE_PERIOD_NS / 2.0) clk_core = ~clk_core;
+      forever #(core_period_ns / 2.0) clk_core = ~clk_core;
       begin
         #(FABRIC_PERIOD_NS / 4.0);
         forever #(FABRIC_PERIOD_NS / 2.0) clk_fabric = ~clk_fabric;
