@@ -47,6 +47,22 @@ rmh_port_pair_2_0,setup_slack_ns,0.498775
 rmh_port_pair_2_0,synth_cells,10937
 rmh_port_pair_2_0,timed_endpoints,12916
 rmh_port_pair_2_0,wire_length_um,978901
+rmh_port_pair_2_1,bench_idle_end_ns,25257.8
+rmh_port_pair_2_1,bench_idle_start_ns,2187.8
+rmh_port_pair_2_1,bench_tx_cycles_per_packet,20
+rmh_port_pair_2_1,bench_wake_transit_cycles,12
+rmh_port_pair_2_1,cell_area_um2,324077
+rmh_port_pair_2_1,core_area_um2,1.15637e+06
+rmh_port_pair_2_1,die_area_um2,1.17477e+06
+rmh_port_pair_2_1,excepted_endpoints,0
+rmh_port_pair_2_1,exceptions,2
+rmh_port_pair_2_1,hold_slack_ns,0.093774
+rmh_port_pair_2_1,period_ns,7.69
+rmh_port_pair_2_1,power_mw,35.4276
+rmh_port_pair_2_1,setup_slack_ns,0.452217
+rmh_port_pair_2_1,synth_cells,10934
+rmh_port_pair_2_1,timed_endpoints,12916
+rmh_port_pair_2_1,wire_length_um,947746
 rmh_port_pair_eco,bench_idle_end_ns,27752
 rmh_port_pair_eco,bench_idle_start_ns,2342
 rmh_port_pair_eco,bench_tx_cycles_per_packet,20
@@ -131,6 +147,23 @@ rmh_top_2_0,setup_slack_ns,0.624273
 rmh_top_2_0,synth_cells,9689
 rmh_top_2_0,timed_endpoints,14053
 rmh_top_2_0,wire_length_um,990597
+rmh_top_2_1,bench_idle_end_ns,25257.8
+rmh_top_2_1,bench_idle_start_ns,2187.8
+rmh_top_2_1,bench_tx_cycles_per_packet,20
+rmh_top_2_1,bench_wake_transit_cycles,12
+rmh_top_2_1,cell_area_um2,268205
+rmh_top_2_1,core_area_um2,5.20572e+06
+rmh_top_2_1,die_area_um2,5.20572e+06
+rmh_top_2_1,excepted_endpoints,5558
+rmh_top_2_1,exceptions,16
+rmh_top_2_1,hold_slack_ns,0.106185
+rmh_top_2_1,max_delays_ns,7.69
+rmh_top_2_1,period_ns,7.69
+rmh_top_2_1,power_mw,149.819
+rmh_top_2_1,setup_slack_ns,0.493799
+rmh_top_2_1,synth_cells,9678
+rmh_top_2_1,timed_endpoints,14053
+rmh_top_2_1,wire_length_um,963316
 rmh_top_eco,bench_idle_end_ns,27752
 rmh_top_eco,bench_idle_start_ns,2342
 rmh_top_eco,bench_tx_cycles_per_packet,20
