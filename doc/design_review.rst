@@ -625,3 +625,67 @@ recorded in runs/rmh_2_0_layout_01.rst.
      - minor
      - Both run in 2.0's own checks
      - ``make signoff-checks-2-0``
+
+Review of the 2.1 plan
+----------------------
+
+The speed grade's plan (specification, "Speed grade 2.1: 130 MHz") was
+reviewed twice. S1 to S4 were found in the first plan against the budgets of
+2.0's signed-off timing. F1 onwards were found by a second reading, by a
+reviewer who had no part in the 2.1 section, of the specification and that
+section, against the budgets, the mode changes and ordinary operation. Runs
+named ``pair21_NN`` and ``top21_NN`` are recorded in
+runs/rmh_2_1_layout_01.rst, the baseline in runs/rmh_2_1_baseline_01.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The planned reset fix re-registered ``rst_core_n`` inside each
+       partition with a bypass in test mode. The partition has no
+       ``test_mode`` pin, so the bypass would add a pin against the fixed
+       footprint, and without it the flop sits on a chain and resets the
+       partition during shift. The misses it was to fix (-0.281 ns at the
+       gates' enables, -0.043 ns in recovery) come from the 4.2 ns input
+       delay alone, while the top's side uses 2.42 ns
+     - serious
+     - No local flop and no RTL change. The input delay moves to 3.1 ns,
+       the top's 2.42 ns plus 0.68 ns, which is also the least that the
+       locked limits allow (40% of the period)
+     - Sign-off ``slack`` of ``rmh_port_pair_2_1`` (gating and recovery),
+       flat timing of the whole design at 7.69 ns, reset starts 300 of 300
+   * - S2
+     - The baseline missed five partition paths that fail at 7.69 ns under
+       2.0's budgets: ``gnt_a`` into the head register (-0.149),
+       ``bc_valid`` into the egress input register (-0.147), ``bc_data[29]``
+       into it (-0.074), ``bc_valid`` into the input gate's enable (-0.025)
+       and the framer's buffer read into its CRC (-0.006)
+     - minor
+     - The baseline lists them. ``gnt_`` moves to 3.2 ns and ``bc_`` to
+       4.0 ns from the top's measured 2.06 and 2.31 ns, and the CRC path is
+       left to setup repair
+     - Baseline class table (``rmh_2_1_baseline_01``), ``make
+       compare-2-1``, sign-off ``slack`` of ``rmh_port_pair_2_1``
+   * - S3
+     - ``hd_`` could not be split from 2.0's measured delays: the top's
+       side of ``hd_a_valid`` into the broadcast register used 6.32 ns and
+       the partition's worst ``hd_`` pin 1.11 ns, 7.43 of 7.44 ns
+     - minor
+     - The top is repaired at 7.69 ns with a slew limit of 0.75 ns and a
+       20% margin, then ``hd_`` is split at 5.6 ns. The valid flags and the
+       data keep one budget
+     - The budget table's 2.1 column, sign-off ``slack`` of
+       ``rmh_top_2_1``, flat timing at 7.69 ns
+   * - S4
+     - ``rst_pcs_n``'s output delay was 40% of the period, 3.08 ns at
+       7.69 ns, so the PCS-facing reset would lose 0.32 ns of its 3.4 ns
+       budget
+     - minor
+     - A fixed 3.4 ns output delay, like the other PCS outputs
+     - Sign-off ``sdc`` and ``slack`` of ``rmh_top_2_1``

@@ -487,3 +487,54 @@ new power straps and new views.
 - The kit update's don't-use cells are in none of the 2.0 netlists, and the
   views are extracted with its raised Metal2 to Metal5 capacitance, as for
   1.1 and 1.2.
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 is release 2.0 at 130 MHz. The function, ports, registers,
+resets, modes, latency and throughput are 2.0's, and so are the die, the
+partition outline and places, every pin (shape, layer, edge and order) and
+the TopMetal2 straps, so the block drops into a chip floorplanned for 2.0.
+What changes is the core clock, the timing views and the power draw.
+
+- ``clk_core`` is 7.69 ns in the functional mode, with the same 250 ps setup
+  and 50 ps hold uncertainty. ``clk_fabric`` stays at 20 ns and the shift
+  mode at 40 ns for both clocks.
+- At the pins the budgets are as in 2.0 in absolute time: the PCS inputs
+  and outputs have 3.4 ns against ``clk_core``, now 44% of the period, and
+  ``rst_pcs_n`` a fixed 3.4 ns output delay as well, where 2.0 gave it 40%
+  of the period (3.39 ns). The AHB-Lite ports keep 11 ns against
+  ``clk_fabric``. The scan and test pins keep 40% of the period of their
+  mode, 3.08 ns in ``func`` and 16 ns in ``shift``. The core reset is held to
+  one core period from its pin to the synchronizer, now 7.69 ns, as are the
+  paths between the clocks in both modes.
+- Inside, the partition's boundary budgets are split again at 7.69 ns
+  (specification, "Speed grade 2.1: 130 MHz"). They are the block's own
+  affair and show at the top's pins only through the flat timing, which the
+  delivered views reproduce.
+- Views: ``make handoff`` now writes release 2.1's views into
+  ``build/handoff/release_2_1/LEVEL/``, from ``build/rmh_port_pair_2_1`` and
+  ``build/rmh_top_2_1``, with the same files as 2.0: GDS, netlist, LEF,
+  Liberty and SPEF at three corners, a standalone SDC per mode, the pin
+  order and the spare-cell list (256 cells in 16 groups in the partition,
+  238 in 14 groups at the top, none used). The LEF is 2.0's in size and pins.
+  ``make handoff-2-0`` writes release 2.0's views, as ``make handoff`` did
+  before.
+- Clock pin latency of the 2.1 views, in ns, read as for 1.x:
+
+  ================= ============== ======== ======== ======== ======== ======== ========
+  Level             Clock pin      Slow min Slow max Typ min  Typ max  Fast min Fast max
+  ================= ============== ======== ======== ======== ======== ======== ========
+  ``rmh_top``       ``clk_core``   1.990    3.132    1.232    1.948    0.815    1.303
+  ``rmh_top``       ``clk_fabric`` 0.878    0.949    0.545    0.584    0.361    0.381
+  ``rmh_port_pair`` ``clk_core``   1.228    2.350    0.767    1.466    0.512    0.988
+  ================= ============== ======== ======== ======== ======== ======== ========
+
+- Power: dynamic power follows the clock, so the block draws about 10% more
+  than 2.0 at full load and at idle. The supply pins, straps and feed
+  rules are 2.0's. Sign-off's workload power is 35.43 mW a partition and
+  149.82 mW at the top (2.0: 32.53 and 137.43 mW), and the static drop is
+  0.42% in the partition and 0.19% at the top (``rmh_port_pair_2_1_01``,
+  ``rmh_top_2_1_01``), with every strap fed as for 1.x. The partition's drop
+  rises from 2.0's 0.06% because its rails now reach the straps through one
+  via a stack.

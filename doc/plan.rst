@@ -1141,14 +1141,14 @@ longest path runs from one partition's pin to the far end of the column.
 With the raised capacitance a repeated Metal3 or Metal4 wire costs about
 0.3 ns a millimetre at the slow corner (buffers every 500 um, 0.1 ns a
 buffer, 0.04 ns of wire a segment), so the longest 2.0 wire of about 1.6 mm
-takes some 0.5 ns of a share of at least 2.02 ns. We measured the longest
+takes some 0.5 ns of a top share of at least 4.2 ns. We measured the longest
 distance per bus on both routed tops (``make boundary-wires``) and the
 worst setup through each bus at the slow corner with the flow's extraction
 (``make boundary-slack``, run ``top20_04``).
 
 ======== ============ ======================== ==========================
-Bus      Top share    Longest pin-to-register  Worst setup at the top,
-         (ns)         distance, 1.2 / 2.0 (um) slow, 1.2 / 2.0 (ns)
+Bus      Partition    Longest pin-to-register  Worst setup at the top,
+         share (ns)   distance, 1.2 / 2.0 (um) slow, 1.2 / 2.0 (ns)
 ======== ============ ======================== ==========================
 ``hd_``  2.02         1,589 / 1,527            +0.952 / +1.263
 ``gnt_`` 4.02         737 / 1,074              +3.600 / +3.059
@@ -1173,6 +1173,360 @@ rules. In the partition five groups run along the middle of each band, and
 two stand in each pin channel and in the inner column at a third and two
 thirds of the strip's height. At the top two files of seven groups run up
 the column at a quarter and three quarters of its width.
+
+Speed grade 2.1: 130 MHz
+------------------------
+
+Release 2.1 runs release 2.0 at 130 MHz: ``clk_core`` is 7.69 ns in the
+functional mode, with release 2.0's function (the 1.2 copy of the RTL and
+bench, ``DESC_DEPTH`` 8), die, partition outline, partition and SRAM places,
+pins and TopMetal2 straps, so that it drops into a chip floorplanned for 2.0.
+What the specification counts in cycles stays in cycles, and what it gives in
+absolute time stays as it is: the fabric clock (20 ns), the shift mode
+(40 ns), every uncertainty, the PCS port budgets (3.4 ns, now 44% of the
+period, ``rst_pcs_n`` included) and the AHB-Lite budgets (11 ns). It is a new
+layout of both levels on 2.0's floorplan, not an ECO.
+
+- Both configurations, ``signoff/rmh_port_pair_2_1.toml`` and
+  ``signoff/rmh_top_2_1.toml``, include locked limits of their own names,
+  which are 2.0's with ``clk_core`` at 7.69 ns in ``func``. Levels, clocks,
+  modes and port names are 2.0's.
+- A ``[frozen]`` table in each holds the ports, pins (shape and layer), pin
+  order and outline against 2.0's final DEF, and at the top also the
+  TopMetal2 straps. The floorplan figures compare every SRAM and partition
+  place and orientation with 2.0's.
+- Placement, the clock trees, routing and the partition's grid below its
+  TopMetal1 supply pins are new. Both levels carry release 1.1's spare
+  groups as in 2.0.
+- The RTL is unchanged. No timing report showed a path that budgets,
+  placement, repair or the clock tree could not close, so the stamp latency
+  stays at 4 of its 5 cycles and the sequencer's decision takes one cycle.
+
+Baseline
+~~~~~~~~
+
+We timed 2.0's signed-off layout of both levels at 7.69 ns with sign-off's
+timing checks alone, 2.0's budgets and the raised rules: 2.0's constraints
+with only the core period changed (``make baseline-2-1`` and ``make
+baseline-2-1-classes``, run ``rmh_2_1_baseline_01``). The partition misses
+setup by 0.281 ns at 18 endpoints and the top by 0.156 ns at one; hold does
+not move (+0.027 ns in the partition, +0.098 ns at the top). Every 2.0 path
+with less than 0.78 ns of slack at 8.47 ns, which is every path under zero at
+7.69 ns, falls in one of these classes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 40
+
+   * - Class (slow corner, worst path)
+     - Slack (ns)
+     - Endpoints under 0
+     - Cause and fix
+   * - Partition: ``rst_core_n`` into the unit gates' enables (gating check)
+     - -0.281
+     - 5
+     - Budget. The gates sit at the tree's root while the port delay counts
+       from the leaves. Input delay 4.2 to 3.1 ns.
+   * - Partition: ``rst_core_n`` into reset pins (recovery)
+     - -0.043
+     - 1
+     - Budget, as above
+   * - Partition: ``gnt_a`` into the head register
+     - -0.149
+     - 3
+     - Budget. Input delay 4.2 to 3.2 ns.
+   * - Partition: ``bc_valid`` into the egress input register
+     - -0.147
+     - 2
+     - Budget. Input delay 6.2 to 4.0 ns.
+   * - Partition: ``bc_data`` into the egress input register
+     - -0.074
+     - 2
+     - Budget, as above
+   * - Partition: ``bc_valid`` into the egress input gate's enable
+     - -0.025
+     - 2
+     - Budget, as above
+   * - Partition: ``ev_`` outputs
+     - -0.168
+     - 2
+     - Budget. Output delay 6.2 to 4.0 ns.
+   * - Partition: framer buffer read into its CRC
+     - -0.006
+     - 1
+     - Setup repair at 7.69 ns
+   * - Top: fabric-to-core crossing into ``reply_value``
+     - -0.156
+     - 1
+     - Repair against the bound of one core period, which follows the
+       period, and the slew limit below
+   * - Top: ``hd_`` valid flags into the broadcast register
+     - +0.010
+     - 0
+     - Repair at 7.69 ns and the slew limit, before ``hd_`` is split again
+   * - Top: ``txN_ready`` into the partitions
+     - +0.145
+     - 0
+     - Repair at 7.69 ns
+   * - Top: statistics counters
+     - +0.148
+     - 0
+     - Repair at 7.69 ns
+
+The SRAM read path (+0.724 ns) and the SRAM inputs (+2.729 ns) keep their
+margin at 7.69 ns.
+
+Boundary budgets at 7.69 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A path between a partition and the top now gets 7.44 ns (7.69 ns less
+0.25 ns setup uncertainty). Most of the partition's classes above fail on
+the budget, not on the wire: the shares were set at 8.47 ns, while the top
+uses far less than its share of ``rst_core_n``, ``gnt_``, ``bc_`` and
+``cfg_``. We split each bus again from the delays measured on 2.0 at
+7.69 ns. For an input, the top's use is the latest arrival at a partition pin
+after the top's mean register clock, read at the top
+(``checks/layout/boundary_budget.tcl``). For an output it is what the worst
+path through the bus leaves of the 7.44 ns after the partition's own need.
+The partition's need is the 7.44 ns less the port delay and the slack of its
+worst path through the bus in its own timing. The new port delay is the
+top's share, and every share is at least 40% of the period (3.08 ns), which
+the locked limits require of every port delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 12 12 12 12 15 15
+
+   * - Bus
+     - Dir
+     - Top's use, 2.0 (ns)
+     - Partition's need, 2.0 (ns)
+     - Port delay, 2.0 / 2.1 (ns)
+     - Partition share, 2.1 (ns)
+     - Top margin, 2.0 / 2.1 (ns)
+     - Partition margin, 2.0 / 2.1 (ns)
+   * - ``hd_``
+     - out
+     - 6.32
+     - 1.11
+     - 6.2 / 5.6
+     - 1.84
+     - -0.72 / +0.43
+     - +0.73 / +0.76
+   * - ``cr_``
+     - out
+     - 1.88
+     - 1.22
+     - 6.2 / 4.0
+     - 3.44
+     - +2.12 / +2.51
+     - +2.22 / +1.98
+   * - ``ev_``
+     - out
+     - 1.99
+     - 1.41
+     - 6.2 / 4.0
+     - 3.44
+     - +2.01 / +2.70
+     - +2.03 / +1.85
+   * - ``gnt_``
+     - in
+     - 2.06
+     - 3.39
+     - 4.2 / 3.2
+     - 4.24
+     - +1.14 / +1.23
+     - +0.85 / +0.86
+   * - ``bc_``
+     - in
+     - 2.31
+     - 1.39
+     - 6.2 / 4.0
+     - 3.44
+     - +1.69 / +2.00
+     - +2.05 / +1.66
+   * - ``cfg_``
+     - in
+     - 2.90
+     - 0.95
+     - 6.2 / 4.4
+     - 3.04
+     - +1.50 / +1.81
+     - +2.09 / +1.66
+   * - ``rst_core_n``
+     - in
+     - 2.42
+     - 3.52
+     - 4.2 / 3.1
+     - 4.34
+     - +0.68 / +0.42
+     - +0.82 / +0.85
+   * - ``scan_en``
+     - in
+     - held at 0
+     - held at 0
+     - 4.2 / 4.2
+     - 3.24
+     - held at 0 in ``func``
+     - held at 0 in ``func``
+
+The margins of 2.0 are computed against the new port delays, so they show
+what the split leaves before any new layout. ``hd_`` could not be split
+from 2.0's delays: the top's side of ``hd_a_valid`` into the broadcast
+register used 6.32 ns and the partition's worst ``hd_`` pin 1.11 ns, 7.43 ns
+of 7.44 ns. Its last stages were drive-1 and drive-2 buffers, one
+``sg13g2_buf_2`` driving 358 fF with a 1.3 ns slew at
+``u_sequencer.bc_data[57]``, which also raised that register's setup time to
+0.61 ns. The top is repaired at 7.69 ns with the slew limit below, which brings its
+side of ``hd_`` to 5.18 ns (flat slack +1.182 ns through the bus, run
+``top21_05``), and only then is ``hd_`` split at 5.6 ns. The valid flags and
+the data keep one budget, because the repaired top meets it. The margins of
+2.1 are read from the 2.1 sign-off runs in the same way
+(``make boundary-budget-2-1`` and ``make compare-2-1``). The PCS ports keep the
+partition's 3.6 ns (the top's 3.4 ns and 0.2 ns for its port buffer), which
+leaves the partition 3.84 ns, and ``rst_pcs_n`` gets a fixed 3.4 ns output
+delay like the other PCS outputs instead of 40% of the period, which would be
+3.08 ns at 7.69 ns. ``scan_en`` is held at 0 in the functional mode, so its
+delay is a formality there, and in shift mode every port has 40% of 40 ns.
+Flat timing across the hierarchy (``check-flat-timing``) checks every sum.
+
+Slew and fanout
+~~~~~~~~~~~~~~~
+
+Repairs at both levels aim at a slew of at most 0.75 ns on every net at the
+slow corner, about a tenth of the period, and a fanout of at most 8, the
+kit's Liberty limit. Both levels' SDCs set them in every mode
+(``set_max_transition``, ``set_max_fanout``), and sign-off's ``electrical``
+check holds the final layout to them (``max_slew_ns`` and ``max_fanout``
+under ``[timing]``). The Liberty's own limits allow several nanoseconds, so
+2.0's repairs stopped once the period was met and left slews of 1.1 to
+1.3 ns on the decision and read-back paths. The flow's estimate read
+0.75 ns where sign-off's extraction read up to 0.88 ns on the top's long
+column wires and 0.83 ns in the partition, so both flows repair with a slew
+margin of 20% (``SLEW_MARGIN``), that is to 0.6 ns, and design repair runs
+once more after timing repair at global route. A drive-1 cell reaches
+0.75 ns on about 450 um of wire at the slow corner with the raised rules,
+and the estimate at global route can read half the extracted slew on such
+a net (0.36 against 0.81 ns on a hold delay cell that drove 516 um), so
+before detailed routing no drive-1 cell is left on a net longer than 350 um:
+a buffer is sized up to ``sg13g2_buf_2``, and a delay cell, which must keep
+its delay, gets such a buffer behind it. The worst slew in the signed-off
+partition is 0.50 ns at the slow corner, and at the top 0.58 ns.
+
+Hold in both modes
+~~~~~~~~~~~~~~~~~~
+
+2.0's closest figure was the partition's shift-mode hold, +0.027 ns at the
+fast corner, on ``cfg_`` inputs into the threshold registers: the shift mode
+lets every input arrive with the clock edge, while the functional mode's
+``bc_``, ``cfg_``, ``gnt_``, ``rst_core_n`` and ``scan_en`` arrive 0.1 ns
+after it, and the flow repaired the functional mode only, with a 0.15 ns
+margin to cover the difference. In 2.1 the flow's constraints, which already
+leave ``scan_en`` free so that the shift paths are timed, also take the shift
+mode's earliest arrival of 0 ns on every input. One hold repair then covers
+the hold checks of both modes, since hold does not depend on the period and
+the shift mode's other differences (every clock gate open, the resets past
+their synchronizers) add no hold check: the gates are in the clock path
+either way, and the resets are released from hold in shift mode. The
+repair margin is 0.1 ns. At the top every input already has a minimum
+delay of 0 ns in both modes.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The lead of the SRAM clocks over their registers is bounded below by hold at
+the SRAM inputs, which does not depend on the period: 0.73 ns at the slow
+corner ("SRAM clock advance"). The read path bounds it below too. The read
+register captures at the next edge plus the lead, after the SRAM's 6.62 ns
+clock to output, the register's 0.34 ns setup, 0.25 ns of uncertainty, 5%
+derate on the 6.62 ns and about 0.2 ns of wire and logic. That needs
+6.62 + 0.34 + 0.25 + 0.33 + 0.2 - 7.69 = 0.05 ns of lead at 7.69 ns, against
+-0.73 ns at 8.47 ns, so hold still binds. Above, the lead costs the SRAM
+inputs setup: at a lead of 1.0 ns the enables keep 7.69 - 1.0 - 0.45 - 0.25
+= 6.0 ns for their logic. We keep the planned 1.0 ns. In ``pair21_07`` the
+SRAMs lead their registers by 1.10 to 1.15 ns at the slow corner and
+0.50 to 0.56 ns at the fast one. The read path keeps +1.014 ns of
+setup slack and the SRAM inputs +3.641 ns.
+
+Crossings
+~~~~~~~~~
+
+The holding-register crossings keep a bound of one core period, now
+7.69 ns, in both modes (``set_max_delay 7.69 -ignore_clock_latency`` with
+``set_false_path -hold``). The request is synchronized in two cycles of the
+receiving clock, so a holding register that settles within one core period
+is stable before the receiving side captures it. The read-back path from the
+fabric side's holding registers into ``reply_value`` missed the bound by
+0.156 ns through drive-1 cells with 1.2 to 1.3 ns slews. It is repaired, not
+loosened, and keeps +0.693 ns in 2.1.
+
+Global routing of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The congestion report's total counts tracks over the adjusted capacity, not
+edges: 2.0's 313 was the router's overflow of 313 tracks on 281 gcell edges
+after its main route, and 106 edges over by 139 tracks were left after the
+repairs, all with free tracks, so detailed routing closed. They were not at
+the SRAMs. They lay at the two ends of the west column, where the framers'
+CRC logic crowds beside the PCS pins, and in the middle of the east column,
+in front of the top-side pins. There every rail's stack up to a TopMetal1
+strap was as wide as the strap and took 4 um of Metal2 and Metal4 at every
+rail, and 2.0 had halved the strap pitch to 37.8 um (review finding E3),
+which doubled those strips. In 2.1 the rail-to-strap stacks are one cut
+wide, and the global placer sees a density cap of 50% at the ends of the
+west column (150 um) and in the middle of the east column (240 um), which
+it fills to about a third. The caps are removed again before legalization,
+since the detailed placer would clear a capped area entirely. The straps and
+their place are 2.0's. Stacks two cuts wide without the caps left 31 tracks
+over, and with caps of 60% one edge stayed one track over. With both fixes
+the main route ends with no track over capacity and the repairs leave none
+(runs ``pair21_04`` to ``pair21_11``). One cut a stack raises the
+partition's static drop from 0.06% to 0.42%, against its 2%.
+
+Power
+~~~~~
+
+Dynamic power follows the clock, so we planned full load and idle to rise
+alike by about 10% (8.47 / 7.69), with the idle ratio and the IR figures
+near 2.0's. Sign-off's workload power is 35.43 mW a partition (2.0:
+32.53 mW, +8.9%) and 149.82 mW at the top with its SRAM-bearing partitions
+as views (2.0: 137.43 mW, +9.0%). The whole design's standard cells draw
+78.138 mW at full load (2.0: 71.345 mW, +9.5%) and 6.625 mW idle (2.0:
+6.795 mW), 8.5% of full load. The idle figure falls rather than rising
+because the idle clock cells draw 4.58 mW against 4.80 mW in 2.0, most of it
+in the partitions (1.26 mW each against 1.30 mW), whose new trees differ;
+the bar of 14% is met either way. The static drop is 0.42% in the partition
+(one-cut stacks, above) and 0.19% at the top, against 2% and 1%.
+
+Results
+~~~~~~~
+
+Both levels are signed off at 7.69 ns: ``SIGNOFF PASS rmh_port_pair_2_1: 31
+passed`` and ``SIGNOFF PASS rmh_top_2_1: 33 passed`` (faults 17 of 17),
+recorded with ``--record``, and every own check of 2.1 passes (``make
+signoff-checks-2-1``, 22 checks). runs/rmh_2_1_layout_01.rst has the runs
+and the full table of 2.0 against 2.1.
+
+============================================ ====================== ======================
+Figure (slow corner unless named)            2.0 at 8.47 ns         2.1 at 7.69 ns
+============================================ ====================== ======================
+Partition setup, func                        +0.499 ns              +0.452 ns
+Partition hold, func / shift, fast           +0.096 / +0.027 ns     +0.094 / +0.094 ns
+Top setup, func                              +0.624 ns              +0.494 ns
+Top hold, func, fast                         +0.098 ns              +0.106 ns
+Flat timing, whole design, setup / hold      +0.624 / +0.086 ns     +0.540 / +0.094 ns
+Partition cells, area                        14,869, 315,499 um2    15,797, 324,077 um2
+Top's own cells, area                        12,631, 259,760 um2    13,453, 268,205 um2
+Worst slew at the top                        1.80 ns                0.58 ns
+Partition global route, tracks over          313 (106 after         0 (0 after repairs)
+capacity                                     repairs)
+Idle power, whole design                     9.5%                   8.5%
+Static IR drop, partition / top              0.06% / 0.10%          0.42% / 0.19%
+Stamp to write                               4 cycles               4 cycles
+============================================ ====================== ======================
+
+The slews are sign-off's ``electrical`` figures, 2.0's against the
+Liberty's limits and 2.1's against 0.75 ns.
 
 Verification
 ------------
