@@ -83,3 +83,21 @@ top20_04,2.0 top to detailed route,0.41,0.000,-,0,0,259760
 rmh_port_pair_2_0_01,2.0 partition sign-off (extracted; SIGNOFF PASS),0.499,0.000,0.027,-,0,315499
 rmh_top_2_0_01,2.0 top sign-off (extracted; SIGNOFF PASS; faults 17 of 17),0.624,0.000,0.098,-,0,259760
 release_2_0,release sign-off from a clean checkout with the lock beside it (all nine SIGNOFF PASS; exit 0),0.319,0.000,0.027,0,0,-
+rmh_2_1_baseline_01,2.0's layout timed at 7.69 ns with 2.0's budgets (sign-off timing only; partition 18 and top 1 endpoints miss),-0.281,-1.990,0.027,-,-,-
+pair21_01,2.1 partition to global route (2.1 budgets and slew limit),0.395,0.000,0.103,130,-,-
+pair21_02,2.1 partition to global route (column density caps kept through legalization),0.179,0.000,0.101,2057,-,-
+pair21_03,2.1 partition to global route (caps removed before legalization),0.371,0.000,0.113,64,-,-
+pair21_04,2.1 partition to detailed route (rail-to-strap stacks two cuts wide),0.567,0.000,0.110,2,0,-
+pair21_06,2.1 partition to detailed route (stacks one cut wide; sign-off slew over on 3 pins),0.371,0.000,0.122,0,0,-
+pair21_07,2.1 partition to detailed route (slew margin 20%),0.421,0.000,0.122,1,0,-
+pair21_08,2.1 partition to detailed route (caps at 50%; a hold delay cell at 0.78 ns),0.581,0.000,0.120,0,0,-
+pair21_09,2.1 partition to detailed route (design repair after timing repair; sign-off slew 0.81 ns on the same net),0.278,0.000,0.120,0,0,-
+pair21_10,2.1 partition to detailed route (wire-length bound of 400 um; dropped for -0.12 ns),-0.021,-0.021,0.101,0,0,-
+pair21_11,2.1 partition to detailed route (no drive-1 cell on a net over 350 um),0.278,0.000,0.083,0,0,324077
+top21_01,2.1 top to detailed route on pair21_04 (six pins over the slew limit at sign-off),0.121,0.000,0.097,0,0,-
+top21_02,2.1 top to detailed route (slew margin 20%),0.193,0.000,0.092,0,0,-
+top21_03,2.1 top to detailed route on pair21_06,0.172,0.000,0.084,0,0,-
+top21_04,2.1 top to detailed route on pair21_09,0.056,0.000,0.086,0,0,-
+top21_05,2.1 top to detailed route on pair21_11 (no drive-1 cell on a net over 350 um),0.162,0.000,0.119,0,0,268205
+rmh_port_pair_2_1_01,2.1 partition sign-off at 7.69 ns (extracted; SIGNOFF PASS),0.452,0.000,0.094,-,0,324077
+rmh_top_2_1_01,2.1 top sign-off at 7.69 ns (extracted; SIGNOFF PASS; faults 17 of 17),0.494,0.000,0.106,-,0,268205
