@@ -91,3 +91,42 @@ compare-2-1:
 	  --top-reports $(BUILD)/signoff/rmh_top_2_0/report.json $(BUILD)/signoff/rmh_top_2_1/report.json \
 	  --pair-netlists $(P20_RESULTS)/6_final.v $(P21_RESULTS)/6_final.v \
 	  --top-netlists $(T20_RESULTS)/6_final.v $(T21_RESULTS)/6_final.v --out $(B21_COMPARE)/release_table.rst
+
+# SCAN ENABLE AGAINST THE FABRIC CLOCK
+# Hold of a scan_en change at the fabric clock's edge into the fabric side's
+# flops, in shift mode at the slow and fast corners of each release's top
+# sign-off run. 2.0 and 2.1 both miss it (a listed weakness).
+# $(call scan_enable_run,sign-off folder,corner,label)
+define scan_enable_run
+sta=$(1)/timing/shift/$(2)/sta.tcl; \
+SCAN_LIBS="$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $$sta | tr -d '"')" \
+SCAN_SDC="$$(sed -n 's/^set ::so::sdc \[list "\(.*\)"\]$$/\1/p' $$sta)" \
+SCAN_DB=$(1)/layout/final.odb SCAN_SPEF=$(1)/parasitics/$(2).spef SCAN_LABEL="$(3)" \
+  $(SIGNOFF_STA) $(ROOT)/checks/layout/scan_enable_fabric.tcl > $(B21_COMPARE)/scan_enable_$(notdir $(1))_$(2).log 2>&1; \
+status=$$?; grep '^SCAN ENABLE' $(B21_COMPARE)/scan_enable_$(notdir $(1))_$(2).log || status=1; [ $$status -eq 0 ]
+endef
+
+.PHONY: scan-enable-fabric
+scan-enable-fabric:
+	@mkdir -p $(B21_COMPARE)
+	@fail=0; for release in 2_0 2_1; do for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  $(call scan_enable_run,$(BUILD)/signoff/rmh_top_$$release,$$corner,$$release $$corner) || fail=1; \
+	done; done; [ $$fail -eq 0 ]
+
+# AHB-LITE WAIT STATES
+# Core-side reads on the 1.2 copy's RTL at the core period of a release, as
+# the clocks drift through every phase: at most six wait states after an
+# idle bus and seven back to back. AHB_WAIT_BOUNDS changes the bounds, so
+# that the run is seen to fail on the five that 1.x stated.
+AHB_WAIT_PERIOD ?= 7.69
+AHB_WAIT_BOUNDS ?= +idle_bound=6 +back_to_back_bound=7
+AHB_WAIT_OUT := $(BUILD)/checks_sim_2_1/ahb_wait
+
+.PHONY: check-ahb-wait
+check-ahb-wait: $(TB_BUILD)/kit_cells.v source-1-2
+	@mkdir -p $(AHB_WAIT_OUT)
+	@printf '%s\n' $(TB_BUILD)/kit_cells.v $(CHECK_SRAMS) $(addprefix $(R12_SRC)/,$(TB_RTL)) $(ROOT)/checks/ahb_wait_tb.sv \
+	  > $(AHB_WAIT_OUT)/files.f
+	@$(call check_simulate,$(AHB_WAIT_OUT)/files.f,ahb_wait_tb,+period_ns=$(AHB_WAIT_PERIOD) $(AHB_WAIT_BOUNDS),$(AHB_WAIT_OUT)/$(AHB_WAIT_PERIOD).log); \
+	status=$$?; grep -h '^AHB WAIT' $(AHB_WAIT_OUT)/$(AHB_WAIT_PERIOD).log; \
+	[ $$status -eq 0 ] && grep -q '^AHB WAIT PASS' $(AHB_WAIT_OUT)/$(AHB_WAIT_PERIOD).log

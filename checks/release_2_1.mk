@@ -46,7 +46,7 @@ R21_POWER_VARS = POWER_SDC=$(R21_SDC_DIR)/rmh_top_func.sdc THREADS=$(R21_THREADS
 R21_OWN_CHECKS := check-core-period-2-1 check-flat-timing-2-1 check-tm2-spacing-2-1 check-clock-slew-2-1 \
   check-floorplan-figures-2-1 check-floorplan-figures-2-1-cases check-macro-places-2-1 check-macro-places-2-1-cases \
   check-banned-2-1 check-handoff-sdc-2-1 check-reset-starts-2-1 check-counters-2-1 \
-  boundary-wires-2-1 boundary-slack-2-1 boundary-budget-2-1
+  boundary-wires-2-1 boundary-slack-2-1 boundary-budget-2-1 check-ahb-wait
 
 .PHONY: signoff-checks-2-1 $(R21_OWN_CHECKS)
 
