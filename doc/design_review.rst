@@ -633,7 +633,8 @@ The speed grade's plan (specification, "Speed grade 2.1: 130 MHz") was
 reviewed twice. S1 to S4 were found in the first plan against the budgets of
 2.0's signed-off timing. F1 onwards were found by a second reading, by a
 reviewer who had no part in the 2.1 section, of the specification and that
-section, against the budgets, the mode changes and ordinary operation. Runs
+section, against the budgets, the mode changes and ordinary operation, with
+the 2.1 sign-off runs and own checks at hand. Runs
 named ``pair21_NN`` and ``top21_NN`` are recorded in
 runs/rmh_2_1_layout_01.rst, the baseline in runs/rmh_2_1_baseline_01.rst.
 
@@ -689,3 +690,78 @@ runs/rmh_2_1_layout_01.rst, the baseline in runs/rmh_2_1_baseline_01.rst.
      - minor
      - A fixed 3.4 ns output delay, like the other PCS outputs
      - Sign-off ``sdc`` and ``slack`` of ``rmh_top_2_1``
+   * - F1
+     - An access to a core-side register holds ``ahb_hreadyout`` low for up
+       to six fabric cycles after an idle bus and seven back to back, not
+       the five that the plan and the integration notes gave since 1.0.
+       The slave takes two fabric cycles before it launches the request,
+       and each synchronizer rounds to the receiving edge, so an
+       acknowledge that arrives just after A3 is shown at A5 and the access
+       completes at A6. 2.1's idle-power run shows a handshake that took
+       four fabric cycles
+     - serious
+     - The plan's "Register crossings" and the integration notes give six
+       and seven fabric cycles (140 ns). No RTL change: the requirements
+       bound no wait state, and the bench stays as it is. An own check
+       counts them instead
+     - ``make check-ahb-wait``: 4,000 reads with the clocks drifting
+       through every phase, up to 6 after idle and 7 back to back at
+       8.47 ns, 6 and 6 at 7.69 ns; it fails against a bound of five
+   * - F2
+     - The SRAM clock lead quoted for 2.1 came from ``pair21_07``, not the
+       signed-off ``pair21_11``, and the read path's bound on the lead left
+       out the clock branches' derates (about 0.3 ns, not 0.05 ns)
+     - minor
+     - The section quotes ``pair21_11``'s tree stage and the bound with the
+       derates. Hold at the SRAM inputs still binds the lead
+     - Sign-off ``slack`` (hold at the SRAM pins, every corner) of
+       ``rmh_port_pair_2_1``
+   * - F3
+     - "Hold in both modes" said the resets are released from hold in shift
+       mode. That holds at the top only: the partition's shift mode times
+       the removal of ``rst_core_n`` from the clock edge
+     - minor
+     - The section says so, and that the flow's 0 ns minimum on the input
+       covers it
+     - Sign-off ``removal/shift/fast``: +0.185 ns in
+       ``rmh_port_pair_2_1_01``
+   * - F4
+     - The idle-power paragraph took each partition's whole idle draw for a
+       share of the clock cells' draw, and the integration notes said the
+       block idles about 10% higher, while it idles lower (6.63 against
+       6.80 mW)
+     - minor
+     - Both give the measured figures: clock cells 4.58 against 4.80 mW
+       (35.2 against 40.7 pJ a cycle), which is not traced further
+     - ``make signoff-checks-2-1`` (idle power)
+   * - F5
+     - The slew section said the Liberty limits allow several nanoseconds,
+       while the SRAM pins' own limit is 0.595 ns at the slow corner, below
+       the 0.75 ns target
+     - minor
+     - The section says that the SRAM's limit governs its pins
+     - Sign-off ``electrical`` of ``rmh_port_pair_2_1`` (worst 0.50 ns)
+   * - F6
+     - Figures of the base plan that follow from the period were not worked
+       again: the wake term's budget (6.20 to 5.60 ns at a register), the
+       crossing steps, the reset table's fabric column and the reset length
+       in core cycles. The results table also gave 2.0's congestion after
+       the repairs in edges, not tracks
+     - minor
+     - A subsection "Figures counted in time" gives them at 7.69 ns, and the
+       table gives 139 tracks
+     - Wake term's gate check +1.692 ns (``make compare-2-1`` on
+       ``rmh_top_2_1_01``)
+   * - F7
+     - The change of ``scan_en`` is timed against ``clk_core`` in the flow
+       and held constant in both sign-off modes, so its hold into the
+       fabric side's flops is checked nowhere. Launched at a ``clk_fabric``
+       edge it misses hold by 0.32 ns in 2.1 and 0.63 ns in 2.0 at the slow
+       corner
+     - minor
+     - Not repaired in 2.1's layout. The integration notes require the
+       tester to change ``scan_en`` at least 1 ns after a ``clk_fabric``
+       edge or with that clock stopped. A flow that also launches
+       ``scan_en`` from ``clk_fabric`` would repair it
+     - Open: ``make scan-enable-fabric`` fails on 2.0 and 2.1 and stays
+       as a listed miss

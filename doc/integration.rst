@@ -139,8 +139,11 @@ Register access
 The register map, access rules and responses are in the Dochart-RMH interface
 note, section "AHB-Lite slave". The slave decodes ``ahb_haddr[11:0]``, so the
 chip's decoder gives it a 4 KB window and drives ``ahb_hsel``. Accesses to
-core-side registers cross to ``clk_core`` and insert wait states while they do,
-at most five fabric cycles per access. A bus watchdog must allow for that.
+core-side registers cross to ``clk_core`` and insert wait states while they do:
+up to six fabric cycles for an access after an idle bus and seven (140 ns)
+for one that follows another core-side access, measured up to release 2.0.
+At 130 MHz (release 2.1) it is six in both cases. A bus watchdog must allow
+for that.
 After a core reset software polls STATUS until the core is ready before it
 writes ENABLE. Until then core-side accesses get ERROR. Software disables a
 port whose link is down, so that its egress queue does not fill and hold up
@@ -180,6 +183,13 @@ reset synchronizers so that the tester drives both resets directly. Both
 clocks shift at 25 MHz. In functional use ``scan_en`` and ``test_mode`` are
 tied low. Only the functional and shift modes are constrained. No test
 patterns are delivered with the block.
+
+The change of ``scan_en`` between shift and capture is timed against
+``clk_core`` only. Launched at a ``clk_fabric`` edge, it misses hold at the
+fabric side's flops by up to 0.63 ns in release 2.0 and 0.32 ns in release
+2.1 at the slow corner (``make scan-enable-fabric``), so the tester must
+change ``scan_en`` at least 1 ns after a ``clk_fabric`` edge, or with that
+clock stopped.
 
 Hand-off views
 --------------
@@ -531,7 +541,8 @@ What changes is the core clock, the timing views and the power draw.
   ================= ============== ======== ======== ======== ======== ======== ========
 
 - Power: dynamic power follows the clock, so the block draws about 10% more
-  than 2.0 at full load and at idle. The supply pins, straps and feed
+  than 2.0 at full load. At idle the standard cells draw 6.63 mW against
+  2.0's 6.80 mW (own idle-power check). The supply pins, straps and feed
   rules are 2.0's. Sign-off's workload power is 35.43 mW a partition and
   149.82 mW at the top (2.0: 32.53 and 137.43 mW), and the static drop is
   0.42% in the partition and 0.19% at the top (``rmh_port_pair_2_1_01``,

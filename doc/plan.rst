@@ -247,18 +247,35 @@ sends it. The fabric copy takes the new value only when the core
 acknowledges, so a write that is abandoned and answered with ERROR never
 reaches the core through a later reload.
 
-================================================ ===========
-Step of one access (worst case)                  Time
-================================================ ===========
-Request through the core's synchronizer          16.9 ns
-Core captures and acknowledges                   8.5 ns
-Acknowledge through the fabric's synchronizer    40 ns
-Bus completes                                    20 ns
-Total                                            85.4 ns
-================================================ ===========
+An access to a core-side register runs on fabric edges A0, A1 and so on.
+The slave registers the address phase at A0, where ``ahb_hreadyout`` falls,
+enters its access state at A1 and launches the request with the holding
+register at A2. The request reaches the core's second synchronizer stage two
+to three core cycles after it arrives, since the first edge may just miss
+it, and the core acknowledges on its capture edge. The acknowledge can
+therefore arrive after A3, and the fabric's synchronizer shows it only on
+the second edge after the first that sees it, at A5, so the slave completes
+at A6. An access after an idle bus holds ``ahb_hreadyout`` low for up to six
+fabric cycles. An access that follows another core-side access must first
+see that access's acknowledge fall through the same synchronizers, which
+can delay its launch by one more fabric cycle, so back-to-back accesses
+hold it low for up to seven (140 ns). Releases 1.0 to 2.0 stated five: their
+table (16.9 ns, 8.5 ns, 40 ns and 20 ns, 85.4 ns) left out the slave's two
+cycles before the launch and the rounding of each synchronizer to the
+receiving edge. The sign-off bench does not count the wait states of
+core-side accesses, so ``make check-ahb-wait`` reads 4,000 core-side
+counters on the 1.2 copy's RTL, in pairs after one to three idle cycles,
+while the two clocks drift through every phase:
 
-An access to a core-side register therefore holds ``ahb_hreadyout`` low for
-at most five fabric cycles.
+============ ======================== ============================
+Core period  After an idle bus        Back to back
+============ ======================== ============================
+8.47 ns      5 or 6 wait states       5 to 7 (442 of 2,000 take 7)
+7.69 ns      5 or 6 wait states       5 or 6
+============ ======================== ============================
+
+The check passes at both periods against bounds of six and seven and fails
+against five.
 
 The slave decodes each transfer from its captured address phase. Address bits
 8 to 2 give the register, and a size term decides whether the transfer is
@@ -1386,8 +1403,13 @@ the data keep one budget, because the repaired top meets it. The margins of
 partition's 3.6 ns (the top's 3.4 ns and 0.2 ns for its port buffer), which
 leaves the partition 3.84 ns, and ``rst_pcs_n`` gets a fixed 3.4 ns output
 delay like the other PCS outputs instead of 40% of the period, which would be
-3.08 ns at 7.69 ns. ``scan_en`` is held at 0 in the functional mode, so its
-delay is a formality there, and in shift mode every port has 40% of 40 ns.
+3.08 ns at 7.69 ns. ``scan_en`` is held at 0 in the functional mode and at 1 in shift mode, so
+its delay is a formality in sign-off. The flow times its change against
+``clk_core``, and against ``clk_fabric`` it is timed nowhere: launched at a
+fabric edge it misses hold into the fabric side's flops by 0.32 ns in 2.1
+and 0.63 ns in 2.0 at the slow corner (``make scan-enable-fabric``), which
+the tester's timing must cover. Every other port has 40% of 40 ns in shift
+mode.
 Flat timing across the hierarchy (``check-flat-timing``) checks every sum.
 
 Slew and fanout
@@ -1398,9 +1420,11 @@ slow corner, about a tenth of the period, and a fanout of at most 8, the
 kit's Liberty limit. Both levels' SDCs set them in every mode
 (``set_max_transition``, ``set_max_fanout``), and sign-off's ``electrical``
 check holds the final layout to them (``max_slew_ns`` and ``max_fanout``
-under ``[timing]``). The Liberty's own limits allow several nanoseconds, so
-2.0's repairs stopped once the period was met and left slews of 1.1 to
-1.3 ns on the decision and read-back paths. The flow's estimate read
+under ``[timing]``). The standard cells' Liberty limits allow several
+nanoseconds (2.5 ns on the top's worst pin in 2.0), so 2.0's repairs
+stopped once the period was met and left slews of 1.1 to 1.3 ns on the
+decision and read-back paths. The SRAM pins keep their own, tighter Liberty
+limit (0.595 ns at the slow corner), which governs them below the 0.75 ns. The flow's estimate read
 0.75 ns where sign-off's extraction read up to 0.88 ns on the top's long
 column wires and 0.83 ns in the partition, so both flows repair with a slew
 margin of 20% (``SLEW_MARGIN``), that is to 0.6 ns, and design repair runs
@@ -1425,11 +1449,14 @@ margin to cover the difference. In 2.1 the flow's constraints, which already
 leave ``scan_en`` free so that the shift paths are timed, also take the shift
 mode's earliest arrival of 0 ns on every input. One hold repair then covers
 the hold checks of both modes, since hold does not depend on the period and
-the shift mode's other differences (every clock gate open, the resets past
-their synchronizers) add no hold check: the gates are in the clock path
-either way, and the resets are released from hold in shift mode. The
-repair margin is 0.1 ns. At the top every input already has a minimum
-delay of 0 ns in both modes.
+the shift mode's other differences add no hold check: the clock gates are in
+the clock path either way. At the top the resets are released from hold in
+shift mode. In the partition the shift mode times the removal of
+``rst_core_n`` from an arrival at the clock edge, which the flow's 0 ns
+minimum on that input covers too (sign-off: +0.185 ns in shift mode and
++0.285 ns in the functional mode at the fast corner). The repair margin is
+0.1 ns. At the top every input already has a minimum delay of 0 ns in both
+modes.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
@@ -1440,13 +1467,16 @@ corner ("SRAM clock advance"). The read path bounds it below too. The read
 register captures at the next edge plus the lead, after the SRAM's 6.62 ns
 clock to output, the register's 0.34 ns setup, 0.25 ns of uncertainty, 5%
 derate on the 6.62 ns and about 0.2 ns of wire and logic. That needs
-6.62 + 0.34 + 0.25 + 0.33 + 0.2 - 7.69 = 0.05 ns of lead at 7.69 ns, against
--0.73 ns at 8.47 ns, so hold still binds. Above, the lead costs the SRAM
+6.62 + 0.34 + 0.25 + 0.33 + 0.2 - 7.69 = 0.05 ns of lead at 7.69 ns, and
+about 0.3 ns once the 5% derates on the two clock branches (some 2.4 ns
+each) are counted, against none at 8.47 ns, so hold still binds. Above, the lead costs the SRAM
 inputs setup: at a lead of 1.0 ns the enables keep 7.69 - 1.0 - 0.45 - 0.25
-= 6.0 ns for their logic. We keep the planned 1.0 ns. In ``pair21_07`` the
-SRAMs lead their registers by 1.10 to 1.15 ns at the slow corner and
-0.50 to 0.56 ns at the fast one. The read path keeps +1.014 ns of
-setup slack and the SRAM inputs +3.641 ns.
+= 6.0 ns for their logic. We keep the planned 1.0 ns. At the tree stage of
+``pair21_11`` the SRAMs lead their registers by 1.10 to 1.15 ns at the slow
+corner and 0.50 to 0.56 ns at the fast one. The routed layout keeps somewhat
+less, and sign-off times hold at the SRAM pins with the derates at every
+corner. The read path keeps +1.014 ns of setup slack and the SRAM inputs
++3.641 ns.
 
 Crossings
 ~~~~~~~~~
@@ -1483,6 +1513,26 @@ the main route ends with no track over capacity and the repairs leave none
 (runs ``pair21_04`` to ``pair21_11``). One cut a stack raises the
 partition's static drop from 0.06% to 0.42%, against its 2%.
 
+Figures counted in time
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of the base plan that follow from the core period change as
+follows at 7.69 ns. None of them changes an outcome.
+
+- Register crossings: the request passes the core's synchronizer in 15.4
+  to 23.1 ns and the core acknowledges within 7.7 ns. An access takes up to
+  six fabric cycles after an idle bus and, at 7.69 ns, also back to back
+  ("Register crossings").
+- Resets: the fabric side samples a core reset 15 ns, shows it 23 ns and
+  has abandoned a transfer 31 ns after assertion (17, 25 and 34 ns at
+  8.47 ns), and the minimum reset of 100 ns is 13 core cycles.
+- The sequencer's wake term ("Clock gates of the top") has 5.60 ns at a
+  register (7.44 ns less the partition's 1.84 ns share of ``hd_``) and about
+  3.6 ns for wire and logic. Its gate check keeps +1.692 ns in
+  ``rmh_top_2_1_01`` (+2.163 ns in the baseline, ``make compare-2-1``).
+- The STALLS counter wraps after 33.0 s of continuous stall instead of
+  36.4 s.
+
 Power
 ~~~~~
 
@@ -1492,10 +1542,12 @@ near 2.0's. Sign-off's workload power is 35.43 mW a partition (2.0:
 32.53 mW, +8.9%) and 149.82 mW at the top with its SRAM-bearing partitions
 as views (2.0: 137.43 mW, +9.0%). The whole design's standard cells draw
 78.138 mW at full load (2.0: 71.345 mW, +9.5%) and 6.625 mW idle (2.0:
-6.795 mW), 8.5% of full load. The idle figure falls rather than rising
-because the idle clock cells draw 4.58 mW against 4.80 mW in 2.0, most of it
-in the partitions (1.26 mW each against 1.30 mW), whose new trees differ;
-the bar of 14% is met either way. The static drop is 0.42% in the partition
+6.795 mW), 8.5% of full load. The idle figure falls rather than rising,
+because the clock cells draw 4.58 mW at idle against 4.80 mW in 2.0, that is
+35.2 pJ a core cycle against 40.7 pJ. Each partition idles at 1.26 mW
+against 1.30 mW and the top's own cells at 1.60 against 1.59 mW. We have
+not traced which tree stages account for the difference. The bar of 14% is
+met either way. The static drop is 0.42% in the partition
 (one-cut stacks, above) and 0.19% at the top, against 2% and 1%.
 
 Results
@@ -1518,7 +1570,7 @@ Flat timing, whole design, setup / hold      +0.624 / +0.086 ns     +0.540 / +0.
 Partition cells, area                        14,869, 315,499 um2    15,797, 324,077 um2
 Top's own cells, area                        12,631, 259,760 um2    13,453, 268,205 um2
 Worst slew at the top                        1.80 ns                0.58 ns
-Partition global route, tracks over          313 (106 after         0 (0 after repairs)
+Partition global route, tracks over          313 (139 after         0 (0 after repairs)
 capacity                                     repairs)
 Idle power, whole design                     9.5%                   8.5%
 Static IR drop, partition / top              0.06% / 0.10%          0.42% / 0.19%

@@ -134,6 +134,15 @@ among them::
 Flat timing of the whole design gives setup +0.540 ns (func, slow) and hold
 +0.094 ns (fast), the partition alone +0.482 and +0.065 ns.
 
+The new checks were each seen to fail once on a bad input, in trial runs
+on 2.0's products: the core-period check on 2.0's SDCs, the macro places on
+a DEF with one SRAM moved by one site (``moved by (+0.480, +0.000) um``) and
+on a top without ``u_pair2`` (both kept as ``check-macro-places-2-1-cases``),
+the boundary slack and budget checks with the core clock at 6.5 and 7.0 ns
+(``hd_`` -0.707 and -0.680 ns), boundary wires on a wrong DEF, and the
+clock-path slew check with its SDCs missing. Flat timing of 2.0's layout at
+7.69 ns failed as the baseline does (partition -0.006 ns, top -0.156 ns).
+
 2.0 against 2.1
 ---------------
 
