@@ -101,3 +101,4 @@ top21_04,2.1 top to detailed route on pair21_09,0.056,0.000,0.086,0,0,-
 top21_05,2.1 top to detailed route on pair21_11 (no drive-1 cell on a net over 350 um),0.162,0.000,0.119,0,0,268205
 rmh_port_pair_2_1_01,2.1 partition sign-off at 7.69 ns (extracted; SIGNOFF PASS),0.452,0.000,0.094,-,0,324077
 rmh_top_2_1_01,2.1 top sign-off at 7.69 ns (extracted; SIGNOFF PASS; faults 17 of 17),0.494,0.000,0.106,-,0,268205
+release_2_1,release sign-off from a clean checkout with the lock beside it (all eleven SIGNOFF PASS; exit 0),0.319,0.000,0.027,0,0,-

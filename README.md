@@ -2,13 +2,13 @@ Dochart-RMH
 ===========
 
 Dochart-RMH is the switching core of an eight-port reflective memory hub on
-IHP SG13G2 at 118 MHz. It takes writes from eight PCS links, checks them,
+IHP SG13G2 at 130 MHz (release 2.1; 118 MHz up to release 2.0). It takes writes from eight PCS links, checks them,
 gives every write one global sequence number and reflects it out of every
 enabled port. It is built as four hardened port-pair partitions
 (`rmh_port_pair`) around a top (`rmh_top`) that holds the sequencer, the
 AHB-Lite register slave and the clock crossing, with 16 two-port SRAMs.
 
-![Release 2.0's routed die: four partitions with their SRAMs turned in one strip, and the top's cells in the centre column (runs/rmh_top_2_0_final.png)](runs/rmh_top_2_0_final.png)
+![Release 2.1's routed die: four partitions with their SRAMs turned in one strip, and the top's cells in the centre column (runs/rmh_top_2_1_final.png)](runs/rmh_top_2_1_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and
 registers are in [doc/interface.rst](doc/interface.rst), the review
@@ -20,22 +20,32 @@ release are in [doc/releases.rst](doc/releases.rst).
 Status
 ------
 
-Release 2.0 is the current release: a derivative die with release 1.2's
-function on a compact outline, 2,737.92 x 1,901.34 um (5,205,717 um2,
-1.44:1), 12.2% smaller than the 5,928,600 um2 of releases 1.0 to 1.2 and
-under the target of 5,335,000 um2. It is a new layout of both levels. The
-partition's four SRAMs stand turned in one strip between a band for each
-port, which makes it 1,263.36 x 929.88 um (1.36:1), and the top's cells all
-sit in a centre column 191 um wide, with no south band (the specification,
-section "Derivative 2.0"; the runs in runs/rmh_2_0_layout_01.rst). It uses
-the kit update from its first synthesis. `signoff run --record` gives
-**SIGNOFF PASS** on `rmh_port_pair_2_0` (30 passed) and `rmh_top_2_0` (32
-passed, faults 17 of 17), and every own check of 2.0 passes. The release run `release_2_0` (commit
-`7dd4a68`, `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with
-an empty `build/` and the lock beside it) ended with exit 0 in 92.7
-minutes: **SIGNOFF PASS** on all nine configurations of releases 1.0 to
-2.0, `lock` compared in each, every own check passing and every layout
-byte for byte as before (runs/release_2_0.rst).
+Release 2.1 is the current release: release 2.0 at 130 MHz. `clk_core` is
+7.69 ns in the functional mode, against 8.47 ns, with release 2.0's
+function, die (2,737.92 x 1,901.34 um), partition outline and places, pins
+and TopMetal2 straps, so that it drops into a chip floorplanned for 2.0. It
+is a new layout of both levels on 2.0's floorplan, and both configurations
+hold the footprint with a `[frozen]` table against 2.0's final DEF (the
+specification, section "Speed grade 2.1"; the runs in
+runs/rmh_2_1_baseline_01.rst and runs/rmh_2_1_layout_01.rst). No RTL
+changed: the partition's boundary budgets were split again from the top's
+measured delays, the repairs aim at a slew of 0.75 ns at the slow corner,
+and the partition's rail-to-strap stacks are one cut wide. `signoff run
+--record` gives **SIGNOFF PASS** on `rmh_port_pair_2_1` (31 passed) and
+`rmh_top_2_1` (33 passed, faults 17 of 17), and every own check of 2.1
+passes. The release run `release_2_1` (commit
+`d658070`, `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with
+an empty `build/` and the lock beside it) ended with exit 0 in 110.3
+minutes: **SIGNOFF PASS** on all eleven configurations of releases 1.0 to
+2.1, `lock` compared in each, every own check passing and every layout
+byte for byte as before (runs/release_2_1.rst). 2.1 is signed off at
+130 MHz.
+
+Release 2.0 (`release_2_0`, commit `7dd4a68`) is the compact die at
+118 MHz: release 1.2's function on a new layout of both levels, 12.2%
+smaller than releases 1.0 to 1.2, with the partition's SRAMs turned in one
+strip and the top's cells in a centre column. It stays buildable and
+signed off as released, and `make handoff-2-0` gives its views.
 
 Release 1.2 (`release_1_2`, commit `ee56aef`) answers a read of byte or
 halfword size like a word read of its register, as a metal-only ECO of
@@ -49,8 +59,8 @@ Release 1.1 (`release_1_1`, commit `051b486`) and release 1.0
 released. Release 1.1's error counters (RX_CRC_N and RX_LEN_N) stop at
 0xFFFFFFFF, its partition's unit gates also open during reset, and both of
 its levels carry spare-cell groups. `make signoff` rebuilds 1.0, then 1.1 on
-top of it, then 1.2 on top of that, and beside them 2.0 from the 1.2 copy,
-and signs each off again.
+top of it, then 1.2 on top of that, and beside them 2.0 and 2.1 from the
+1.2 copy, and signs each off again.
 
 The releases are kept apart by patches. Release 1.0's `rtl/` and `tb/` are
 the released sources. `make source-1-1` copies them to
@@ -62,9 +72,10 @@ that check them). A fix to shared code then reaches every release, an older
 release can never pick up a newer change by accident, and the difference
 between two releases is the patches alone. The configurations name the
 copies through `designs/rmh_top_1_1.json`, `designs/rmh_port_pair_1_1.json`
-and `designs/rmh_top_1_2.json`, and release 2.0, whose function is the 1.2
-copy, through `designs/rmh_port_pair_2_0.json` and
-`designs/rmh_top_2_0.json`.
+and `designs/rmh_top_1_2.json`, and releases 2.0 and 2.1, whose function
+is the 1.2 copy, through `designs/rmh_port_pair_2_0.json`,
+`designs/rmh_top_2_0.json`, `designs/rmh_port_pair_2_1.json` and
+`designs/rmh_top_2_1.json`.
 
 Targets and results
 -------------------
@@ -80,43 +91,47 @@ each release run signs off every earlier release again.
 | 1.1 | saturating error counters, gates open in reset, spare cells | 2,981.76 x 1,988.28 um | 8.47 ns (118 MHz) | `051b486` | `release_1_1` | SIGNOFF PASS on all six configurations |
 | 1.2 | narrow reads answered, metal-only ECO of 1.1's top | 2,981.76 x 1,988.28 um | 8.47 ns (118 MHz) | `ee56aef` | `release_1_2` | SIGNOFF PASS on all seven configurations, `rmh_top_1_1` in a second run after the disk filled (`release_1_2_top_1_1`) |
 | 2.0 | compact outline, new layout | 2,737.92 x 1,901.34 um | 8.47 ns (118 MHz) | `7dd4a68` | `release_2_0` | SIGNOFF PASS on all nine configurations |
+| 2.1 | 130 MHz speed grade of 2.0, new layout on 2.0's floorplan and pins | 2,737.92 x 1,901.34 um | 7.69 ns (130 MHz) | `d658070` | `release_2_1` | SIGNOFF PASS on all eleven configurations |
 
-The targets below are given against the current release, 2.0. Its figures
-are from `rmh_port_pair_2_0_01`, `rmh_top_2_0_01`, the own checks of 2.0
-and the release run `release_2_0`. The slow corner is 1.08 V and 125 C, the
-fast one 1.32 V and -40 C. Sign-off times every mode at the slow, typical
-and fast corners with extracted parasitics and the kit update's raised
-rules.
+The targets below are given against the current release, 2.1, with 2.0's
+figure beside it where the two differ. 2.1's figures are from
+`rmh_port_pair_2_1_01`, `rmh_top_2_1_01`, the own checks of 2.1 and the
+release run `release_2_1`; 2.0's from `rmh_port_pair_2_0_01`,
+`rmh_top_2_0_01` and `release_2_0`. The slow corner is 1.08 V and 125 C,
+the fast one 1.32 V and -40 C. Sign-off times every mode at the slow,
+typical and fast corners with extracted parasitics and the kit update's
+raised rules.
 
-| Target | Specification | 2.0 | Check |
-|---|---|---|---|
-| Egress throughput, all ports loaded | one max-length packet per 20 cycles | 20.00 | sign-off `bench` |
-| Error counters | RX_CRC_N and RX_LEN_N stop at 0xFFFFFFFF, the others wrap | saturate, others wrap | `check-counters` |
-| Byte and halfword reads | answered like a word read (from 1.2); narrow writes and an odd halfword get ERROR | as 1.2 | sign-off `bench` (`+test=ahb,narrow`), `faults` |
-| Core clock, partition | 8.47 ns, 250 ps setup and 50 ps hold uncertainty | setup +0.499 ns, hold +0.027 ns | sign-off `slack` |
-| Core and fabric clocks, top | 8.47 ns and 20 ns | setup +0.624 ns, hold +0.098 ns | sign-off `slack` |
-| Flat timing across the hierarchy | every mode and corner | setup +0.506 ns, hold +0.035 ns (partition); +0.624 ns, +0.086 ns (whole design) | `check-flat-timing` |
-| Idle power, standard cells, whole design | at most 14% of full load | 9.5% (6.80 mW against 71.35 mW) | `check-idle-power` |
-| Stamp to write | at most 5 cycles, same on all ports | 4 cycles on all eight ports | `check-latency` |
-| Scan chains | at most 1,000 flops | partition 8 of 352 to 353, top as 1.x; 35 chains shift | `check-scan` |
-| Control outputs known after reset | none unknown (four-state) | pass | `check-reset-x` |
-| Static IR drop | 2% partition, 1% top | 0.06% and 0.10% | sign-off `ir` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | 6.5 um | `check-tm2-spacing` |
-| Starting utilization, partitions | 52% | 52.0% with the spare cells | floorplan figures |
-| Channels, die aspect | at most 30 um, 1.2:1 to 1.5:1 | 20.16, 9.66 and 11.76 um, 2,737.92 x 1,901.34 um (1.440) | floorplan figures, sign-off `frozen` |
-| Banned cells of the kit update | none at any level | 0 at both levels | `check-eco-pair`, `check-eco-top`, `check-pair-1-1`, `check-top-1-1`, `check-top-1-2` |
-| SRAM and partition placement | unchanged by the ECO | new layout | the same checks, sign-off `frozen` |
-| Spare cells | about 1 to 2% of each level's cells | partition 256 (1.7%), top 238 (1.9%) | `spare_list.tcl`, `assign_spares.py` |
-| Masks changed from the release before | metal and via only (1.2) | all (new layout) | `mask-list-1-2`, sign-off `frozen` |
-| DRC, LVS | no waiver | 0, clean at both levels | sign-off `drc`, `lvs` |
-| Coverage | 90% of lines and branches | top 100% / 99.2%, partition 100% / 100% | sign-off `coverage` |
-| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 18/20 at a release, partition 27/30 and 20/20 | sign-off `mutants` |
+| Target | Specification | 2.1 | 2.0, where it differs | Check |
+|---|---|---|---|---|
+| Egress throughput, all ports loaded | one max-length packet per 20 cycles | 20.00 cycles per packet | | sign-off `bench` |
+| Error counters | RX_CRC_N and RX_LEN_N stop at 0xFFFFFFFF, the others wrap | saturate, others wrap | | `check-counters` |
+| Byte and halfword reads | answered like a word read; narrow writes and an odd halfword get ERROR | whole register, OKAY; writes and odd halfword ERROR | | sign-off `bench` (`+test=ahb,narrow`), `faults` |
+| Core clock, partition | 7.69 ns in 2.1 (8.47 ns to 2.0), 250 ps setup and 50 ps hold uncertainty | setup +0.452 ns, hold +0.094 ns at 7.69 ns | setup +0.499 ns, hold +0.027 ns at 8.47 ns | sign-off `slack` |
+| Core and fabric clocks, top | 7.69 ns (8.47 ns to 2.0) and 20 ns | setup +0.494 ns, hold +0.106 ns | setup +0.624 ns, hold +0.098 ns | sign-off `slack` |
+| Flat timing across the hierarchy | every mode and corner | setup +0.482 ns, hold +0.065 ns (partition); +0.540 ns, +0.094 ns (whole design) | +0.506 / +0.035 ns; +0.624 / +0.086 ns | `check-flat-timing` |
+| Slew and fanout on every net, slow corner | 0.75 ns and 8 (2.1) | 0.50 ns in the partition, 0.58 ns at the top; fanout 8 | Liberty's limits only (1.80 ns at the top) | sign-off `electrical` |
+| Idle power, standard cells, whole design | at most 14% of full load | 8.5% (6.63 mW against 78.14 mW) | 9.5% (6.80 mW against 71.35 mW) | `check-idle-power` |
+| Stamp to write | at most 5 cycles, same on all ports | 4 cycles on all eight ports | | `check-latency` |
+| Scan chains | at most 1,000 flops | partition 8 of 352 to 353, top 886, 886 and 362; 35 chains shift | | `check-scan` |
+| Control outputs known after reset | none unknown (four-state) | pass | | `check-reset-x` |
+| Static IR drop | 2% partition, 1% top | 0.42% and 0.19% | 0.06% and 0.10% | sign-off `ir` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 6.5 um | | `check-tm2-spacing` |
+| Starting utilization, partitions | 52% | 52.0% with the spare cells (2.0's floorplan) | | floorplan figures |
+| Channels, die aspect | at most 30 um, 1.2:1 to 1.5:1 | 20.16, 9.66 and 11.76 um, 2,737.92 x 1,901.34 um (1.440) | | floorplan figures, sign-off `frozen` |
+| Footprint | 2.0's die, partition outline, places, pins and TopMetal2 straps (2.1) | unchanged at both levels | | sign-off `frozen`, `rebuilt`, `check-macro-places-2-1` |
+| Banned cells of the kit update | none at any level | 0 at both levels | | `check-banned-2-1` |
+| Spare cells | about 1 to 2% of each level's cells | partition 256 (1.6%), top 238 (1.8%) | partition 256 (1.7%), top 238 (1.9%) | `spare_list.tcl` |
+| Partition global route | no edge over capacity before detailed routing (2.1) | none | 313 tracks on 281 edges, 139 after the repairs | router's overflow |
+| DRC, LVS | no waiver | 0, clean at both levels | | sign-off `drc`, `lvs` |
+| Coverage | 90% of lines and branches | top 100% / 99.2%, partition 100% / 100% | | sign-off `coverage` |
+| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 18/20 at a release (20/20 in `rmh_top_2_1_01`), partition 27/30 and 20/20 | | sign-off `mutants` |
 
-Release 2.0's partition has 10,937 standard cells after synthesis, 13,892
-placed and 14,869 routed (without fill and antenna diodes), and the top has
-9,668, 11,153 and 12,631 of its own. The figures of releases 1.0 to 2.0, the
-runs they come from and the cell counts of every release are in
-[doc/releases.rst](doc/releases.rst).
+Release 2.1's partition has 10,934 standard cells after synthesis and
+15,797 routed (without fill and antenna diodes), and the top has 9,678 and
+13,453 of its own (2.0: 10,937 and 14,869; 9,668 and 12,631). The figures
+of releases 1.0 to 2.0, the runs they come from and the cell counts of
+every release are in [doc/releases.rst](doc/releases.rst).
 
 Tools and sign-off
 ------------------
@@ -128,9 +143,11 @@ frozen design, `signoff/rmh_port_pair_eco.toml` and
 `signoff/rmh_top_eco.toml` for its kit-update ECO, and
 `signoff/rmh_port_pair_1_1.toml` and `signoff/rmh_top_1_1.toml` for release
 1.1, `signoff/rmh_top_1_2.toml` for release 1.2's top, whose partition is
-1.1's, and `signoff/rmh_port_pair_2_0.toml` and `signoff/rmh_top_2_0.toml`
-for release 2.0, with their outlines as goals. Each includes the
-specification's locked limits, 2.0's its own locked set. The 1.1
+1.1's, `signoff/rmh_port_pair_2_0.toml` and `signoff/rmh_top_2_0.toml`
+for release 2.0, with their outlines as goals, and
+`signoff/rmh_port_pair_2_1.toml` and `signoff/rmh_top_2_1.toml` for release
+2.1, whose `[frozen]` tables hold 2.0's footprint. Each includes the
+specification's locked limits, 2.0 and 2.1 their own locked sets. The 1.1
 configurations also include the frozen check's exceptions, which
 `make frozen-except-1-1` and `make frozen-except-pair-1-1` write from the ECO's
 record and sign-off compares with the build. The 1.2 configuration's frozen
@@ -153,14 +170,13 @@ The test command is:
 It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and
 `mutants` on both levels of releases 1.0 and 1.1 and on release 1.2's top,
 and the counter bench on the 1.1 and 1.2 copies. Beside them it takes
-release 2.0's partition from synthesis to its routed views with the flow's
+release 2.1's partition from synthesis to its routed views with the flow's
 own checks (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies, banned cells), proves the placed netlist equal to the
-RTL, runs 2.0's floorplan figures on the partition, synthesizes the 2.0 top
-on the partition's views, and runs the early sign-off on both 2.0 levels.
-It took 9.1 minutes from a clean clone of commit `6b4183c` with an empty
-HOME and nothing else running, and 10.1 minutes with a sign-off run beside
-it. In a clone with no lock beside it, `lock` reads not applicable.
+RTL, runs the floorplan figures on the partition, synthesizes the 2.1 top
+on the partition's views, and runs the early sign-off on both 2.1 levels.
+It took 9.3 minutes from a clean clone of commit `afb830a` with an empty
+HOME and a sign-off run beside it. In a clone with no lock beside it, `lock` reads not applicable.
 Other targets:
 
 | Target | What it does |
@@ -184,13 +200,18 @@ Other targets:
 | `make check-top-1-2`, `make picture-change-1-2` | no banned cell, SRAMs and partitions in place, every cell of 1.1 in its place; and the picture of the change |
 | `make mask-list-1-2`, `check-mask-list-cases` | 1.1's and 1.2's top GDS compared layer by layer, and the comparison on bad streams |
 | `make check-reset-starts` | the bench's `reset_core` from 300 fixed random starts, on the 1.2 copy (`RESET_STARTS_SOURCE` chooses another) |
-| `make handoff`, `make handoff-1-2`, `make handoff-1-1`, `make handoff-eco`, `make handoff-frozen` | GDS, netlist, LEF, Liberty and SPEF at three corners, standalone SDC per mode and pin order of both levels (and the spare-cell list from 1.1 on, and the mask list in 1.2), from release 2.0, 1.2, 1.1, or release 1.0's ECO or frozen databases |
+| `make handoff`, `make handoff-2-0`, `make handoff-1-2`, `make handoff-1-1`, `make handoff-eco`, `make handoff-frozen` | GDS, netlist, LEF, Liberty and SPEF at three corners, standalone SDC per mode and pin order of both levels (and the spare-cell list from 1.1 on, and the mask list in 1.2), from release 2.1, 2.0, 1.2, 1.1, or release 1.0's ECO or frozen databases |
 | `make check-handoff-sdc`, `check-handoff-cases` | the delivered SDCs give the project's worst slacks in one session, and the check fails on its bad inputs |
 | `make synth-pair-2-0`, `place-pair-2-0`, `cts-pair-2-0`, `grt-pair-2-0`, `route-pair-2-0`, `final-pair-2-0`, `pair-2-0` | release 2.0's partition by stage, and with its views, spare list and pin order |
 | `make synth-top-2-0`, `place-top-2-0`, `cts-top-2-0`, `grt-top-2-0`, `route-top-2-0`, `final-top-2-0`, `top-2-0` | release 2.0's top by stage on the 2.0 partition's views |
 | `make signoff-checks-2-0` | every own check on 2.0: simulation checks at both levels, idle power, flat timing, TopMetal2 spacing, floorplan figures and their bad inputs, banned cells, hand-off SDC, reset starts, counters |
 | `make boundary-wires`, `boundary-wires-1-2`, `boundary-slack`, `boundary-slack-1-2` | longest partition-pin-to-register distance per bus, and the top's worst setup through each bus, on 2.0 or 1.2 |
-| `make signoff` | every release to GDS, the sign-off command on all nine configurations (1.1's, 1.2's and 2.0's with the release bars), every own check on every design, and the hand-off views; 2.0 runs beside 1.0 to 1.2 |
+| `make synth-pair-2-1` ... `pair-2-1`, `make synth-top-2-1` ... `top-2-1` | release 2.1's partition and top by stage, as for 2.0 |
+| `make signoff-checks-2-1` | every own check on 2.1, as for 2.0 and also the core period in every SDC, SRAM and partition places against 2.0's, boundary wires, slack and budgets |
+| `make baseline-2-1`, `baseline-2-1-classes`, `compare-2-1` | 2.0's layout timed at 7.69 ns by sign-off's timing checks, its failing endpoints by class, and each class and the 2.0-to-2.1 table on 2.1's sign-off runs |
+| `make check-ahb-wait` (`AHB_WAIT_PERIOD=8.47` for 1.x and 2.0) | wait states of 4,000 core-side AHB-Lite reads as the clocks drift through every phase, against six after an idle bus and seven back to back |
+| `make scan-enable-fabric` | hold of a `scan_en` change at a `clk_fabric` edge into the fabric side's flops, on 2.0's and 2.1's top sign-off runs (fails: a listed miss) |
+| `make signoff` | every release to GDS, the sign-off command on all eleven configurations (1.1's, 1.2's, 2.0's and 2.1's with the release bars), every own check on every design, and the hand-off views; 2.0 and 2.1 run beside 1.0 to 1.2 |
 | `make check-latency`, `check-scan`, `check-reset-x` `LEVEL=...`, `make check-idle-power` | the project's own simulation checks |
 | `make check-layout` | flat timing, TopMetal2 spacing, floorplan figures, clock-path slew |
 | `make check-cases` | each own simulation check on its bad input |
@@ -202,24 +223,38 @@ Open items
 
 What stays open, and the weaknesses we know of:
 
-- Release 2.0's partition shift-mode hold is its closest figure, +0.027 ns
-  at the fast corner, because the flow repairs hold in the functional mode
-  only (with a margin of 0.15 ns). A flow that repairs both modes together
-  would give it more.
-- 2.0's partition global route reports 313 gcell edges over their adjusted
-  capacity, since the via stacks to the turned SRAMs' supply pins take
-  Metal5 tracks over the SRAMs; detailed routing closes with no violation.
-  72 crossings where a TopMetal1 strap only grazes an SRAM supply pin get
-  no via.
-- In 2.0 the top's PCS pins lie on the die edge, and the partitions' own
-  PCS pins 10.08 um inside it, behind the port buffers of the die-edge
-  strip, as in every 1.x release. The plan's bound of 10 um is met by the
-  die pins, not by the partition pins.
-- The 2.0 floorplan figures script holds the halos, margins and the 52%
-  target as its own constants; a new outline must change them there too.
+- Release 2.1's partition drops 0.42% statically, against 0.06% in 2.0,
+  because its rails reach the TopMetal1 straps through one via a stack,
+  which the global route needed. The bar is 2%.
+- The 2.1 partition's density caps act on the global placer only. The
+  detailed placer takes every blockage as a hard one, so the flow removes
+  the caps before legalization.
+- The slew limit is held by margins in the flow (20%, and no drive-1 cell on
+  a net over 350 um) because the estimate at global route read as little as
+  half the extracted slew on a long net. Sign-off's `electrical` check is
+  what holds the limit.
+- The change of `scan_en` is timed against `clk_core` only. Launched at a
+  `clk_fabric` edge it misses hold into the fabric side's flops by 0.32 ns
+  in 2.1 and 0.63 ns in 2.0 at the slow corner (`make scan-enable-fabric`,
+  a listed miss in every release). The tester must change `scan_en` at
+  least 1 ns after a `clk_fabric` edge, or with that clock stopped.
+- A core-side AHB-Lite access takes up to six wait states after an idle bus
+  and seven back to back up to release 2.0 (six in 2.1), not the five that
+  the documents gave up to 2.0 (`make check-ahb-wait`). The sign-off bench
+  does not count these wait states.
+- Releases 2.0 and 2.1 share the partition's PCS pins 10.08 um inside the
+  die edge, behind the port buffers of the die-edge strip, as in every 1.x
+  release. The plan's bound of 10 um is met by the die pins.
+- The floorplan figures script, which 2.0 and 2.1 share, holds the halos,
+  margins and the 52% target as its own constants.
+- Release 2.0 stays as released: its partition's shift-mode hold is
+  +0.027 ns at the fast corner, and its global route left 106 edges over
+  their adjusted capacity (139 tracks) before detailed routing, which closed
+  clean. 2.0's record put that congestion on the stacks over the SRAMs; it
+  came from the rail-to-strap stacks in the columns (runs/rmh_2_1_layout_01.rst).
 - 2.0's 36 banned cells of the first layouts came from a don't-use list
   that reached the flow as one joined name, which sign-off does not check.
-  The flow now stops on a banned cell at each level's end.
+  The flow stops on a banned cell at each level's end, in 2.0 and 2.1.
 
 - Release 1.1's router moved 199 old nets of the top and 21 of the partition
   whose pins did not change. Release 1.2 moves none (its 14 rerouted nets
@@ -227,7 +262,8 @@ What stays open, and the weaknesses we know of:
   wiring; 1.1's layout stays as released.
 - The 1.1 and 1.2 top's worst setup path is a saturating counter's carry
   chain (+0.319 ns, against +0.657 ns in release 1.0's ECO); in 2.0 it
-  is +0.624 ns.
+  is +0.624 ns, and in 2.1 the top's worst is a PCS `tx_ready` input into a
+  partition at +0.494 ns.
 - The netlist changes are found by simulation. Release 1.1's 3,072 patterns
   found no difference at all for 1.2, since a narrow read needs a dozen bits
   at once; 1.2 uses 16,384 in batches of eight one-shares. The function of
