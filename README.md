@@ -175,8 +175,9 @@ own checks (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies, banned cells), proves the placed netlist equal to the
 RTL, runs the floorplan figures on the partition, synthesizes the 2.1 top
 on the partition's views, and runs the early sign-off on both 2.1 levels.
-It took 9.3 minutes from a clean clone of commit `afb830a` with an empty
-HOME and a sign-off run beside it. In a clone with no lock beside it, `lock` reads not applicable.
+It took 8.7 minutes from a clean clone of commit `c9ff487` with an empty
+HOME and nothing else running (9.3 minutes from `afb830a` with a sign-off
+run beside it). In a clone with no lock beside it, `lock` reads not applicable.
 Other targets:
 
 | Target | What it does |
