@@ -19,16 +19,15 @@ mode's earliest input arrivals in the flow's hold view and a hold margin of
 0.1 ns. Global route gave setup +0.395 ns and hold +0.103 ns, but the router
 left 130 tracks over capacity on 83 gcell edges after its main route and
 44 after the repairs, all at the two ends of the west column and in the
-middle of the east column::
-
-    [INFO GRT-9038] Overflow: 130 tracks on 83 gcell edges, 0 edges short of tracks.
-    [INFO GRT-9011] Tightest area (14.4, 777.6) (43.2, 806.4) um: 90% of what detailed routing can fill
+middle of the east column. Its tightest area was (14.4, 777.6) to (43.2,
+806.4) um, at 90% of what detailed routing can fill (the router's lines are
+in tools/README.rst, "Log excerpts").
 
 The congestion report's nets there were the framer's CRC nets and, on the
 east, the port-b threshold and prefetch nets. The gcell edges with the least
 capacity held a VSS TopMetal1 strap, under which every rail had a via stack
-4 um wide on Metal2 to Metal5 (``SHAPE VSS blockvia 3.98x0.44`` at x =
-43.79 um), so the vertical layers lost 4 um in every 18.9 um of the column
+4 um wide on Metal2 to Metal5 (3.98 um at x = 43.79 um in the global-route
+database), so the vertical layers lost 4 um in every 18.9 um of the column
 width. 2.0's 313 tracks (on 281 edges) had the same cause. 2.0's record put
 it on the stacks over the SRAMs, which was wrong.
 
@@ -68,8 +67,8 @@ route. The flow's final report then read no pin over the limit, but
 sign-off's slow corner still read 0.815 ns on the same net: the estimate at
 global route gave it 0.36 ns and the flow's nominal extraction 0.72 ns.
 ``pair21_10`` tried a wire-length bound of 400 um in that repair: it
-buffered 274 long wires and lost 0.6 ns of setup (``RSZ-0065 max wire length
-less than 1374u increases wire delays``), so it was dropped. ``pair21_11``
+buffered 274 long wires and lost 0.6 ns of setup, as the repair itself warned
+for any bound under 1,374 um, so it was dropped. ``pair21_11``
 instead leaves no drive-1 cell on a net longer than 350 um, since such a
 cell reaches 0.75 ns on about 450 um at the slow corner: 7 buffers were
 sized up and 14 delay cells got a buffer behind them::
@@ -77,7 +76,7 @@ sized up and 14 delay cells got a buffer behind them::
     post_global_route.tcl: 7 weak buffers sized up, 14 delay cells buffered
 
 Global route of ``pair21_11``: setup +0.278 ns, hold +0.083 ns, no edge over
-capacity (``Total 538698 131988 24.50% 0 / 0 / 0``), and sign-off's timing
+capacity on any layer (0 / 0 / 0 in the router's final report), and sign-off's timing
 checks all passed (setup +0.452 ns, hold +0.094 ns).
 
 Top
