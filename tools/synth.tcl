@@ -10,6 +10,7 @@ set settings [dict create \
   blackboxes  {} \
   parameters  {} \
   dont_use    {} \
+  clock_gate  "" \
   threads     8 \
   out         "" \
   stages      "" \
@@ -76,6 +77,13 @@ if {[dict get $settings sdc_dir] ne ""} {
   read_sdc -read_dir [dict get $settings sdc_dir] [dict get $settings sdc]
 } else {
   read_sdc [dict get $settings sdc]
+}
+
+# CLOCK GATING
+# Banks of eight bits or more that load on an enable get a gate of their own.
+# The gate's test pin is tied low here and joins the scan enable in layout.
+if {[dict get $settings clock_gate] ne ""} {
+  set_clock_gating -cells [dict get $settings clock_gate] -min_bits 8
 }
 
 # SYNTHESIS
