@@ -31,6 +31,7 @@ include checks/boundary_wires.mk
 include checks/release_2_0.mk
 include checks/baseline_2_1.mk
 include checks/release_2_1.mk
+include checks/power_breakdown.mk
 
 .PHONY: help
 help:
