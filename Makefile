@@ -26,6 +26,7 @@ include flow/rmh_top_2_1.mk
 include tb/reset_starts.mk
 include flow/handoff.mk
 include checks/checks.mk
+include checks/current_density.mk
 include checks/layout.mk
 include checks/boundary_wires.mk
 include checks/release_2_0.mk
