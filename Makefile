@@ -23,6 +23,8 @@ include flow/rmh_port_pair_2_0.mk
 include flow/rmh_top_2_0.mk
 include flow/rmh_port_pair_2_1.mk
 include flow/rmh_top_2_1.mk
+include flow/rmh_port_pair_2_2.mk
+include flow/rmh_top_2_2.mk
 include tb/reset_starts.mk
 include flow/handoff.mk
 include checks/checks.mk
