@@ -34,6 +34,7 @@ include checks/boundary_wires.mk
 include checks/release_2_0.mk
 include checks/baseline_2_1.mk
 include checks/release_2_1.mk
+include checks/release_2_2.mk
 include checks/power_breakdown.mk
 
 .PHONY: help
@@ -43,9 +44,9 @@ help:
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks at both levels of releases 1.0 and 1.1 and on
 # release 1.2's top, with the counter bench on the 1.1 and 1.2 copies, and
-# beside them release 2.1's partition flow to its hand-off views with the
+# beside them release 2.2's partition flow to its hand-off views with the
 # placement's own checks, equivalence of the placed netlist, and the early
-# sign-off of both 2.1 levels. Releases 2.0 and 2.1 have the 1.2 copy's
+# sign-off of both 2.2 levels. Releases 2.0 to 2.2 have the 1.2 copy's
 # function. The partition is routed, because the floorplan figures read its
 # wiring and the top's synthesis its views.
 CI_OUT := $(BUILD)/ci
@@ -72,7 +73,7 @@ ci:
 	echo "function checks $$function_status, layout and early sign-off $$layout_status"; \
 	[ $$function_status -eq 0 ] && [ $$layout_status -eq 0 ]
 
-# The 2.1 partition's flow and the early sign-off run beside the function
+# The 2.2 partition's flow and the early sign-off run beside the function
 # checks.
 ci-layout-early: ci-layout ci-early
 
@@ -90,13 +91,14 @@ ci-function: source-1-1 source-1-2 eco-kit $(TB_BUILD)/kit_cells.v
 	echo "function checks: top $$top_status, partition $$pair_status, release 1.1 $$release_status, release 1.2 $$release_1_2_status"; \
 	[ $$top_status -eq 0 ] && [ $$pair_status -eq 0 ] && [ $$release_status -eq 0 ] && [ $$release_1_2_status -eq 0 ]
 
-ci-layout: equiv-pair-2-1 $(P21_WORK)/final.gds
-	$(MAKE) --no-print-directory check-floorplan-figures-2-1 R21_FIGURES_LEVELS=pair R21_FIGURES_OUT=$(CI_OUT)/figures_2_1
+ci-layout: equiv-pair-2-2 $(P22_WORK)/final.gds
+	$(MAKE) --no-print-directory check-floorplan-figures-2-2-utilization R22_FIGURES_LEVELS=pair \
+	  R22_FIGURES_LOG=$(CI_OUT)/figures_2_2/figures.log
 
-ci-early: place-pair-2-1 synth-top-2-1
+ci-early: place-pair-2-2 synth-top-2-2
 	@mkdir -p $(CI_OUT)
-	@$(call signoff_only,rmh_port_pair_2_1,--early $(P21_WORK)/place.def,pair_2_1_early)
-	@$(call signoff_only,rmh_top_2_1,--early $(T21_NETLIST),top_2_1_early)
+	@$(call signoff_only,rmh_port_pair_2_2,--early $(P22_WORK)/place.def,pair_2_2_early)
+	@$(call signoff_only,rmh_top_2_2,--early $(T22_NETLIST),top_2_2_early)
 
 # SIGN-OFF
 # Every release from the committed files to GDS: release 1.0's frozen design
@@ -115,23 +117,29 @@ R11_SIGNOFF_LEVELS := rmh_port_pair_1_1 rmh_top_1_1
 R12_SIGNOFF_FLAGS ?= --release
 R20_SIGNOFF_FLAGS ?= --release
 R21_SIGNOFF_FLAGS ?= --release
+R22_SIGNOFF_FLAGS ?= --release
 SIGNOFF_LANES := $(BUILD)/signoff_lanes
 
-.PHONY: signoff signoff-1-x signoff-2-0 signoff-levels-2-0 signoff-2-1 signoff-levels-2-1 signoff-levels signoff-levels-1-1 signoff-levels-1-2 signoff-checks signoff-checks-eco pin-order-eco pin-order-1-1 pin-order-1-2
+.PHONY: signoff signoff-1-x signoff-2-0 signoff-levels-2-0 signoff-2-1 signoff-levels-2-1 signoff-2-2 signoff-levels-2-2 \
+  signoff-wait-states signoff-listed-misses signoff-levels signoff-levels-1-1 signoff-levels-1-2 signoff-checks signoff-checks-eco pin-order-eco pin-order-1-1 pin-order-1-2
 signoff:
 	@mkdir -p $(SIGNOFF_LANES)
 	@$(MAKE) --no-print-directory source-1-1 source-1-2 eco-kit $(TB_BUILD)/kit_cells.v
 	@$(MAKE) --no-print-directory pair-2-0 top-2-0
-	@$(MAKE) --no-print-directory signoff-2-0 > $(SIGNOFF_LANES)/release_2_0.log 2>&1 & lane_2_0=$$!; \
+	@( status=0; \
+	  $(MAKE) --no-print-directory signoff-2-2 > $(SIGNOFF_LANES)/release_2_2.log 2>&1 || status=1; \
+	  $(MAKE) --no-print-directory signoff-2-0 > $(SIGNOFF_LANES)/release_2_0.log 2>&1 || status=1; \
+	  exit $$status ) & lane_2_x=$$!; \
 	$(MAKE) --no-print-directory signoff-2-1 > $(SIGNOFF_LANES)/release_2_1.log 2>&1 & lane_2_1=$$!; \
 	fail=0; \
 	$(MAKE) --no-print-directory signoff-1-x || fail=1; \
-	wait $$lane_2_0 || fail=1; \
+	wait $$lane_2_x || fail=1; \
 	wait $$lane_2_1 || fail=1; \
-	for release in 2_0 2_1; do \
+	for release in 2_0 2_1 2_2; do \
 	  echo "RELEASE $${release/_/.} (build/signoff_lanes/release_$$release.log):"; \
-	  grep -E '^(SIGNOFF|FAIL|[A-Z -]+(PASS|FAIL))' $(SIGNOFF_LANES)/release_$$release.log; \
+	  grep -E '^(SIGNOFF|FAIL|LISTED MISS|[A-Z -]+(PASS|FAIL))' $(SIGNOFF_LANES)/release_$$release.log; \
 	done; \
+	$(MAKE) --no-print-directory signoff-listed-misses; \
 	[ $$fail -eq 0 ]
 
 # Releases 1.0 to 1.2, one after another, since each builds on the last
@@ -147,7 +155,38 @@ signoff-1-x:
 	$(MAKE) --no-print-directory signoff-levels-1-2 || fail=1; \
 	$(MAKE) --no-print-directory signoff-checks-1-2 || fail=1; \
 	$(MAKE) --no-print-directory handoff-1-2 || { echo "FAIL handoff of release 1.2"; fail=1; }; \
+	$(MAKE) --no-print-directory signoff-wait-states || fail=1; \
 	[ $$fail -eq 0 ]
+
+# The register crossing's wait states on each 1.x release's RTL at 118 MHz.
+# Release 2.0 has the 1.2 copy's RTL at the same period, and 2.1 and 2.2
+# run the check at 7.69 ns among their own checks.
+AHB_WAIT_RELEASES := 1.0,$(ROOT), 1.1,$(R11_SRC),source-1-1 1.2-and-2.0,$(R12_SRC),source-1-2
+
+signoff-wait-states:
+	@fail=0; for entry in $(AHB_WAIT_RELEASES); do \
+	  IFS=, read -r label source copy <<< "$$entry"; \
+	  if $(MAKE) --no-print-directory check-ahb-wait AHB_WAIT_PERIOD=$(TB_PERIOD) AHB_WAIT_SOURCE=$$source \
+	    AHB_WAIT_COPY=$$copy AHB_WAIT_OUT=$(BUILD)/checks_sim_wait_states/$$label; then \
+	    echo "PASS $$label check-ahb-wait"; \
+	  else echo "FAIL $$label check-ahb-wait"; fail=1; fi; \
+	done; [ $$fail -eq 0 ]
+
+# LISTED MISSES
+# The scan enable's hold at a clk_fabric edge on every top before 2.2, which
+# the integration notes' tester rule covers. Reported, and never a failure
+# of the run.
+SCAN_ENABLE_MISSES := rmh_top rmh_top_eco rmh_top_1_1 rmh_top_1_2 rmh_top_2_0 rmh_top_2_1
+
+signoff-listed-misses:
+	@for top in $(SCAN_ENABLE_MISSES); do \
+	  if $(MAKE) --no-print-directory scan-enable-fabric SCAN_ENABLE_TOPS=$$top > /dev/null 2>&1; then \
+	    echo "LISTED MISS scan-enable-fabric $$top now passes"; \
+	  else echo "LISTED MISS scan-enable-fabric $$top"; fi; \
+	  for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    grep -h '^SCAN ENABLE' $(B21_COMPARE)/scan_enable_$${top}_$$corner.log || echo "SCAN ENABLE $$top $$corner: no result"; \
+	  done; \
+	done
 
 # Releases 2.0 and 2.1 build on nothing but the 1.2 copy and the kit update,
 # so they run beside the others, each in a lane of its own. 2.1's frozen
@@ -169,13 +208,25 @@ signoff-levels-2-0: source-1-2 eco-kit pair-2-0 top-2-0
 signoff-2-1:
 	@fail=0; \
 	$(MAKE) --no-print-directory signoff-levels-2-1 || fail=1; \
-	$(MAKE) --no-print-directory handoff || { echo "FAIL handoff of release 2.1"; fail=1; }; \
+	$(MAKE) --no-print-directory handoff-2-1 || { echo "FAIL handoff of release 2.1"; fail=1; }; \
 	$(MAKE) --no-print-directory signoff-checks-2-1 || fail=1; \
 	[ $$fail -eq 0 ]
 
 signoff-levels-2-1: source-1-2 eco-kit pair-2-1 top-2-1 $(P20_WORK)/final.gds $(T20_WORK)/final.gds
 	@fail=0; for level in rmh_port_pair_2_1 rmh_top_2_1; do \
 	  $(SIGNOFF) run signoff/$$level.toml $(R21_SIGNOFF_FLAGS) || fail=1; \
+	done; [ $$fail -eq 0 ]
+
+signoff-2-2:
+	@fail=0; \
+	$(MAKE) --no-print-directory signoff-levels-2-2 || fail=1; \
+	$(MAKE) --no-print-directory handoff || { echo "FAIL handoff of release 2.2"; fail=1; }; \
+	$(MAKE) --no-print-directory signoff-checks-2-2 || fail=1; \
+	[ $$fail -eq 0 ]
+
+signoff-levels-2-2: source-1-2 eco-kit pair-2-2 top-2-2 $(P20_WORK)/final.gds $(T20_WORK)/final.gds
+	@fail=0; for level in rmh_port_pair_2_2 rmh_top_2_2; do \
+	  $(SIGNOFF) run signoff/$$level.toml $(R22_SIGNOFF_FLAGS) || fail=1; \
 	done; [ $$fail -eq 0 ]
 
 signoff-levels: handoff-pair final-top pin-order-frozen eco-top pin-order-eco

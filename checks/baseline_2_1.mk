@@ -95,7 +95,7 @@ compare-2-1:
 # SCAN ENABLE AGAINST THE FABRIC CLOCK
 # Hold of a scan_en change at the fabric clock's edge into the fabric side's
 # flops, in shift mode at the slow and fast corners of each release's top
-# sign-off run. 2.0 and 2.1 both miss it (a listed weakness).
+# sign-off run. Releases 1.0 to 2.1 miss it (a listed weakness).
 # $(call scan_enable_run,sign-off folder,corner,label)
 define scan_enable_run
 sta=$(1)/timing/shift/$(2)/sta.tcl; \
@@ -106,11 +106,14 @@ SCAN_DB=$(1)/layout/final.odb SCAN_SPEF=$(1)/parasitics/$(2).spef SCAN_LABEL="$(
 status=$$?; grep '^SCAN ENABLE' $(B21_COMPARE)/scan_enable_$(notdir $(1))_$(2).log || status=1; [ $$status -eq 0 ]
 endef
 
+SCAN_ENABLE_TOPS ?= rmh_top_2_0 rmh_top_2_1
+
 .PHONY: scan-enable-fabric
 scan-enable-fabric:
 	@mkdir -p $(B21_COMPARE)
-	@fail=0; for release in 2_0 2_1; do for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-	  $(call scan_enable_run,$(BUILD)/signoff/rmh_top_$$release,$$corner,$$release $$corner) || fail=1; \
+	@[ -n "$(SCAN_ENABLE_TOPS)" ] || { echo "SCAN ENABLE ERROR: no top named"; exit 1; }
+	@fail=0; for top in $(SCAN_ENABLE_TOPS); do for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  $(call scan_enable_run,$(BUILD)/signoff/$${top},$${corner},$${top} $${corner}) || fail=1; \
 	done; done; [ $$fail -eq 0 ]
 
 # AHB-LITE WAIT STATES
@@ -118,14 +121,17 @@ scan-enable-fabric:
 # the clocks drift through every phase: at most six wait states after an
 # idle bus and seven back to back. AHB_WAIT_BOUNDS changes the bounds, so
 # that the run is seen to fail on the five that 1.x stated.
+# AHB_WAIT_SOURCE and AHB_WAIT_COPY name another release's RTL.
 AHB_WAIT_PERIOD ?= 7.69
 AHB_WAIT_BOUNDS ?= +idle_bound=6 +back_to_back_bound=7
-AHB_WAIT_OUT := $(BUILD)/checks_sim_2_1/ahb_wait
+AHB_WAIT_OUT ?= $(BUILD)/checks_sim_2_1/ahb_wait
+AHB_WAIT_SOURCE ?= $(R12_SRC)
+AHB_WAIT_COPY ?= source-1-2
 
 .PHONY: check-ahb-wait
-check-ahb-wait: $(TB_BUILD)/kit_cells.v source-1-2
+check-ahb-wait: $(TB_BUILD)/kit_cells.v $(AHB_WAIT_COPY)
 	@mkdir -p $(AHB_WAIT_OUT)
-	@printf '%s\n' $(TB_BUILD)/kit_cells.v $(CHECK_SRAMS) $(addprefix $(R12_SRC)/,$(TB_RTL)) $(ROOT)/checks/ahb_wait_tb.sv \
+	@printf '%s\n' $(TB_BUILD)/kit_cells.v $(CHECK_SRAMS) $(addprefix $(AHB_WAIT_SOURCE)/,$(TB_RTL)) $(ROOT)/checks/ahb_wait_tb.sv \
 	  > $(AHB_WAIT_OUT)/files.f
 	@$(call check_simulate,$(AHB_WAIT_OUT)/files.f,ahb_wait_tb,+period_ns=$(AHB_WAIT_PERIOD) $(AHB_WAIT_BOUNDS),$(AHB_WAIT_OUT)/$(AHB_WAIT_PERIOD).log); \
 	status=$$?; grep -h '^AHB WAIT' $(AHB_WAIT_OUT)/$(AHB_WAIT_PERIOD).log; \

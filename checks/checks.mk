@@ -9,6 +9,9 @@ CASE_PATCH ?=
 # The specification's flops a chain, and its idle share of full load in percent
 SCAN_CHAIN_LIMIT := 1000
 IDLE_POWER_LIMIT := 14
+# Bounds in mW on the standard cells' full-load and idle power, as
+# --load-max-mw and --idle-max-mw, for a release that sets them
+IDLE_POWER_BOUNDS :=
 
 .PHONY: check-latency check-reset-x check-scan check-idle-power check-cases
 
@@ -155,7 +158,8 @@ check-idle-power:
 	  || { grep -h '^POWER FAIL' $(POWER_DIR)/power.log || tail -5 $(POWER_DIR)/power.log; echo "FAIL the power report"; exit 1; }; \
 	grep -h -e '^partitions' -e '^drivers without' -e 'pin activities' -e '^unannotated' -e 'window .* to ' $(POWER_DIR)/power.log
 	@python3 $(ROOT)/checks/power_ratio.py --idle $(POWER_DIR)/idle.json --load $(POWER_DIR)/load.json \
-	  --idle-levels $(POWER_DIR)/idle_levels.json --load-levels $(POWER_DIR)/load_levels.json --limit $(IDLE_POWER_LIMIT)
+	  --idle-levels $(POWER_DIR)/idle_levels.json --load-levels $(POWER_DIR)/load_levels.json --limit $(IDLE_POWER_LIMIT) \
+	  $(IDLE_POWER_BOUNDS)
 
 # BAD INPUTS
 # Each check must fail on its case in tests/cases, with its own verdict.

@@ -78,3 +78,23 @@ baseline-power-2-2:
 	  PB_SIGNOFF=$(R21_PAIR_SIGNOFF) PB_NETLIST=$(R21_PAIR_RESULTS)/6_final.v PB_OUT=$(PB_BASELINE_OUT)/$(PAIR_TOP)
 	@$(MAKE) --no-print-directory power-breakdown $(PB_BASELINE_VARS) PB_LEVEL=rmh_top \
 	  PB_SIGNOFF=$(R21_TOP_SIGNOFF) PB_NETLIST=$(R21_TOP_RESULTS)/6_final.v PB_OUT=$(PB_BASELINE_OUT)/rmh_top
+
+# RELEASE 2.2
+# The same tables on 2.2's signed-off layouts and its idle-power run
+PB_22_OUT ?= $(BUILD)/power_breakdown_2_2
+PB_22_VARS = PB_POWER_RUN=$(BUILD)/checks_sim_2_2/power PB_WINDOWS_OUT=$(PB_22_OUT)/windows \
+  PB_TOP_NETLIST=$(T22_RESULTS)/6_final.v PB_TOP_SPEF=$(T22_RESULTS)/6_final.spef \
+  PB_PAIR_NETLIST=$(P22_VIEWS)/$(PAIR_TOP).v PB_PAIR_SPEF=$(P22_VIEWS)/$(PAIR_TOP).spef \
+  PB_SDC=$(ROOT)/constraints/release_2_2/rmh_top_func.sdc PB_PAIR_SIGNOFF=$(BUILD)/signoff/rmh_port_pair_2_2 \
+  PB_BLOCK_LIBS=$(P22_VIEWS)/$(PAIR_TOP)_typ.lib PB_BLOCK_CLASSES=$(PB_22_OUT)/$(PAIR_TOP)/classes.tsv THREADS=$(PB_THREADS)
+
+.PHONY: power-breakdown-2-2 power-breakdown-pair-2-2 power-breakdown-top-2-2
+power-breakdown-2-2: power-breakdown-pair-2-2 power-breakdown-top-2-2
+
+power-breakdown-pair-2-2:
+	@$(MAKE) --no-print-directory power-breakdown $(PB_22_VARS) PB_LEVEL=$(PAIR_TOP) \
+	  PB_SIGNOFF=$(BUILD)/signoff/rmh_port_pair_2_2 PB_NETLIST=$(P22_RESULTS)/6_final.v PB_OUT=$(PB_22_OUT)/$(PAIR_TOP)
+
+power-breakdown-top-2-2: power-breakdown-pair-2-2
+	@$(MAKE) --no-print-directory power-breakdown $(PB_22_VARS) PB_LEVEL=rmh_top \
+	  PB_SIGNOFF=$(BUILD)/signoff/rmh_top_2_2 PB_NETLIST=$(T22_RESULTS)/6_final.v PB_OUT=$(PB_22_OUT)/rmh_top

@@ -40,6 +40,8 @@ def main():
     parser.add_argument("--idle-levels", required=True)
     parser.add_argument("--load-levels", required=True)
     parser.add_argument("--limit", type=float, required=True, help="largest idle share of full load, percent")
+    parser.add_argument("--load-max-mw", type=float, help="largest standard-cell power at full load")
+    parser.add_argument("--idle-max-mw", type=float, help="largest standard-cell power at idle")
     args = parser.parse_args()
 
     try:
@@ -73,11 +75,19 @@ def main():
               f"{level_load * 1e3:10.4f} {100.0 * level_load / load:8.1f} {own_ratio}")
     print()
 
+    # BOUNDS
     ratio = 100.0 * idle / load
-    verdict = "PASS" if ratio <= args.limit else "FAIL"
+    passed = ratio <= args.limit
+    bounds = ""
+    for name, power, bound in (("full load", load, args.load_max_mw), ("idle", idle, args.idle_max_mw)):
+        if bound is not None:
+            within = power * 1e3 <= bound
+            passed = passed and within
+            bounds += f", {name} {'within' if within else 'over'} {bound:.2f} mW"
+    verdict = "PASS" if passed else "FAIL"
     print(f"IDLE POWER {verdict}: standard cells idle {idle * 1e3:.3f} mW, full load {load * 1e3:.3f} mW, "
-          f"{ratio:.1f}% against {args.limit:.0f}%")
-    return 0 if verdict == "PASS" else 1
+          f"{ratio:.1f}% against {args.limit:.0f}%{bounds}")
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":

@@ -5,6 +5,9 @@
 # these call with 2.1's files.
 R21_PERIOD ?= 7.69
 R21_THREADS ?= 4
+# The release named in the verdicts, for a later release that runs these checks on its own files
+R21_LABEL ?= 2.1
+R21_SUFFIX ?= -2-1
 
 # INPUTS
 R21_PAIR_WORK ?= $(P21_WORK)
@@ -40,28 +43,45 @@ R21_CHECK_VARS = CHECKS_BUILD=$(R21_SIM_OUT) CHECK_RTL_DIR=$(R12_SRC) TB_PERIOD=
 # view's options.
 R21_VARS_check-reset-x = $(foreach view,rtl pair top,check_options_$(view)="$(check_options_$(view)) +period_ns=$(R21_PERIOD)")
 
-R21_POWER_VARS = POWER_SDC=$(R21_SDC_DIR)/rmh_top_func.sdc THREADS=$(R21_THREADS)
+R21_POWER_VARS = POWER_SDC=$(R21_SDC_DIR)/rmh_top_func.sdc THREADS=$(R21_THREADS) \
+  $(if $(R21_POWER_BOUNDS),IDLE_POWER_BOUNDS="$(R21_POWER_BOUNDS)")
 
 # ALL CHECKS
 R21_OWN_CHECKS := check-core-period-2-1 check-flat-timing-2-1 check-tm2-spacing-2-1 check-clock-slew-2-1 \
   check-floorplan-figures-2-1 check-floorplan-figures-2-1-cases check-macro-places-2-1 check-macro-places-2-1-cases \
   check-banned-2-1 check-handoff-sdc-2-1 check-reset-starts-2-1 check-counters-2-1 \
   boundary-wires-2-1 boundary-slack-2-1 boundary-budget-2-1 check-ahb-wait
+# The grid's current density, checked from release 2.2's work on. A later
+# release names its own checks here.
+R21_MORE_CHECKS ?= check-current-density-2-1 check-current-density-cases
 
 .PHONY: signoff-checks-2-1 $(R21_OWN_CHECKS)
 
 # $(call r21_check,label,goal and variables)
-r21_check = if $(MAKE) --no-print-directory $(2); then echo "PASS 2.1 $(1)"; \
-  else echo "FAIL 2.1 $(1)"; failed="$$failed, $(1)"; count=$$((count + 1)); fi; total=$$((total + 1));
+r21_check = if $(MAKE) --no-print-directory $(2); then echo "PASS $(R21_LABEL) $(call r21_name,$(1))"; \
+  else echo "FAIL $(R21_LABEL) $(call r21_name,$(1))"; failed="$$failed, $(call r21_name,$(1))"; count=$$((count + 1)); fi; total=$$((total + 1));
+r21_name = $(subst -2-1,$(R21_SUFFIX),$(1))
+
+# A listed miss runs and is reported apart, without failing the list. One
+# that passes is reported too, so that it can leave the list.
+R21_LISTED_MISSES ?=
+r21_listed = if $(MAKE) --no-print-directory $(1); then echo "LISTED MISS $(R21_LABEL) $(call r21_name,$(1)) now passes"; \
+  else echo "LISTED MISS $(R21_LABEL) $(call r21_name,$(1))"; fi;
 
 signoff-checks-2-1: source-1-2
 	@failed=; count=0; total=0; \
 	$(foreach level,$(R21_CHECK_LEVELS),$(foreach check,$(PROJECT_CHECKS), \
 	  $(call r21_check,$(check) $(level),$(check) LEVEL=$(level) $(R21_CHECK_VARS) $(R21_VARS_$(check))))) \
 	$(call r21_check,check-idle-power,check-idle-power $(R21_CHECK_VARS) $(R21_POWER_VARS)) \
-	$(foreach check,$(R21_OWN_CHECKS),$(call r21_check,$(check),$(check))) \
-	if [ $$count -gt 0 ]; then echo "FAIL 2.1 own checks, $$count of $$total: $${failed#, }"; exit 1; fi; \
-	echo "PASS 2.1 own checks, all $$total"
+	$(foreach check,$(filter-out $(R21_LISTED_MISSES),$(R21_OWN_CHECKS) $(R21_MORE_CHECKS)),$(call r21_check,$(check),$(check))) \
+	$(foreach check,$(R21_LISTED_MISSES),$(call r21_listed,$(check))) \
+	if [ $$count -gt 0 ]; then echo "FAIL $(R21_LABEL) own checks, $$count of $$total: $${failed#, }"; exit 1; fi; \
+	echo "PASS $(R21_LABEL) own checks, all $$total"
+
+# The idle-power check alone, with the variables of the list above
+.PHONY: check-idle-power-2-1
+check-idle-power-2-1:
+	@$(MAKE) --no-print-directory check-idle-power $(R21_CHECK_VARS) $(R21_POWER_VARS)
 
 # CORE PERIOD
 # The benches run at R21_PERIOD, and every SDC that sets the core period
@@ -89,8 +109,8 @@ check-flat-timing-2-1:
 	    FLAT_LEVEL=$$level FLAT_MODES=$$mode FLAT_OUT=$(R21_LAYOUT_OUT)/flat_$${level}_$$mode \
 	    FLAT_PAIR_SIGNOFF=$(R21_PAIR_SIGNOFF) FLAT_TOP_SIGNOFF=$(R21_TOP_SIGNOFF) || failed="$$failed $$level/$$mode"; \
 	done; done; \
-	if [ -n "$$failed" ]; then echo "FLAT TIMING FAIL 2.1:$$failed"; exit 1; fi; \
-	echo "FLAT TIMING PASS 2.1: $(R21_FLAT_LEVELS) in $(R21_FLAT_MODES) at every corner"
+	if [ -n "$$failed" ]; then echo "FLAT TIMING FAIL $(R21_LABEL):$$failed"; exit 1; fi; \
+	echo "FLAT TIMING PASS $(R21_LABEL): $(R21_FLAT_LEVELS) in $(R21_FLAT_MODES) at every corner"
 
 # TOPMETAL2 SPACING AND CLOCK-PATH SLEW
 check-tm2-spacing-2-1:
@@ -212,9 +232,9 @@ boundary-wires-2-1:
 	  > $(R21_LAYOUT_OUT)/boundary_wires.log 2>&1; \
 	status=$$?; cat $(R21_LAYOUT_OUT)/boundary_wires.log; \
 	if [ $$status -ne 0 ] || [ ! -s $(R21_WIRES_CSV) ] || ! grep -q '^BOUNDARY WIRES: ' $(R21_LAYOUT_OUT)/boundary_wires.log; then \
-	  echo "BOUNDARY WIRES FAIL 2.1: exit $$status, see $(R21_LAYOUT_OUT)/boundary_wires.log"; exit 1; \
+	  echo "BOUNDARY WIRES FAIL $(R21_LABEL): exit $$status, see $(R21_LAYOUT_OUT)/boundary_wires.log"; exit 1; \
 	fi; \
-	echo "BOUNDARY WIRES PASS 2.1: $$(($$(wc -l < $(R21_WIRES_CSV)) - 1)) partition pins measured into $(R21_WIRES_CSV)"
+	echo "BOUNDARY WIRES PASS $(R21_LABEL): $$(($$(wc -l < $(R21_WIRES_CSV)) - 1)) partition pins measured into $(R21_WIRES_CSV)"
 
 # BOUNDARY SLACK
 # The top's worst setup and hold through each bus at the slow corner, from
@@ -227,12 +247,12 @@ boundary-slack-2-1:
 	@$(call require,$(R21_TOP_RESULTS)/6_final.odb $(R21_TOP_RESULTS)/6_final.spef $(R21_SLACK_SDC) $(call SLACK_LIBS,$(R21_PAIR_VIEWS)))
 	@mkdir -p $(R21_LAYOUT_OUT)
 	@BOUNDARY_LIBS="$(call SLACK_LIBS,$(R21_PAIR_VIEWS))" BOUNDARY_DB=$(R21_TOP_RESULTS)/6_final.odb \
-	  BOUNDARY_SDC=$(R21_SLACK_SDC) BOUNDARY_SPEF=$(R21_TOP_RESULTS)/6_final.spef BOUNDARY_LABEL="2.1 top slow" \
+	  BOUNDARY_SDC=$(R21_SLACK_SDC) BOUNDARY_SPEF=$(R21_TOP_RESULTS)/6_final.spef BOUNDARY_LABEL="$(R21_LABEL) top slow" \
 	  $(PNR_RUN) $(CHECKS_DIR)/boundary_slack.tcl > $(R21_SLACK_LOG) 2>&1; \
 	status=$$?; grep '^BOUNDARY SLACK' $(R21_SLACK_LOG) || tail -5 $(R21_SLACK_LOG); \
-	[ $$status -eq 0 ] && grep -q '^BOUNDARY SLACK 2.1 top slow: ' $(R21_SLACK_LOG) \
-	  || { echo "BOUNDARY SLACK FAIL 2.1: exit $$status, see $(R21_SLACK_LOG)"; exit 1; }
-	@awk '/^BOUNDARY SLACK 2.1 top slow: / { \
+	[ $$status -eq 0 ] && grep -q '^BOUNDARY SLACK $(R21_LABEL) top slow: ' $(R21_SLACK_LOG) \
+	  || { echo "BOUNDARY SLACK FAIL $(R21_LABEL): exit $$status, see $(R21_SLACK_LOG)"; exit 1; }
+	@awk '/^BOUNDARY SLACK $(R21_LABEL) top slow: / { \
 	    sub(/^[^:]*: /, ""); sub(/ ns$$/, ""); \
 	    count = split($$0, buses, /, /); \
 	    for (bus = 1; bus <= count; bus++) { \
@@ -244,9 +264,9 @@ boundary-slack-2-1:
 	    } \
 	  } \
 	  END { \
-	    if (count != 6 || unread != "") { print "BOUNDARY SLACK FAIL 2.1: " count + 0 " of 6 buses, unread:" unread; exit 1 } \
-	    if (bad != "") { print "BOUNDARY SLACK FAIL 2.1: negative slack at" bad " ns"; exit 1 } \
-	    print "BOUNDARY SLACK PASS 2.1: no negative slack through the 6 buses" \
+	    if (count != 6 || unread != "") { print "BOUNDARY SLACK FAIL $(R21_LABEL): " count + 0 " of 6 buses, unread:" unread; exit 1 } \
+	    if (bad != "") { print "BOUNDARY SLACK FAIL $(R21_LABEL): negative slack at" bad " ns"; exit 1 } \
+	    print "BOUNDARY SLACK PASS $(R21_LABEL): no negative slack through the 6 buses" \
 	  }' $(R21_SLACK_LOG)
 
 # BOUNDARY BUDGET
@@ -272,18 +292,18 @@ boundary-budget-2-1:
 	if [ -z "$$libs" ]; then \
 	  libs=$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $(R21_BUDGET_STA) 2>/dev/null | tr -d '"'); \
 	fi; \
-	[ -n "$$libs" ] || { echo "BOUNDARY BUDGET FAIL 2.1: no libraries in $(R21_BUDGET_STA)"; exit 1; }; \
-	for lib in $$libs; do [ -f $$lib ] || { echo "BOUNDARY BUDGET FAIL 2.1: $$lib is missing"; exit 1; }; done; \
+	[ -n "$$libs" ] || { echo "BOUNDARY BUDGET FAIL $(R21_LABEL): no libraries in $(R21_BUDGET_STA)"; exit 1; }; \
+	for lib in $$libs; do [ -f $$lib ] || { echo "BOUNDARY BUDGET FAIL $(R21_LABEL): $$lib is missing"; exit 1; }; done; \
 	rm -f $(R21_BUDGET_CSV); \
 	BUDGET_LIBS="$$libs" BUDGET_DB=$(R21_BUDGET_DB) BUDGET_SPEF=$(R21_BUDGET_SPEF) BUDGET_SDC=$(R21_BUDGET_SDC) \
 	  BUDGET_UNCERTAINTY=$(R21_BUDGET_UNCERTAINTY) BUDGET_CSV=$(R21_BUDGET_CSV) \
 	  timeout 900 openroad -no_init -no_splash -threads $(R21_THREADS) -exit $(CHECKS_DIR)/boundary_budget.tcl \
 	  > $(R21_BUDGET_CSV:.csv=.log) 2>&1; \
 	status=$$?; grep '^BOUNDARY BUDGET' $(R21_BUDGET_CSV:.csv=.log) || tail -5 $(R21_BUDGET_CSV:.csv=.log); \
-	[ $$status -eq 0 ] && [ -f $(R21_BUDGET_CSV) ] || { echo "BOUNDARY BUDGET FAIL 2.1: exit $$status, see $(R21_BUDGET_CSV:.csv=.log)"; exit 1; }
+	[ $$status -eq 0 ] && [ -f $(R21_BUDGET_CSV) ] || { echo "BOUNDARY BUDGET FAIL $(R21_LABEL): exit $$status, see $(R21_BUDGET_CSV:.csv=.log)"; exit 1; }
 	@awk -F, 'NR > 1 { rows++; if ($$6 !~ /^-?[0-9.]+$$/ || $$6 < 0) bad = bad " " $$1 " " $$6 } \
 	  END { \
-	    if (rows != $(R21_BUDGET_BUSES)) { print "BOUNDARY BUDGET FAIL 2.1: " rows + 0 " of $(R21_BUDGET_BUSES) buses in $(R21_BUDGET_CSV)"; exit 1 } \
-	    if (bad != "") { print "BOUNDARY BUDGET FAIL 2.1: negative flat slack at" bad " ns"; exit 1 } \
-	    print "BOUNDARY BUDGET PASS 2.1: $(R21_BUDGET_BUSES) buses, no negative flat slack, in $(R21_BUDGET_CSV)" \
+	    if (rows != $(R21_BUDGET_BUSES)) { print "BOUNDARY BUDGET FAIL $(R21_LABEL): " rows + 0 " of $(R21_BUDGET_BUSES) buses in $(R21_BUDGET_CSV)"; exit 1 } \
+	    if (bad != "") { print "BOUNDARY BUDGET FAIL $(R21_LABEL): negative flat slack at" bad " ns"; exit 1 } \
+	    print "BOUNDARY BUDGET PASS $(R21_LABEL): $(R21_BUDGET_BUSES) buses, no negative flat slack, in $(R21_BUDGET_CSV)" \
 	  }' $(R21_BUDGET_CSV)
