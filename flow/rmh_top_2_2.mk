@@ -20,7 +20,7 @@ T22_FLOW = cd $(T22_WORK) && $(ORFS) DESIGN_CONFIG=$(T22_CONFIG) WORK_HOME=$(T22
   -o $(T22_RESULTS)/1_2_yosys.v -o $(T22_RESULTS)/1_2_yosys.sdc
 
 T22_LATE := $(addprefix $(ROOT)/flow/rmh_top/,post_cts.tcl pre_global_route.tcl post_global_route.tcl) $(T20_DIR)/pre_cts.tcl \
-  $(P21_DIR)/post_global_route.tcl
+  $(P21_DIR)/post_global_route.tcl $(T22_DIR)/post_global_route.tcl
 T22_EARLY := $(T22_CONFIG) $(T21_CONFIG) $(T20_CONFIG) $(filter-out $(T22_LATE),$(wildcard $(T20_DIR)/*.tcl)) \
   $(P22_DIR)/bank_gate_test_pins.tcl \
   $(addprefix $(ROOT)/flow/rmh_top/,edges.tcl fastroute.tcl post_pdn.tcl post_detail_place.tcl) \

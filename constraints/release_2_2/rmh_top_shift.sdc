@@ -55,13 +55,6 @@ set test_pins [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_clock -max $port_delay $test_pins
 set_input_delay {*}$core_clock -min 0.0 $test_pins
 
-# A scan_en change at either clock's edge is timed against the clock of the flops that it
-# reaches, outside the crossing bound.
-set_input_delay {*}$fabric_clock -max $port_delay -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric_clock -min 0.0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fabric]
-set_false_path -from [get_clocks clk_fabric] -through [get_ports scan_en] -to [get_clocks clk_core]
-
 # RESETS
 # In test mode both reset pins drive every flop through the bypass, asynchronously to the shift
 # clocks, so their delay keeps the functional bound of one core period and hold is not checked.

@@ -9,3 +9,7 @@ include $(TOP22_DIR)/../rmh_top_2_1/config.mk
 export BANK_GATE_NEXT_TCL := $(POST_FLOORPLAN_TCL)
 export POST_FLOORPLAN_TCL = $(TOP22_DIR)/../rmh_port_pair_2_2/bank_gate_test_pins.tcl
 export BANK_CLOCK_GATE = sg13g2_slgcp_1
+
+# ROUTING
+export TOP21_POST_GLOBAL_ROUTE_TCL := $(POST_GLOBAL_ROUTE_TCL)
+export POST_GLOBAL_ROUTE_TCL = $(TOP22_DIR)/post_global_route.tcl
