@@ -77,3 +77,16 @@ check-current-density-cases-2-2:
 # SCAN ENABLE AGAINST THE FABRIC CLOCK
 scan-enable-fabric-2-2:
 	@$(MAKE) --no-print-directory scan-enable-fabric SCAN_ENABLE_TOPS=rmh_top_2_2
+
+# 2.1 AGAINST 2.2
+# Sign-off's figures of both releases' levels side by side
+R22_COMPARE := $(BUILD)/checks_layout_2_2/compare
+
+.PHONY: compare-2-2
+compare-2-2:
+	@mkdir -p $(R22_COMPARE)
+	python3 $(ROOT)/checks/layout/release_table.py --labels 2.1 2.2 \
+	  --pair-reports $(BUILD)/signoff/rmh_port_pair_2_1/report.json $(BUILD)/signoff/rmh_port_pair_2_2/report.json \
+	  --top-reports $(BUILD)/signoff/rmh_top_2_1/report.json $(BUILD)/signoff/rmh_top_2_2/report.json \
+	  --pair-netlists $(P21_RESULTS)/6_final.v $(P22_RESULTS)/6_final.v \
+	  --top-netlists $(T21_RESULTS)/6_final.v $(T22_RESULTS)/6_final.v --out $(R22_COMPARE)/release_table.rst

@@ -78,11 +78,12 @@ set_input_delay {*}$core_clock -min 0.0 $test_pins
 
 # The tester may change scan_en at an edge of either clock. With the test pins free, its paths
 # into each side's flops are timed against that side's clock alone, outside the crossing bound,
-# so the layout flow repairs their hold at either clock's edge. Sign-off's modes hold scan_en
-# constant, where these paths do not exist.
+# so the layout flow repairs their hold at either clock's edge. The fabric edge is taken at the
+# pin, without the tree's latency that the other budgets count from, as the tester gives it.
+# Sign-off's modes hold scan_en constant, where these paths do not exist.
 if {[info exists ::env(FREE_TEST_PINS)]} {
-    set_input_delay {*}$fabric_clock -max $fabric_port_delay -add_delay [get_ports scan_en]
-    set_input_delay {*}$fabric_clock -min 0.0 -add_delay [get_ports scan_en]
+    set_input_delay -clock clk_fabric -max $fabric_port_delay -add_delay [get_ports scan_en]
+    set_input_delay -clock clk_fabric -min 0.0 -add_delay [get_ports scan_en]
     set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fabric]
     set_false_path -from [get_clocks clk_fabric] -through [get_ports scan_en] -to [get_clocks clk_core]
 }
