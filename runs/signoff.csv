@@ -63,6 +63,22 @@ rmh_port_pair_2_1,setup_slack_ns,0.452217
 rmh_port_pair_2_1,synth_cells,10934
 rmh_port_pair_2_1,timed_endpoints,12916
 rmh_port_pair_2_1,wire_length_um,947746
+rmh_port_pair_2_2,bench_idle_end_ns,25257.8
+rmh_port_pair_2_2,bench_idle_start_ns,2187.8
+rmh_port_pair_2_2,bench_tx_cycles_per_packet,20
+rmh_port_pair_2_2,bench_wake_transit_cycles,12
+rmh_port_pair_2_2,cell_area_um2,293980
+rmh_port_pair_2_2,core_area_um2,1.15637e+06
+rmh_port_pair_2_2,die_area_um2,1.17477e+06
+rmh_port_pair_2_2,excepted_endpoints,0
+rmh_port_pair_2_2,exceptions,2
+rmh_port_pair_2_2,hold_slack_ns,0.05639
+rmh_port_pair_2_2,period_ns,7.69
+rmh_port_pair_2_2,power_mw,28.824
+rmh_port_pair_2_2,setup_slack_ns,0.144687
+rmh_port_pair_2_2,synth_cells,8388
+rmh_port_pair_2_2,timed_endpoints,13472
+rmh_port_pair_2_2,wire_length_um,862497
 rmh_port_pair_eco,bench_idle_end_ns,27752
 rmh_port_pair_eco,bench_idle_start_ns,2342
 rmh_port_pair_eco,bench_tx_cycles_per_packet,20
@@ -164,6 +180,23 @@ rmh_top_2_1,setup_slack_ns,0.493799
 rmh_top_2_1,synth_cells,9678
 rmh_top_2_1,timed_endpoints,14053
 rmh_top_2_1,wire_length_um,963316
+rmh_top_2_2,bench_idle_end_ns,25257.8
+rmh_top_2_2,bench_idle_start_ns,2187.8
+rmh_top_2_2,bench_tx_cycles_per_packet,20
+rmh_top_2_2,bench_wake_transit_cycles,12
+rmh_top_2_2,cell_area_um2,265233
+rmh_top_2_2,core_area_um2,5.20572e+06
+rmh_top_2_2,die_area_um2,5.20572e+06
+rmh_top_2_2,excepted_endpoints,5558
+rmh_top_2_2,exceptions,16
+rmh_top_2_2,hold_slack_ns,0.097883
+rmh_top_2_2,max_delays_ns,7.69
+rmh_top_2_2,period_ns,7.69
+rmh_top_2_2,power_mw,123.346
+rmh_top_2_2,setup_slack_ns,0.5199
+rmh_top_2_2,synth_cells,9611
+rmh_top_2_2,timed_endpoints,14059
+rmh_top_2_2,wire_length_um,957418
 rmh_top_eco,bench_idle_end_ns,27752
 rmh_top_eco,bench_idle_start_ns,2342
 rmh_top_eco,bench_tx_cycles_per_packet,20
