@@ -765,3 +765,162 @@ runs/rmh_2_1_layout_01.rst, the baseline in runs/rmh_2_1_baseline_01.rst.
        ``scan_en`` from ``clk_fabric`` would repair it
      - Open: ``make scan-enable-fabric`` fails on 2.0 and 2.1 and stays
        as a listed miss
+
+Review of the 2.2 plan
+----------------------
+
+The power recovery's plan (specification, "Power recovery 2.2") was reviewed
+twice. P1 to P6 were found in the plan against 2.1's sign-off outputs, its
+power per instance among them. Q1 onwards were found by a second reading, by
+a reviewer who had no part in the 2.2 section, of the specification and that
+section, in ordinary operation, at mode changes and against the budgets,
+with 2.2's layouts, flow reports and partition sign-off at hand. Runs named
+``pair22_NN`` and ``top22_NN`` are recorded in runs/rmh_2_2_layout_01.rst,
+the baseline in runs/rmh_2_2_baseline_01.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Gating takes the hold multiplexers out of the partition, so its
+       netlist fills 2.0's fixed outline to about 44.5%, under the 52% it
+       was sized for and the floorplan check's 50 to 54%, while the plan
+       said every 2.1 target holds
+     - serious
+     - The outline stays, for the drop-in. The section gives the figure
+       (44.5%: 201,783 um2 of cells and 3,977 um2 of spares over
+       462,201 um2) and why, and the check's miss is listed, not padded. A
+       new outline is an area derivative of its own
+     - ``make check-floorplan-figures-2-2-utilization``: the utilization is
+       the figures check's only miss (listed)
+   * - P2
+     - The hold repair of ``scan_en`` at a ``clk_fabric`` edge collided with
+       the core-to-fabric bound of 7.69 ns on the same branch (+0.23 ns of
+       setup there in 2.1's top flow, -0.32 ns of hold), and sign-off holds
+       ``scan_en`` constant, so only the flow and an own check see either
+     - serious
+     - With the test pins free, ``scan_en`` into each side's flops is timed
+       against that side's clock alone and taken out of the crossing bound
+       (``set_false_path -from`` one clock ``-through scan_en -to`` the
+       other), since the functional mode holds it at 0
+     - ``make scan-enable-fabric-2-2`` on ``rmh_top_2_2``'s sign-off, and
+       the top flow's setup
+   * - P3
+     - Gates written in the RTL lacked the reset term that every unit gate
+       has had since 1.1, without which 1.0 failed 15 of 300 random starts
+     - minor
+     - No gate is written in the RTL. A gate that synthesis adds opens
+       exactly when its bank loads, reset loads included, and the unit gates
+       above open in reset
+     - ``make check-reset-starts-2-2`` (300 of 300), ``check-reset-x`` on
+       both routed levels, sign-off ``gatesim`` (reset from random and
+       all-ones starts)
+   * - P4
+     - The full-load and idle targets cannot be sign-off goals, which bound
+       sign-off's own figures only
+     - minor
+     - Only ``power_mw`` of each level is a ``[[goal]]``. The idle-power
+       check prints and judges the full-load and idle bounds, and fails on
+       2.1's own windows
+     - ``make check-idle-power-2-2``, ``check-idle-power-bounds-cases``,
+       sign-off ``goals`` of both 2.2 levels
+   * - P5
+     - The plan put the delay chains at every leaf. 58 of the 83 chain cells
+       stand in front of nine gates, on the ungated clock, and idle at
+       0.607 mW, and the idle bound had no named measure
+     - minor
+     - Every gate's stages stand behind it, so a chain is quiet while its
+       gate is shut, and clock power is given per branch at full load and
+       idle
+     - ``make power-breakdown-2-2`` beside ``baseline-power-2-2``:
+       partition idle clock power 0.880 to 0.403 mW
+   * - P6
+     - Sizing down can break the 0.75 ns slew that the estimate misreads
+       (0.36 against 0.815 ns on a drive-1 cell driving 516 um in 2.1)
+     - minor
+     - Sizing down keeps 2.1's rules. It was tried (``pair22_05``) and left
+       out for 0.2 mW of gain
+     - Sign-off ``electrical`` of both 2.2 levels
+   * - Q1
+     - The flow's fabric-clock minimum delay of ``scan_en`` counted from the
+       tree's mean register arrival, while a tester launches it at the clock
+       edge at the pin, so the hold repair stopped one tree latency short:
+       -0.026 ns at the fast corner into
+       ``u_config_fabric.hold_desc_thr[32]$_DFFE_PP_/SCE`` on ``top22_04``
+       (+0.096 ns slow), against 2.1's -0.322 and -0.165 ns
+     - serious
+     - The fabric-clock input delays of ``scan_en`` are given against
+       ``clk_fabric`` at its pin, without a reference pin (``top22_05``)
+     - ``make scan-enable-fabric-2-2``
+   * - Q2
+     - The section put the top's three gates in the sequencer and gave the
+       crossing's exceptions as the reason the configuration banks stay
+       ungated. The gates hold the AHB-Lite slave's held request on
+       ``clk_fabric``, and synthesis reported no other candidate at the top
+     - minor
+     - The section says so, and that the reason was not traced. The banks
+       passed over drew 0.25 mW at full load in 2.1
+     - Synthesis log of ``rmh_top_2_2`` (3 gates for 17 bits)
+   * - Q3
+     - "The free gate keeps its chain" was false: its stages stand behind
+       it like every gate's
+     - minor
+     - Text corrected. The gate is always open, so nothing changes
+     - Final netlist of ``rmh_port_pair_2_2``
+   * - Q4
+     - The section called the SRAM chains 2.1's (17 cells against 25) and
+       quoted only the tree stage's lead. Routed, the earliest registers
+       (``u_a_egress.write_data``) lead by 0.947 ns slow and 0.395 ns fast,
+       and hold at that SRAM's data inputs falls to +0.062 ns (2.1:
+       +0.14 ns)
+     - minor
+     - The section gives the routed figures. The hold stays above the
+       +0.05 ns of the margins
+     - Sign-off ``slack`` (hold at the SRAM pins, fast corner) of
+       ``rmh_port_pair_2_2``
+   * - Q5
+     - The section derived the gate enables' budget for ``*_rx_valid`` only,
+       while ``rst_core_n`` and ``bc_valid`` into the unit and input gates
+       now bind: the gate is clocked at 0.07 ns and the port budget counts
+       from 2.54 ns
+     - minor
+     - The section derives it: 1.64 ns for the partition's side, of which
+       the worst path uses 1.49 ns
+     - Sign-off ``slack`` of ``rmh_port_pair_2_2`` (+0.145 ns), ``make
+       check-flat-timing-2-2``
+   * - Q6
+     - A ``scan_en`` change launched at one clock's edge into the other
+       clock's flops is not timed, which holds only if the tester's two
+       clocks are aligned at the pins, and the integration notes did not
+       say so
+     - minor
+     - The integration notes state the alignment the tester must keep
+     - doc/integration.rst, "Changes in release 2.2"
+   * - Q7
+     - The section named the reset check on both routed netlists for the
+       gated banks without reset, which had not run on 2.2, and the review
+       table did not exist
+     - minor
+     - Both run among 2.2's own checks, and this table holds P1 to Q8
+     - ``make signoff-checks-2-2`` (``check-reset-x`` at both levels)
+   * - Q8
+     - The section gave a framer's 25 gates as the cost of its output banks
+       alone
+     - minor
+     - Text corrected: ``tx_data`` takes 4, the buffer entries 16, the CRC
+       4, the count and read pointer 1
+     - Final netlist of ``rmh_port_pair_2_2``
+
+The same reading found these sound: the gate counts (278 for 2,170 bits,
+88, 26 and 25 a unit, no gate over eight flops), every bank gate's test pin
+on ``scan_en`` in both final netlists, every partition bank gate below a
+unit gate and none on a synchronizer or crossing register, the partition's
+chain lengths (352 and 353 flops), the 44.5% utilization, and the bank
+gates' enable timing with their earlier clocks. The top's chain lengths were
+not read in that review.

@@ -549,3 +549,46 @@ What changes is the core clock, the timing views and the power draw.
   ``rmh_top_2_1_01``), with every strap fed as for 1.x. The partition's drop
   rises from 2.0's 0.06% because its rails now reach the straps through one
   via a stack.
+
+Changes in release 2.2
+----------------------
+
+Release 2.2 is release 2.1 with less power. The function, ports, registers,
+resets, modes, latency, throughput and timing budgets at the pins are 2.1's,
+and so are the die, the partition outline and places, every pin (shape,
+layer, edge and order) and the TopMetal2 straps, so the block drops into a
+chip floorplanned for 2.0 or 2.1. What changes is the power draw, the timing
+views and the clock latency.
+
+- Power: the standard cells draw 57.11 mW at full load against 2.1's
+  78.14 mW, and 5.00 mW idle against 6.63 mW (own idle-power check, 8.8% of
+  full load). The SRAMs draw as before. Sign-off's workload power is
+  28.82 mW a partition (2.1: 35.43 mW). The supply pins, straps and feed
+  rules are 2.1's.
+- Clock gates: every register bank of eight bits or more that loads on an
+  enable now has a latch clock gate of its own below its unit's gate, 278
+  in each partition and 3 at the top. Their test enable is ``scan_en``, so in
+  shift mode every gate is open and the 35 scan chains shift as in 2.1 with
+  the same lengths.
+- Views: ``make handoff`` now writes release 2.2's views into
+  ``build/handoff/release_2_2/LEVEL/``, from ``build/rmh_port_pair_2_2`` and
+  ``build/rmh_top_2_2``, with the same files as 2.1 and the spare-cell lists
+  (256 cells in the partition, 238 at the top, none used). ``make
+  handoff-2-1`` and ``make handoff-2-0`` write the earlier releases' views.
+- Clock pin latency of the 2.2 views, in ns, read as for 1.x:
+
+  ================= ============== ======== ======== ======== ======== ======== ========
+  Level             Clock pin      Slow min Slow max Typ min  Typ max  Fast min Fast max
+  ================= ============== ======== ======== ======== ======== ======== ========
+  ``rmh_top``       ``clk_core``   2.073    3.247    1.290    2.025    0.854    1.348
+  ``rmh_top``       ``clk_fabric`` 0.830    0.920    0.521    0.579    0.349    0.387
+  ``rmh_port_pair`` ``clk_core``   1.253    2.383    0.783    1.493    0.522    1.008
+  ================= ============== ======== ======== ======== ======== ======== ========
+
+- Test: the change of ``scan_en`` is now timed against each clock for the
+  flops of that clock, so a change at a ``clk_fabric`` edge keeps its hold at
+  the fabric side's flops (``make scan-enable-fabric-2-2``). A change
+  launched at one clock's edge is not timed into the other clock's flops, so
+  the tester must give both clocks their edges together at the pins, as a
+  shift at 25 MHz on both does, or change ``scan_en`` with the other clock
+  stopped. The 1 ns rule under "Test" stays for releases 2.0 and 2.1.

@@ -1580,6 +1580,233 @@ Stamp to write                               4 cycles               4 cycles
 The slews are sign-off's ``electrical`` figures, 2.0's against the
 Liberty's limits and 2.1's against 0.75 ns.
 
+Power recovery 2.2
+------------------
+
+Release 2.2 is release 2.1 with less power: the same function (the 1.2 copy
+of the RTL and bench, ``DESC_DEPTH`` 8), clocks (``clk_core`` 7.69 ns in
+``func``), die, partition outline, partition and SRAM places, pins and
+TopMetal2 straps, so that it drops into a chip floorplanned for 2.0 or 2.1.
+The housing has no fan and the hub spends most of its time either idle or at
+full load, so both figures count. It is a new layout of both levels on 2.0's
+floorplan. Every target of 2.1 holds at every mode and corner, except the
+partition's starting utilization (below).
+
+- ``signoff/rmh_port_pair_2_2.toml`` and ``signoff/rmh_top_2_2.toml``
+  include locked limits of their own names, which are 2.1's. Levels, clocks,
+  modes, port names, budgets, slew and fanout are 2.1's, and the constraints
+  of ``constraints/release_2_2`` are 2.1's but for the scan enable at the
+  top (below).
+- A ``[frozen]`` table in each holds the ports, pins, pin order and outline
+  against 2.0's final DEF, and at the top the TopMetal2 straps. The macro
+  places are compared with 2.0's. Both levels carry release 1.1's spare
+  groups.
+- The RTL is unchanged. No power report named a line of RTL whose change
+  would save more than the gates below, so no 2.2 patch exists.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+We broke 2.1's signed-off layouts down by group, unit, clock branch and
+enable bank before any change (``make baseline-power-2-2``, run
+``rmh_2_2_baseline_01``), on sign-off's workload and in the full-load and
+idle windows of the idle-power check. Each figure there is within 1% of its
+source.
+
+======================== ================= ================= =============
+mW, typical corner       Sign-off workload Full load         Idle
+======================== ================= ================= =============
+Partition clock tree     5.559             6.160             0.880
+Partition flops          11.877            8.808             0.204
+Partition logic          2.581             2.715             0.167
+Partition SRAMs          15.405            20.107            0.000
+Top's own cells          8.105             7.390             1.605
+Whole design, cells      n/a               78.138            6.625
+======================== ================= ================= =============
+
+- The partition holds 1,986 hold multiplexers in 55 banks, 48 of them of
+  eight bits or more with 1,970 flops. Those flops draw 5.42 mW at full load
+  and load on 9.4% of edges, weighted by width. Most of their power is clock
+  pin power: the fifteen 64-bit descriptor banks of the two ingress units
+  load on about one edge in a thousand and still draw 0.18 mW each. The
+  framers' 32-bit output banks load on 95% of edges.
+- The tree's 83 delay-chain cells (67 ``buf_8``, 16 ``dlygate4sd3_1``) let
+  the SRAM clocks lead their registers. 58 of them stood in front of nine of
+  the thirteen gates, on the ungated clock, and drew 0.607 of the
+  partition's 0.880 mW idle clock power. The leaf drivers drew 2.56 mW at
+  full load.
+- The top's own banks are its configuration registers (532 bits, behind the
+  capture and transfer gates already, 0.006 mW) and the sequencer's 74 bits
+  (0.21 mW).
+
+Register-level clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis gives every set of at least eight registers that loads on one
+enable a latch gate of its own (``sg13g2_slgcp_1``, named ``clockgate$_N``)
+below the unit gate, and drops the hold multiplexers (``set_clock_gating
+-min_bits 8`` in the synthesis script, with the cell named in the flow). A
+gate drives at most eight flops, the Liberty fanout limit, so it needs no
+tree of its own. The partition gets 278 gates for 2,170 bits: 88 in each
+ingress unit, 26 in each checker and 25 in each framer. 138 bits in sets
+under eight bits keep their multiplexers, and no enable was late. 171
+``mux2`` cells remain of 2,156. At the top synthesis gates only the AHB-Lite
+slave's held request (``held_addr``, ``held_size``, ``held_valid``,
+``held_write``: 3 gates for 17 bits on ``clk_fabric``, behind the fabric
+free gate, enabled by ``ahb_hready``). It reported no other candidate bank
+there, and we did not trace why it passed over the configuration and
+sequencer banks. In 2.1 those drew 0.25 mW at full load, which bounds what
+is lost.
+
+- Test enable. Synthesis ties the gates' test pin low. The flow connects each
+  one to ``scan_en`` right after the floorplan, before the scan swap, and
+  removes the tie cell left without a load
+  (``flow/rmh_port_pair_2_2/bank_gate_test_pins.tcl``, at both levels). In
+  shift every gate is open, so the chains keep their lengths: gating adds
+  no flop.
+- Reset. A gate opens exactly when its bank loads. Every bank's flops with a
+  reset take it asynchronously, with or without a clock, and the unit gates
+  above them open in reset as since 1.1. A gate that synthesis adds has no
+  reset term of its own to get, unlike a gate written in the RTL (review
+  finding P3). The RTL is 2.1's, so the random starts are 2.1's; the gate
+  level is covered by the reset check on both routed netlists.
+- Proof. The placed netlist is proven equal to the RTL with ``scan_en`` at 0
+  (``make equiv-pair-2-2``), and sign-off's ``equiv`` and ``rtl`` checks
+  follow the gates unaided.
+- Cost. The gates' clock pins replace the flops' on the gated branches.
+  The framers' output banks (``tx_data``, 4 of a framer's 25 gates) load on
+  95% of edges, so their gates save little. The framers' buffer entries take
+  16 gates, the CRC 4 and the word count with the buffer's read pointer 1.
+
+Delay chains and idle power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are the lever on idle power. In 2.2 every gate gets its delay
+stages behind it, as the SRAM gates had them in 2.1, so a chain is quiet
+while its gate is shut. The gate's enable is then timed against a clock
+that is earlier than its registers' by the stages' delay. The checkers'
+input gates take their enables straight from the ``*_rx_valid`` ports,
+whose budget of 3.6 ns leaves room for that. The
+gates' terms from ``rst_core_n`` and ``bc_valid`` bind instead. A unit gate
+stands beside the clock pin and is clocked at about 0.07 ns, while the port
+budgets count from the registers' mean arrival, 2.54 ns at the slow corner.
+``rst_core_n``'s 3.1 ns then lands at 5.64 ns, and the gate needs its enable
+by 7.69 + 0.07 - 0.25 - 0.22 = 7.28 ns, which leaves 1.64 ns for the
+partition's side, against 4.1 ns in 2.1. The worst such path uses 1.49 ns
+(``u_a_framer.u_unit_gate``, +0.145 ns, the partition's worst setup), and
+``bc_valid`` into the egress input gates keeps +0.247 ns. With the test
+pins free, ``scan_en`` reaches the checkers' input gates with +0.07 ns in
+the flow's timing. Sign-off holds it constant, and its own 4.2 ns budget
+was set before the chains moved. The tree
+stage reads the registers' mean arrival through the bank gates, and the SDC
+is read once more after the stages, so that the port budgets count from the
+tree as built. The free gate, which is always open, keeps its chain.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The lead is bounded as in 2.1: at least 0.73 ns at the slow corner for hold
+at the SRAM inputs, about 0.3 ns for the read path, and 1.0 ns planned. The
+SRAMs are clocked by their units' gates as before, through repeater chains
+built by 2.1's rules, which came out with 17 cells against 2.1's 25 (4 to 5
+repeaters a SRAM and two pads). The bank gates add their own delay to the
+registers' side, which widens the lead of the registers behind them. At the
+tree stage the SRAMs lead their registers by 1.035 to 1.145 ns at the slow
+corner and 0.46 to 0.53 ns at the fast one. On the routed layout the
+earliest registers, ``u_a_egress.write_data``, lead by 0.947 ns at the slow
+corner and 0.395 ns at the fast one, and hold at that SRAM's data inputs
+keeps +0.062 ns at the fast corner in sign-off (2.1: +0.14 ns), against the
++0.05 ns of the margins.
+
+Scan enable against the fabric clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tester may change ``scan_en`` at an edge of either clock. In 2.2 its
+paths are timed against the clock of the flops they reach, with the fabric
+clock's input delay as for the AHB-Lite inputs, and neither falls under the
+core-to-fabric crossing bound of 7.69 ns (``set_false_path -from`` one clock
+``-through scan_en -to`` the other). The functional mode holds ``scan_en``
+at 0, and the shift mode holds it at 1, so sign-off times neither change.
+The top flow, which leaves ``scan_en`` free, repairs hold at a clk_fabric
+edge into the fabric side's flops without the setup bound of 2.1 (+0.23 ns
+there, review finding P2), and ``make scan-enable-fabric-2-2`` reads that
+hold on sign-off's shift layout.
+
+Sizing down
+~~~~~~~~~~~
+
+We tried sizing down at global route, after the timing repair (run
+``pair22_05``: ``repair_timing -recover_power 100`` with 0.1 ns of setup
+kept, ahead of 2.1's weak-driver rule and design repair). It resized 509
+cells (464 down) and took 100 buffers out, for 0.2 mW of 51.2 mW in the
+flow's estimate at the slow corner (0.4%), and the partition's setup at
+global route fell from +0.114 to +0.022 ns. The logic is 2.7 mW of the
+partition's full load, so we left it out. 2.1's rules stand: no drive-1
+cell on a net over 350 um, and a slew margin of 20%.
+
+Utilization
+~~~~~~~~~~~
+
+The outline is 2.0's, for the drop-in. It was sized for 52% with 2.0's
+netlist, and 2.1's filled it to 51.9%. 2.2's synthesized partition has
+201,783 um2 of cells (8,388) and 3,977 um2 of spares over 462,201 um2, which
+is 44.5%. The floorplan figures miss their 52% +-2% on that one figure
+(review finding P1), a listed miss that ``make
+check-floorplan-figures-2-2-utilization`` holds to be the only one. A new
+outline at 52% would be an area derivative of its own.
+
+Targets
+~~~~~~~
+
+==================================== =====================================
+Target                               Bar
+==================================== =====================================
+Full-load standard-cell power        at most 62.5 mW (80% of 2.1's
+                                     78.14 mW), idle-power check
+Idle standard-cell power             at most 6.63 mW and 14% of 2.2's own
+                                     full load, idle-power check
+Sign-off ``power_mw``                partition 35.43 mW, top 149.82 mW,
+                                     as ``[[goal]]`` entries
+Sign-off margins                     setup at least +0.10 ns, hold at
+                                     least +0.05 ns, both levels
+Everything else                      as 2.1
+==================================== =====================================
+
+The idle-power check prints both power bounds and fails on them
+(``IDLE_POWER_BOUNDS``), and fails on 2.1's own windows.
+
+Results
+~~~~~~~
+
+Both levels are signed off: ``SIGNOFF PASS rmh_port_pair_2_2: 31 passed``
+and ``SIGNOFF PASS rmh_top_2_2: 33 passed`` (faults 17 of 17, the power
+goals met), recorded with ``--record``, and 2.2's own checks pass (``make
+signoff-checks-2-2``) with the utilization as the floorplan figures' one
+listed miss. runs/rmh_2_2_layout_01.rst has the runs and the full table.
+
+============================================ ====================== ======================
+Figure (slow corner unless named)            2.1                    2.2
+============================================ ====================== ======================
+Standard cells, whole design, full load      78.14 mW               57.11 mW (73%)
+Standard cells, whole design, idle           6.63 mW (8.5%)         5.00 mW (8.8%)
+A partition's cells, full load / idle        17.72 / 1.256 mW       12.48 / 0.838 mW
+The top's own cells, full load / idle        7.39 / 1.605 mW        7.32 / 1.650 mW
+Sign-off power, partition / top              35.43 / 149.82 mW      28.82 / 123.35 mW
+Partition setup / hold (fast), func          +0.452 / +0.094 ns     +0.145 / +0.056 ns
+Top setup / hold (fast), func                +0.494 / +0.106 ns     +0.520 / +0.098 ns
+Flat timing, whole design, setup / hold      +0.540 / +0.094 ns     +0.509 / +0.061 ns
+Partition cells, hold buffers, clock gates   15,797, 598, 13        13,504, 711, 291
+Partition standard-cell area                 324,077 um2            293,980 um2
+Starting utilization, partition              51.9%                  44.5%
+Static IR drop, partition / top              0.42% / 0.19%          0.46% / 0.15%
+============================================ ====================== ======================
+
+The partition's setup margin is now its unit gates' enables (above), and its
+hold margin an input pin into the checker (``b_rx_data[29]``, +0.056 ns) and
+the SRAM inputs (+0.062 ns). In flat timing the partition's hold reads
++0.045 ns at the fast corner, positive but under the +0.05 ns that the
+margins set for sign-off's figures.
+
 Verification
 ------------
 
