@@ -1,7 +1,8 @@
 Release figures
 ===============
 
-Releases 1.0 to 2.0 of Dochart-RMH all run the core clock at 118 MHz.
+Releases 1.0 to 2.0 of Dochart-RMH all run the core clock at 118 MHz, and
+2.1 runs it at 130 MHz on 2.0's die.
 Release 1.0 (its frozen design and the kit-update ECO), 1.1 and 1.2 share a
 die of 2,981.76 x 1,988.28 um, and 2.0 is a new layout of 1.2's function on
 a die of 2,737.92 x 1,901.34 um.
@@ -251,3 +252,111 @@ synthesis used, and so has fewer cells.
 The 1.1 layout counts are the ECO's 19,564 and 13,651 cells with the cells
 added and removed by the 1.1 change (sign-off ``frozen``): 265 and 0 in the
 partition, 1,421 and 1,013 at the top.
+
+Release 2.1
+-----------
+
+Release 2.1's figures are from ``rmh_port_pair_2_1_01``, ``rmh_top_2_1_01``,
+the own checks of 2.1 and the release run ``release_2_1`` (commit
+``d658070``), at a core period of 7.69 ns on 2.0's floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 34 18
+
+   * - Target
+     - Specification
+     - 2.1
+     - Check
+   * - Egress throughput, all ports loaded
+     - one max-length packet per 20 cycles
+     - 20.00 cycles per packet
+     - sign-off ``bench``
+   * - Error counters
+     - RX_CRC_N and RX_LEN_N stop at 0xFFFFFFFF, the others wrap
+     - saturate, others wrap
+     - ``check-counters``
+   * - Byte and halfword reads
+     - answered like a word read; narrow writes and an odd halfword get ERROR
+     - whole register, OKAY; writes and odd halfword ERROR
+     - sign-off ``bench`` (``+test=ahb,narrow``), ``faults``
+   * - Core clock, partition
+     - 7.69 ns in 2.1 (8.47 ns to 2.0), 250 ps setup and 50 ps hold uncertainty
+     - setup +0.452 ns, hold +0.094 ns at 7.69 ns
+     - sign-off ``slack``
+   * - Core and fabric clocks, top
+     - 7.69 ns (8.47 ns to 2.0) and 20 ns
+     - setup +0.494 ns, hold +0.106 ns
+     - sign-off ``slack``
+   * - Flat timing across the hierarchy
+     - every mode and corner
+     - setup +0.482 ns, hold +0.065 ns (partition); +0.540 ns, +0.094 ns (whole design)
+     - ``check-flat-timing``
+   * - Slew and fanout on every net, slow corner
+     - 0.75 ns and 8 (2.1)
+     - 0.50 ns in the partition, 0.58 ns at the top; fanout 8
+     - sign-off ``electrical``
+   * - Idle power, standard cells, whole design
+     - at most 14% of full load
+     - 8.5% (6.63 mW against 78.14 mW)
+     - ``check-idle-power``
+   * - Stamp to write
+     - at most 5 cycles, same on all ports
+     - 4 cycles on all eight ports
+     - ``check-latency``
+   * - Scan chains
+     - at most 1,000 flops
+     - partition 8 of 352 to 353, top 886, 886 and 362; 35 chains shift
+     - ``check-scan``
+   * - Control outputs known after reset
+     - none unknown (four-state)
+     - pass
+     - ``check-reset-x``
+   * - Static IR drop
+     - 2% partition, 1% top
+     - 0.42% and 0.19%
+     - sign-off ``ir``
+   * - TopMetal2 spacing
+     - 5 um beside lines over 5 um wide
+     - 6.5 um
+     - ``check-tm2-spacing``
+   * - Starting utilization, partitions
+     - 52%
+     - 52.0% with the spare cells (2.0's floorplan)
+     - floorplan figures
+   * - Channels, die aspect
+     - at most 30 um, 1.2:1 to 1.5:1
+     - 20.16, 9.66 and 11.76 um, 2,737.92 x 1,901.34 um (1.440)
+     - floorplan figures, sign-off ``frozen``
+   * - Footprint
+     - 2.0's die, partition outline, places, pins and TopMetal2 straps (2.1)
+     - unchanged at both levels
+     - sign-off ``frozen``, ``rebuilt``, ``check-macro-places-2-1``
+   * - Banned cells of the kit update
+     - none at any level
+     - 0 at both levels
+     - ``check-banned-2-1``
+   * - Spare cells
+     - about 1 to 2% of each level's cells
+     - partition 256 (1.6%), top 238 (1.8%)
+     - ``spare_list.tcl``
+   * - Partition global route
+     - no edge over capacity before detailed routing (2.1)
+     - none
+     - router's overflow
+   * - DRC, LVS
+     - no waiver
+     - 0, clean at both levels
+     - sign-off ``drc``, ``lvs``
+   * - Coverage
+     - 90% of lines and branches
+     - top 100% / 99.2%, partition 100% / 100%
+     - sign-off ``coverage``
+   * - Mutants
+     - 26 of 30 and 14 of 20
+     - top 27/30 and 18/20 at a release (20/20 in ``rmh_top_2_1_01``), partition 27/30 and 20/20
+     - sign-off ``mutants``
+
+Release 2.1's partition has 10,934 standard cells after synthesis and
+15,797 routed (without fill and antenna diodes), and the top has 9,678 and
+13,453 of its own.

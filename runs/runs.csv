@@ -102,3 +102,16 @@ top21_05,2.1 top to detailed route on pair21_11 (no drive-1 cell on a net over 3
 rmh_port_pair_2_1_01,2.1 partition sign-off at 7.69 ns (extracted; SIGNOFF PASS),0.452,0.000,0.094,-,0,324077
 rmh_top_2_1_01,2.1 top sign-off at 7.69 ns (extracted; SIGNOFF PASS; faults 17 of 17),0.494,0.000,0.106,-,0,268205
 release_2_1,release sign-off from a clean checkout with the lock beside it (all eleven SIGNOFF PASS; exit 0),0.319,0.000,0.027,0,0,-
+rmh_2_2_baseline_01,2.1's signed-off layouts broken down by power group unit clock branch and bank (no timing),-,-,-,-,-,-
+pair22_01,2.2 partition to the tree stage (bank clock gates; 2.1's tree hook),0.063,0.000,0.100,-,-,-
+pair22_02,2.2 partition to GDS (delay stages behind every gate; SDC read again after them),0.130,0.000,0.104,0,-,-
+pair22_03,pair22_02 again with the test-pin join in a file of its own (same layout),0.130,0.000,0.104,0,-,-
+pair22_04,2.2 partition to GDS (tie cells left by the join removed),0.114,0.000,0.088,0,0,293980
+pair22_05,trial: sizing down at global route on pair22_04 (left out),0.022,0.000,0.090,0,-,-
+top22_01,2.2 top stopped in the floorplan (the join refused a gate on a buffered scan_en),-,-,-,-,-,-
+top22_02,2.2 top with scan_en's fabric launch reaching core flops (placement -2.317 ns; detailed route stopped),-2.317,-,-,-,-,-
+top22_03,2.2 top to GDS (sign-off: 4 unmatched exceptions and a 0.756 ns slew),0.316,0.000,0.095,0,-,-
+top22_04,2.2 top (scan_en exceptions with free test pins only; drivers of large cells sized up),0.316,0.000,0.095,0,-,-
+top22_05,2.2 top (scan_en's fabric delay from the clock edge at the pin),0.090,0.000,0.095,0,0,265233
+rmh_port_pair_2_2_01,2.2 partition sign-off at 7.69 ns (extracted; SIGNOFF PASS; 28.82 mW),0.145,0.000,0.056,-,0,293980
+rmh_top_2_2_01,2.2 top sign-off at 7.69 ns (extracted; SIGNOFF PASS; faults 17 of 17; 123.35 mW),0.520,0.000,0.098,-,0,265233
