@@ -901,7 +901,7 @@ the baseline in runs/rmh_2_2_baseline_01.rst.
        say so
      - minor
      - The integration notes state the alignment the tester must keep
-     - doc/integration.rst, "Changes in release 2.2"
+     - Integration notes, "Changes in release 2.2"
    * - Q7
      - The section named the reset check on both routed netlists for the
        gated banks without reset, which had not run on 2.2, and the review

@@ -1721,16 +1721,21 @@ keeps +0.062 ns at the fast corner in sign-off (2.1: +0.14 ns), against the
 Scan enable against the fabric clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tester may change ``scan_en`` at an edge of either clock. In 2.2 its
-paths are timed against the clock of the flops they reach, with the fabric
-clock's input delay as for the AHB-Lite inputs, and neither falls under the
-core-to-fabric crossing bound of 7.69 ns (``set_false_path -from`` one clock
-``-through scan_en -to`` the other). The functional mode holds ``scan_en``
-at 0, and the shift mode holds it at 1, so sign-off times neither change.
-The top flow, which leaves ``scan_en`` free, repairs hold at a clk_fabric
-edge into the fabric side's flops without the setup bound of 2.1 (+0.23 ns
-there, review finding P2), and ``make scan-enable-fabric-2-2`` reads that
-hold on sign-off's shift layout.
+The tester may change ``scan_en`` at an edge of either clock. In 2.2 the
+flow's constraints, which leave ``scan_en`` free, time its paths against the
+clock of the flops they reach, and neither falls under the crossing bound of
+7.69 ns (``set_false_path -from`` one clock ``-through scan_en -to`` the
+other). The fabric clock's delays count from its edge at the pin, as the
+tester gives it, not from the tree's mean arrival as the port budgets do.
+The functional mode holds ``scan_en`` at 0 and the shift mode at 1, so
+sign-off times neither change, and these lines stand only with the test pins
+free. The top flow then repairs hold at a clk_fabric edge into the fabric
+side's flops without 2.1's setup bound on that branch (+0.23 ns of setup
+there in 2.1's top flow, review finding P2). ``make scan-enable-fabric-2-2``
+reads the hold on sign-off's shift-mode layout: +0.602 ns at the slow corner
+and +0.179 ns at the fast one (2.1: -0.322 and -0.165 ns). A change at one
+clock's edge is not timed into the other clock's flops, so the tester keeps
+both clocks' edges together at the pins (integration notes, "Changes in release 2.2").
 
 Sizing down
 ~~~~~~~~~~~

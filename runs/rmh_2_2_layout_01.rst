@@ -72,7 +72,7 @@ hook before detailed routing sizes every drive-1 inverter or buffer in
 front of one of drive 8 or more to drive 4 (8 in ``top22_04``, 5 in
 ``top22_05``).
 
-The review (doc/design_review.rst, Q1) then read the hold of a ``scan_en``
+The review of the 2.2 plan (finding Q1) then read the hold of a ``scan_en``
 change at a ``clk_fabric`` edge on ``top22_04``'s sign-off layout: +0.096 ns
 at the slow corner but -0.026 ns at the fast one, because the flow's
 minimum delay counted from the tree's mean arrival and a tester launches at
