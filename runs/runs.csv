@@ -115,3 +115,4 @@ top22_04,2.2 top (scan_en exceptions with free test pins only; drivers of large 
 top22_05,2.2 top (scan_en's fabric delay from the clock edge at the pin),0.090,0.000,0.095,0,0,265233
 rmh_port_pair_2_2_01,2.2 partition sign-off at 7.69 ns (extracted; SIGNOFF PASS; 28.82 mW),0.145,0.000,0.056,-,0,293980
 rmh_top_2_2_01,2.2 top sign-off at 7.69 ns (extracted; SIGNOFF PASS; faults 17 of 17; 123.35 mW),0.520,0.000,0.098,-,0,265233
+release_2_2,release sign-off from a clean checkout with the lock beside it (all thirteen SIGNOFF PASS; exit 0),0.145,0.000,0.027,0,0,-
