@@ -161,23 +161,23 @@ Whole design, cells          - / 78.138 / 6.625         - / 57.106 / 4.997
 
 By unit, mW (sign-off workload / full load / idle):
 
-=============== ========================= =========================
-Unit            2.1                       2.2
-=============== ========================= =========================
-u_a_checker     0.518 / 0.434 / 0.175     0.360 / 0.300 / 0.053
-u_a_ingress     4.808 / 4.100 / 0.050     1.860 / 1.784 / 0.050
-u_a_egress      9.134 / 11.319 / 0.096    9.064 / 11.253 / 0.010
-u_a_framer      1.895 / 1.636 / 0.090     1.708 / 1.451 / 0.002
-u_b_checker     0.567 / 0.469 / 0.229     0.356 / 0.282 / 0.053
-u_b_ingress     4.847 / 4.122 / 0.050     1.935 / 1.856 / 0.050
-u_b_egress      9.065 / 11.244 / 0.097    9.138 / 11.333 / 0.010
-u_b_framer      1.745 / 1.481 / 0.027     1.692 / 1.433 / 0.002
-u_free_gate     0.200 / 0.204 / 0.204     0.320 / 0.324 / 0.324
-other logic     2.651 / 2.786 / 0.239     2.391 / 2.541 / 0.284
-top u_sequencer 3.569 / 3.124 / 0.148     3.617 / 3.163 / 0.121
-top u_statistics 1.087 / 0.701 / 0.130    1.006 / 0.624 / 0.130
-top u_free_gate 0.495 / 0.511 / 0.511     0.439 / 0.454 / 0.454
-=============== ========================= =========================
+================== ========================= =========================
+Unit               2.1                       2.2
+================== ========================= =========================
+u_a_checker        0.518 / 0.434 / 0.175     0.360 / 0.300 / 0.053
+u_a_ingress        4.808 / 4.100 / 0.050     1.860 / 1.784 / 0.050
+u_a_egress         9.134 / 11.319 / 0.096    9.064 / 11.253 / 0.010
+u_a_framer         1.895 / 1.636 / 0.090     1.708 / 1.451 / 0.002
+u_b_checker        0.567 / 0.469 / 0.229     0.356 / 0.282 / 0.053
+u_b_ingress        4.847 / 4.122 / 0.050     1.935 / 1.856 / 0.050
+u_b_egress         9.065 / 11.244 / 0.097    9.138 / 11.333 / 0.010
+u_b_framer         1.745 / 1.481 / 0.027     1.692 / 1.433 / 0.002
+u_free_gate        0.200 / 0.204 / 0.204     0.320 / 0.324 / 0.324
+other logic        2.651 / 2.786 / 0.239     2.391 / 2.541 / 0.284
+top u_sequencer    3.569 / 3.124 / 0.148     3.617 / 3.163 / 0.121
+top u_statistics   1.087 / 0.701 / 0.130     1.006 / 0.624 / 0.130
+top u_free_gate    0.495 / 0.511 / 0.511     0.439 / 0.454 / 0.454
+================== ========================= =========================
 
 The egress units include their SRAMs. The free gate's stages now stand
 behind it and count with it, where 2.1 counted them above it in the root.
