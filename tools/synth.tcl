@@ -11,6 +11,8 @@ set settings [dict create \
   parameters  {} \
   dont_use    {} \
   clock_gate  "" \
+  timed_resets {} \
+  clock_gate_except {} \
   threads     8 \
   out         "" \
   stages      "" \
@@ -79,11 +81,27 @@ if {[dict get $settings sdc_dir] ne ""} {
   read_sdc [dict get $settings sdc]
 }
 
+# RESET TIMING
+# Clock-gate inference keeps the multiplexer of every enable that reads a
+# register whose asynchronous reset is not timed to the enable's clock, and
+# it takes a delay bound from the reset port as untimed. Each reset port in
+# timed_resets is therefore timed as an input of its clock here. Layout
+# keeps the bound of the constraints.
+foreach {port clock} [dict get $settings timed_resets] {
+  unset_path_exceptions -from [get_ports $port]
+  set_input_delay 0.0 -clock $clock [get_ports $port]
+}
+
 # CLOCK GATING
 # Banks of eight bits or more that load on an enable get a gate of their own.
 # The gate's test pin is tied low here and joins the scan enable in layout.
+# Instances matching clock_gate_except keep their multiplexers.
 if {[dict get $settings clock_gate] ne ""} {
-  set_clock_gating -cells [dict get $settings clock_gate] -min_bits 8
+  set gating_options [list -cells [dict get $settings clock_gate] -min_bits 8]
+  if {[llength [dict get $settings clock_gate_except]] > 0} {
+    lappend gating_options -except [dict get $settings clock_gate_except]
+  }
+  set_clock_gating {*}$gating_options
 }
 
 # SYNTHESIS

@@ -1,13 +1,13 @@
 THREADS ?= 8
 
 # SYNTHESIS
-# $(call synthesize,top,file list,sdc,netlist,stage folder,libraries,lefs,black boxes,parameters,don't-use cells,clock gate)
+# $(call synthesize,top,file list,sdc,netlist,stage folder,libraries,lefs,black boxes,parameters,don't-use cells,clock gate,timed resets,instances kept out of gating)
 # Libraries go standard cells first. Parameters are name value pairs.
 SYNTH_EXE ?= gatesyn
 SYNTH_SDC_DIR ?= /opt/signoff
 synthesize = $(SYNTH_EXE) $(ROOT)/tools/synth.tcl top $(1) filelist $(2) sdc $(3) out $(4) \
   stages $(5) libs "$(6)" lefs "$(7)" blackboxes "$(8)" parameters "$(9)" dont_use "$(10)" clock_gate "$(11)" \
-  sdc_dir $(SYNTH_SDC_DIR) threads $(THREADS)
+  timed_resets "$(12)" clock_gate_except "$(13)" sdc_dir $(SYNTH_SDC_DIR) threads $(THREADS)
 
 # $(call map_cells,top,verilog,liberty,lefs,netlist,cells)
 # A small function mapped onto the listed cells alone: every other cell of the
