@@ -25,6 +25,8 @@ include flow/rmh_port_pair_2_1.mk
 include flow/rmh_top_2_1.mk
 include flow/rmh_port_pair_2_2.mk
 include flow/rmh_top_2_2.mk
+include flow/rmh_port_pair_3_0.mk
+include flow/rmh_top_3_0.mk
 include tb/reset_starts.mk
 include flow/handoff.mk
 include checks/checks.mk
@@ -35,6 +37,7 @@ include checks/release_2_0.mk
 include checks/baseline_2_1.mk
 include checks/release_2_1.mk
 include checks/release_2_2.mk
+include checks/release_3_0.mk
 include checks/power_breakdown.mk
 
 .PHONY: help
@@ -44,9 +47,9 @@ help:
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks at both levels of releases 1.0 and 1.1 and on
 # release 1.2's top, with the counter bench on the 1.1 and 1.2 copies, and
-# beside them release 2.2's partition flow to its hand-off views with the
+# beside them release 3.0's partition flow to its hand-off views with the
 # placement's own checks, equivalence of the placed netlist, and the early
-# sign-off of both 2.2 levels. Releases 2.0 to 2.2 have the 1.2 copy's
+# sign-off of both 3.0 levels. Releases 2.0 to 3.0 have the 1.2 copy's
 # function. The partition is routed, because the floorplan figures read its
 # wiring and the top's synthesis its views.
 CI_OUT := $(BUILD)/ci
@@ -73,7 +76,7 @@ ci:
 	echo "function checks $$function_status, layout and early sign-off $$layout_status"; \
 	[ $$function_status -eq 0 ] && [ $$layout_status -eq 0 ]
 
-# The 2.2 partition's flow and the early sign-off run beside the function
+# The 3.0 partition's flow and the early sign-off run beside the function
 # checks.
 ci-layout-early: ci-layout ci-early
 
@@ -91,14 +94,14 @@ ci-function: source-1-1 source-1-2 eco-kit $(TB_BUILD)/kit_cells.v
 	echo "function checks: top $$top_status, partition $$pair_status, release 1.1 $$release_status, release 1.2 $$release_1_2_status"; \
 	[ $$top_status -eq 0 ] && [ $$pair_status -eq 0 ] && [ $$release_status -eq 0 ] && [ $$release_1_2_status -eq 0 ]
 
-ci-layout: equiv-pair-2-2 $(P22_WORK)/final.gds
-	$(MAKE) --no-print-directory check-floorplan-figures-2-2-utilization R22_FIGURES_LEVELS=pair \
-	  R22_FIGURES_LOG=$(CI_OUT)/figures_2_2/figures.log
+ci-layout: equiv-pair-3-0 $(P30_WORK)/final.gds
+	$(MAKE) --no-print-directory check-floorplan-figures-3-0 R21_FIGURES_LEVELS=pair \
+	  R21_FIGURES_OUT=$(CI_OUT)/figures_3_0
 
-ci-early: place-pair-2-2 synth-top-2-2
+ci-early: place-pair-3-0 synth-top-3-0
 	@mkdir -p $(CI_OUT)
-	@$(call signoff_only,rmh_port_pair_2_2,--early $(P22_WORK)/place.def,pair_2_2_early)
-	@$(call signoff_only,rmh_top_2_2,--early $(T22_NETLIST),top_2_2_early)
+	@$(call signoff_only,rmh_port_pair_3_0,--early $(P30_WORK)/place.def,pair_3_0_early)
+	@$(call signoff_only,rmh_top_3_0,--early $(T30_NETLIST),top_3_0_early)
 
 # SIGN-OFF
 # Every release from the committed files to GDS: release 1.0's frozen design

@@ -34,7 +34,7 @@ cd_full_load = $$(python3 $(ROOT)/checks/layout/full_load_mw.py --load $(CD_POWE
 
 CD_CASES = $(CD_RELEASE_OUT)/cases
 
-.PHONY: check-current-density check-current-density-release check-current-density-2-1 check-current-density-2-2 \
+.PHONY: check-current-density check-current-density-release check-current-density-2-1 check-current-density-2-2 check-current-density-3-0 \
   check-current-density-cases
 
 # $(call cd_run,name,currents,def,lefs,full load mW,out)
@@ -58,7 +58,7 @@ check-current-density-release:
 	$(call cd_run,rmh_top_$(CD_RELEASE),$(CD_TOP_IR)/VDD.current.csv $(CD_TOP_IR)/VSS.current.csv,$(CD_TOP_DEF),$(CD_CELL_LEF) $(CD_PAIR_LEF),$$top_load,$(CD_RELEASE_OUT)) || status=1; \
 	exit $$status
 
-check-current-density-2-1 check-current-density-2-2: check-current-density-%:
+check-current-density-2-1 check-current-density-2-2 check-current-density-3-0: check-current-density-%:
 	@$(MAKE) --no-print-directory check-current-density-release CD_RELEASE=$(subst -,_,$*)
 
 # BAD INPUTS

@@ -67,8 +67,10 @@ R20_FIGURES_NETLIST_top ?= $(R20_TOP_WORK)/synth.v
 R20_FIGURES_LEFS_pair := $(R20_FIGURES_LEFS)
 R20_FIGURES_LEFS_top := $(R20_FIGURES_LEFS) $(R20_PAIR_VIEWS)/$(PAIR_TOP).lef
 
-# $(call figures_run,level,def,netlist,log)
-figures_run = FIGURES_LEVEL=$(1) FIGURES_DEF=$(2) FIGURES_NETLIST=$(3) FIGURES_LEFS="$(R20_FIGURES_LEFS_$(1))" \
+# $(call figures_run,level,def,netlist,log). A later release can set
+# R20_FIGURES_ENV to judge more of its figures.
+R20_FIGURES_ENV ?=
+figures_run = $(R20_FIGURES_ENV) FIGURES_LEVEL=$(1) FIGURES_DEF=$(2) FIGURES_NETLIST=$(3) FIGURES_LEFS="$(R20_FIGURES_LEFS_$(1))" \
   timeout 900 openroad -no_init -no_splash -exit $(R20_FIGURES_SCRIPT) > $(4) 2>&1
 
 check-floorplan-figures-2-0:

@@ -68,13 +68,19 @@ R21_LISTED_MISSES ?=
 r21_listed = if $(MAKE) --no-print-directory $(1); then echo "LISTED MISS $(R21_LABEL) $(call r21_name,$(1)) now passes"; \
   else echo "LISTED MISS $(R21_LABEL) $(call r21_name,$(1))"; fi;
 
+# A check that does not apply to a later release is named here with the
+# reason, and the list says that it was not run.
+R21_NOT_RUN ?=
+R21_NOT_RUN_REASON ?=
+
 signoff-checks-2-1: source-1-2
 	@failed=; count=0; total=0; \
 	$(foreach level,$(R21_CHECK_LEVELS),$(foreach check,$(PROJECT_CHECKS), \
 	  $(call r21_check,$(check) $(level),$(check) LEVEL=$(level) $(R21_CHECK_VARS) $(R21_VARS_$(check))))) \
 	$(call r21_check,check-idle-power,check-idle-power $(R21_CHECK_VARS) $(R21_POWER_VARS)) \
-	$(foreach check,$(filter-out $(R21_LISTED_MISSES),$(R21_OWN_CHECKS) $(R21_MORE_CHECKS)),$(call r21_check,$(check),$(check))) \
+	$(foreach check,$(filter-out $(R21_LISTED_MISSES) $(R21_NOT_RUN),$(R21_OWN_CHECKS) $(R21_MORE_CHECKS)),$(call r21_check,$(check),$(check))) \
 	$(foreach check,$(R21_LISTED_MISSES),$(call r21_listed,$(check))) \
+	$(foreach check,$(R21_NOT_RUN),echo "NOT RUN $(R21_LABEL) $(call r21_name,$(check)): $(R21_NOT_RUN_REASON)";) \
 	if [ $$count -gt 0 ]; then echo "FAIL $(R21_LABEL) own checks, $$count of $$total: $${failed#, }"; exit 1; fi; \
 	echo "PASS $(R21_LABEL) own checks, all $$total"
 

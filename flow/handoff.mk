@@ -1,10 +1,10 @@
 # HAND-OFF
 # Every view of a level comes from one routed database. HANDOFF_SOURCE names
-# the databases: release_2_2, the default, release_2_1, release_2_0,
+# the databases: release_3_0, the default, release_2_2, release_2_1, release_2_0,
 # release_1_2, release_1_1, or release 1.0's frozen and eco. Each source's views go
 # through the same rules into build/handoff/SOURCE.
-HANDOFF_SOURCES := release_2_2 release_2_1 release_2_0 release_1_2 release_1_1 frozen eco
-HANDOFF_SOURCE ?= release_2_2
+HANDOFF_SOURCES := release_3_0 release_2_2 release_2_1 release_2_0 release_1_2 release_1_1 frozen eco
+HANDOFF_SOURCE ?= release_3_0
 ifeq ($(filter $(HANDOFF_SOURCE),$(HANDOFF_SOURCES)),)
 $(error HANDOFF_SOURCE is one of $(HANDOFF_SOURCES), not $(HANDOFF_SOURCE))
 endif
@@ -62,6 +62,13 @@ HANDOFF_SPARES_rmh_top_release_2_1 = $(T21_WORK)/spare_cells.csv
 HANDOFF_CONSTRAINTS_release_2_1 = release_2_1/
 
 # Release 2.2 likewise
+HANDOFF_PAIR_DB_release_3_0 = $(P30_RESULTS)/6_final.odb
+HANDOFF_TOP_DB_release_3_0 = $(T30_RESULTS)/6_final.odb
+HANDOFF_PAIR_LAYOUT_release_3_0 = $(P30_WORK)/final.gds
+HANDOFF_TOP_LAYOUT_release_3_0 = $(T30_WORK)/final.gds
+HANDOFF_SPARES_rmh_port_pair_release_3_0 = $(P30_WORK)/spare_cells.csv
+HANDOFF_SPARES_rmh_top_release_3_0 = $(T30_WORK)/spare_cells.csv
+HANDOFF_CONSTRAINTS_release_3_0 = release_2_2/
 HANDOFF_PAIR_DB_release_2_2 = $(P22_RESULTS)/6_final.odb
 HANDOFF_TOP_DB_release_2_2 = $(T22_RESULTS)/6_final.odb
 HANDOFF_PAIR_LAYOUT_release_2_2 = $(P22_WORK)/final.gds
@@ -87,6 +94,7 @@ HANDOFF_RULES_SOURCE_release_1_1 = $(ECO_RULES)
 HANDOFF_RULES_SOURCE_release_1_2 = $(ECO_RULES)
 HANDOFF_RULES_SOURCE_release_2_0 = $(ECO_RULES)
 HANDOFF_RULES_SOURCE_release_2_1 = $(ECO_RULES)
+HANDOFF_RULES_SOURCE_release_3_0 = $(ECO_RULES)
 HANDOFF_RULES_SOURCE_release_2_2 = $(ECO_RULES)
 HANDOFF_RULES_SOURCE := $(HANDOFF_RULES_SOURCE_$(HANDOFF_SOURCE))
 HANDOFF_RULES_FACTOR_slow := 1.12
@@ -111,12 +119,16 @@ HANDOFF_VIEWS = $(foreach level,$(HANDOFF_LEVELS),\
   $(if $(HANDOFF_SPARES_$(level)_$(HANDOFF_SOURCE)),$(HANDOFF_DIR)/$(level)/spare_cells.csv) \
   $(if $(HANDOFF_MASKS_$(level)_$(HANDOFF_SOURCE)),$(HANDOFF_DIR)/$(level)/mask_list.csv))
 
-.PHONY: handoff handoff-2-1 handoff-2-0 handoff-1-2 handoff-1-1 handoff-frozen handoff-eco pin-order pin-order-frozen pin-order-update
+.PHONY: handoff handoff-2-2 handoff-2-1 handoff-2-0 handoff-1-2 handoff-1-1 handoff-frozen handoff-eco pin-order pin-order-frozen pin-order-update
 
 handoff: $(HANDOFF_VIEWS)
 	@cd $(HANDOFF_DIR) && ls -l $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS))
 
-# The older releases' views: 2.1's, 2.0's, 1.2's, 1.1's, and release 1.0's two sets
+# The older releases' views: 2.2's, 2.1's, 2.0's, 1.2's, 1.1's, and release
+# 1.0's two sets
+handoff-2-2:
+	$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=release_2_2
+
 handoff-2-1:
 	$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=release_2_1
 

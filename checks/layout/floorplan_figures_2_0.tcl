@@ -522,8 +522,33 @@ if {$level eq "pair"} {
   } else {
     note [format "starting utilization of the top's rows %.1f%%: %s um2 of cells (%d) in %s um2 of rows" \
       [expr {100 * $synthesized_area / $row_area}] [um2 $synthesized_area] $synthesized_cells [um2 $row_area]]
-    note [format "starting utilization of the centre column's rows %.1f%%: %s um2 of rows from %s to %s um" \
-      [expr {100 * $synthesized_area / $column_area}] [um2 $column_area] [um $column_left] [um $column_right]]
+    set column_start [expr {$synthesized_area / $column_area}]
+    set text [format "starting utilization of the centre column's rows %.1f%%: %s um2 of rows from %s to %s um" \
+      [expr {100 * $column_start}] [um2 $column_area] [um $column_left] [um $column_right]]
+    # From release 3.0 on the column is sized for the target with the spare
+    # cells, and judged.
+    set judge [expr {[info exists ::env(FIGURES_JUDGE_COLUMN)] && $::env(FIGURES_JUDGE_COLUMN)}]
+    if {$judge} {
+      set spare_area 0.0
+      foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+          set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
+        }
+      }
+      if {$spare_area == 0} {
+        miss "no spare_* instance in the DEF"
+      }
+      set column_start [expr {($synthesized_area + $spare_area) / $column_area}]
+      set text [format "starting utilization of the centre column's rows %.1f%%: %s um2 of cells and %s um2 of spare cells in %s um2 of rows from %s to %s um" \
+        [expr {100 * $column_start}] [um2 $synthesized_area] [um2 $spare_area] [um2 $column_area] [um $column_left] [um $column_right]]
+    }
+    if {!$judge} {
+      note $text
+    } elseif {abs($column_start - $target_utilization) > $utilization_tolerance} {
+      miss [format "%s, the target is %.0f%% +-%.0f%%" $text [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+    } else {
+      pass $text
+    }
   }
 
   # CHANNELS
@@ -613,7 +638,7 @@ if {$level eq "pair"} {
   check_other_pins south {{^(rx|tx)[0-7]_}}
   check_pcs_distance {^(rx|tx)[0-7]_}
 
-  # The partitions' own PCS pins, for the record
+  # The partitions' own PCS pins
   set farthest 0
   foreach inst $partitions {
     foreach iterm [$inst getITerms] {
@@ -622,7 +647,15 @@ if {$level eq "pair"} {
       }
     }
   }
-  note "the partitions' PCS pins lie up to [um $farthest] um from a die edge"
+  # From release 3.0 on they are judged against the same distance.
+  set text "the partitions' PCS pins lie up to [um $farthest] um from a die edge"
+  if {![info exists ::env(FIGURES_JUDGE_PARTITION_PCS)] || !$::env(FIGURES_JUDGE_PARTITION_PCS)} {
+    note $text
+  } elseif {$farthest > $max_pcs_distance * $dbu} {
+    miss "$text, over $max_pcs_distance um"
+  } else {
+    pass $text
+  }
 
   set signal_layer TopMetal1
   set supply_layer TopMetal2

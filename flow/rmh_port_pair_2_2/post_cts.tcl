@@ -147,6 +147,23 @@ dict for {sram_name chain} $chains {
   set latest [expr {max($latest, [::rising_clock_arrival $sram_name/A_CLK slow])}]
 }
 set pad_delay_cell $::env(CLOCK_DELAY_CELL)
+# With CLOCK_SHORT_DELAY_CELL set, that cell pads while more than
+# CLOCK_SHORT_DELAY ns is missing, in place of several buffers.
+set short_cell ""
+set short_delay 0.0
+if {[info exists ::env(CLOCK_SHORT_DELAY_CELL)]} {
+  set short_cell $::env(CLOCK_SHORT_DELAY_CELL)
+  set short_delay $::env(CLOCK_SHORT_DELAY)
+}
+proc ::pad_master {missing long_cell long_delay short_cell short_delay} {
+  if {$missing > $long_delay} {
+    return $long_cell
+  }
+  if {$short_cell ne "" && $missing > $short_delay} {
+    return $short_cell
+  }
+  return ""
+}
 dict for {sram_name chain} $chains {
   set last [lindex $chain end]
   lassign [$last getLocation] x y
@@ -154,7 +171,7 @@ dict for {sram_name chain} $chains {
     if {$pad == 12} {
       error "post_cts.tcl: the clock chain of $sram_name does not reach $latest ns"
     }
-    set master [expr {$missing > 0.75 ? $pad_delay_cell : ""}]
+    set master [::pad_master $missing $pad_delay_cell 0.75 $short_cell $short_delay]
     ::clock_cell [list [get_pins [$last getName]/A]] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] sram_clock $master
     estimate_parasitics -placement
   }
@@ -167,11 +184,30 @@ dict for {sram_name chain} $chains {
 set target [expr {$latest + $advance}]
 set delay_cell $::env(CLOCK_DELAY_CELL)
 set delay_cell_delay 0.75
+# With CLOCK_DELAY_STEP set, each further stage stands that far on from the
+# gate towards the centre of the gate's first loads, so that the chains
+# leave the clock pin instead of crowding beside it.
+set step 0
+if {[info exists ::env(CLOCK_DELAY_STEP)]} {
+  set step [expr {round($::env(CLOCK_DELAY_STEP) * $dbu)}]
+}
 foreach gate_name $::clock_gates {
   set gate [$block findInst $gate_name]
-  lassign [$gate getLocation] x y
+  lassign [$gate getLocation] gate_x gate_y
   set head [[$gate findITerm GCLK] getNet]
   set sinks [::tree_sinks $head 10]
+  set load_x 0.0
+  set load_y 0.0
+  set load_count 0
+  foreach load [$head getITerms] {
+    if {![$load isOutputSignal]} {
+      lassign [[$load getInst] getLocation] load_left load_bottom
+      set load_x [expr {$load_x + $load_left}]
+      set load_y [expr {$load_y + $load_bottom}]
+      incr load_count
+    }
+  }
+  set reach [expr {$load_count > 0 ? hypot($load_x / $load_count - $gate_x, $load_y / $load_count - $gate_y) : 0.0}]
   for {set stage 0} {[set arrival [::mean_clock_arrival $sinks slow]] < $target - 0.05} {incr stage} {
     if {$stage == 12} {
       error "post_cts.tcl: the tree of [$gate getName] does not reach $target ns"
@@ -182,7 +218,14 @@ foreach gate_name $::clock_gates {
         lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
       }
     }
-    set master [expr {$target - $arrival > $delay_cell_delay ? $delay_cell : ""}]
+    set x $gate_x
+    set y $gate_y
+    if {$step > 0 && $reach > 0} {
+      set fraction [expr {min(1.0, ($stage + 1) * $step / $reach)}]
+      set x [expr {round($gate_x + $fraction * ($load_x / $load_count - $gate_x))}]
+      set y [expr {round($gate_y + $fraction * ($load_y / $load_count - $gate_y))}]
+    }
+    set master [::pad_master [expr {$target - $arrival}] $delay_cell $delay_cell_delay $short_cell $short_delay]
     set cell [::clock_cell $loads [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] clock_delay $master]
     set head [[$cell findITerm X] getNet]
     estimate_parasitics -placement

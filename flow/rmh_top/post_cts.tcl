@@ -80,10 +80,11 @@ proc ::partition_leaf_latency {lib_file slew} {
 
 # BRANCH BALANCE
 # The tree builder ignores the partitions' own latency, which their views
-# hold. The top's gates get delay stages in front of them until their
-# registers' mean arrival stands at the partitions' pins plus that latency,
-# so the boundary paths see one clock arrival at both ends. A delay cell
-# goes in while more than its own delay is missing, then buffers.
+# hold. The top's gates get delay stages in front of them, or behind them
+# with TOP_STAGES_BEHIND_GATES set, until their registers' mean arrival
+# stands at the partitions' pins plus that latency, so the boundary paths
+# see one clock arrival at both ends. A delay cell goes in while more than
+# its own delay is missing, then buffers.
 set partition_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "rmh_port_pair"} {
@@ -101,6 +102,7 @@ puts [format "Partition pins at %.3f ns, slew %.3f ns, leaf latency %.3f ns, tar
   $pin_arrival $pin_slew $leaf_latency $target]
 
 set gates [lmap name $::top_gates {$block findInst $name}]
+set behind [expr {[info exists ::env(TOP_STAGES_BEHIND_GATES)] && $::env(TOP_STAGES_BEHIND_GATES)}]
 set delay_cell $::env(CLOCK_DELAY_CELL)
 set delay_cell_delay 0.75
 set delay_cells {}
@@ -113,15 +115,29 @@ foreach gate $gates {
   set arrival $before
   set branch_net [get_nets -of_objects [get_pins $gate_name/CLK]]
   unset_dont_touch $branch_net
+  set head [[$gate findITerm GCLK] getNet]
   for {set stage 0} {$arrival < $target - 0.05} {incr stage} {
     if {$stage == 12} {
       utl::error FLW 915 "The tree of $gate_name does not reach $target ns."
     }
     set master [expr {$target - $arrival > $delay_cell_delay ? $delay_cell : $::env(TOP_CLOCK_BUFFER)}]
-    set cell [insert_buffer -buffer_cell $master -load_pins [get_pins $gate_name/CLK] \
+    # Behind the gate the stages take over its output's loads, and the
+    # gate's enable is timed against a clock earlier by their delay.
+    set loads [get_pins $gate_name/CLK]
+    if {$behind} {
+      set loads {}
+      foreach iterm [$head getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+      unset_dont_touch [get_nets [$head getName]]
+    }
+    set cell [insert_buffer -buffer_cell $master -load_pins $loads \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name clock_delay -net_name clock_delay]
     lappend delay_cells $cell
+    set head [[[$block findInst [get_full_name [get_cells $cell]]] findITerm X] getNet]
     estimate_parasitics -placement
     set arrival [::mean_clock_arrival $sinks slow]
   }

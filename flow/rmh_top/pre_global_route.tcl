@@ -131,10 +131,28 @@ check_placement -verbose
 # partition pins, keep full capacity. Metal4 and above carry little outside
 # the column and stay uncut, since the router takes 85% rather than 15%
 # from the gcells along the edge of a region cut by 0.15.
+# With TOP_EDGE_STRIPS_UNCUT set, the die-edge strips and the gcells
+# across the partitions' outer edges, which hold the PCS pins, are left
+# uncut the same way. In 9.6 um strips the cut left too few Metal2 tracks
+# beside the partitions' PCS pins.
 set die [$block getDieArea]
 set margin [expr {10 * $dbu}]
+set outer_left [$die xMin]
+set outer_right [$die xMax]
+if {[info exists ::env(TOP_EDGE_STRIPS_UNCUT)] && $::env(TOP_EDGE_STRIPS_UNCUT)} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rmh_port_pair"} {
+      set box [$inst getBBox]
+      if {[$inst getOrient] eq "R0"} {
+        set outer_left [expr {max($outer_left, [$box xMin] + $margin)}]
+      } else {
+        set outer_right [expr {min($outer_right, [$box xMax] - $margin)}]
+      }
+    }
+  }
+}
 set outside {}
-foreach {left right} [list [$die xMin] [expr {$column_left - $margin}] [expr {$column_right + $margin}] [$die xMax]] {
+foreach {left right} [list $outer_left [expr {$column_left - $margin}] [expr {$column_right + $margin}] $outer_right] {
   lappend outside [lmap value [list $left [$die yMin] $right [$die yMax]] {expr {$value / double($dbu)}}]
 }
 foreach layer {Metal4 Metal5 TopMetal1} {

@@ -49,8 +49,8 @@ export TOP_COLUMN  = 191
 export TOP_CHANNEL = 20
 
 # The die is kept on the site width and the row height.
-DIE_WIDTH  := $(shell awk 'BEGIN { w = 2 * $(TOP_EDGE) + 2 * $(PAIR_WIDTH) + $(TOP_COLUMN); printf "%.2f", 0.48 * int(w / 0.48 + 0.999) }')
-DIE_HEIGHT := $(shell awk 'BEGIN { h = 2 * $(TOP_EDGE) + 2 * $(PAIR_HEIGHT) + $(TOP_CHANNEL); printf "%.2f", 3.78 * int(h / 3.78 + 0.999) }')
+DIE_WIDTH  = $(shell awk 'BEGIN { w = 2 * $(TOP_EDGE) + 2 * $(PAIR_WIDTH) + $(TOP_COLUMN); printf "%.2f", 0.48 * int(w / 0.48 + 0.999) }')
+DIE_HEIGHT = $(shell awk 'BEGIN { h = 2 * $(TOP_EDGE) + 2 * $(PAIR_HEIGHT) + $(TOP_CHANNEL); printf "%.2f", 3.78 * int(h / 3.78 + 0.999) }')
 export DIE_AREA  = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = $(DIE_AREA)
 

@@ -24,9 +24,10 @@ set die_height [ord::dbu_to_microns [$die dy]]
 set edge $::env(TOP_EDGE)
 
 # West pair at R0, east pair mirrored so that every top-side edge faces the
-# centre column. Origins sit on the Metal2 and Metal3 track pitches.
+# centre column. Origins sit on the Metal2 and Metal3 track pitches, and
+# the east strip is as wide as the west one.
 set west_x [snap $edge 0.48]
-set east_x [expr { [snap [expr { $die_width - $edge - $pair_width }] 0.48] - 0.48 }]
+set east_x [snap [expr { $die_width - $west_x - $pair_width }] 0.48]
 set south_y [snap [expr { $die_height - $edge - 2 * $pair_height - $::env(TOP_CHANNEL) }] 0.42]
 set north_y [snap [expr { $south_y + $pair_height + $::env(TOP_CHANNEL) }] 0.42]
 

@@ -225,6 +225,23 @@ foreach iterm [[$fabric_root getNet] getITerms] {
     lappend tree_nets [[$gated getNet] getName]
   }
 }
+
+# With TOP_TREE_BANK_GATES set, the outputs of the gates that stand on a
+# listed net get trees too. The builder leaves an unlisted net unbuffered,
+# and a bank gate of drive 1 then reached 1.0 ns of slew on its eight flops
+# across the column (run top30_04).
+if {[info exists ::env(TOP_TREE_BANK_GATES)] && $::env(TOP_TREE_BANK_GATES)} {
+  set listed [llength $tree_nets]
+  foreach name $tree_nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set gated [[$iterm getInst] findITerm GCLK]
+      if {![$iterm isOutputSignal] && $gated ne "NULL" && [$gated getNet] ne "NULL"} {
+        lappend tree_nets [[$gated getNet] getName]
+      }
+    }
+  }
+  puts "Bank gates' outputs listed: [expr {[llength $tree_nets] - $listed}]"
+}
 set ::env(CTS_ARGS) [list -no_inverters -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(TOP_TREE_SKEW) \
   -clk_nets $tree_nets]
 puts "Tree nets: $tree_nets"
