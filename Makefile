@@ -107,11 +107,12 @@ ci-early: place-pair-3-0 synth-top-3-0
 # Every release from the committed files to GDS: release 1.0's frozen design
 # and kit-update ECO, release 1.1's ECO on top of them, release 1.2's
 # metal-only ECO of 1.1's top, and the new layouts of both levels of
-# releases 2.0 and 2.1. The sign-off command runs on every configuration
-# (1.1's, 1.2's, 2.0's and 2.1's with the release bars), then the project's
-# own checks on each design, and the hand-off views. The release copies and
-# the kit update, which every lane reads, are made first. Failures are
-# listed at the end and are the next work.
+# releases 2.0 to 3.0. The run has three phases. The layouts and views are
+# built first, in two lanes. The sign-off command then runs on every
+# configuration (1.1's to 3.0's with the release bars), within the slots
+# below. Last come the project's own checks and the hand-off views of each
+# release, a lane each. Failures are listed at the end and are the next
+# work.
 PROJECT_CHECKS := check-latency check-reset-x check-scan
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := rmh_port_pair rmh_top rmh_port_pair_eco rmh_top_eco
@@ -121,48 +122,171 @@ R12_SIGNOFF_FLAGS ?= --release
 R20_SIGNOFF_FLAGS ?= --release
 R21_SIGNOFF_FLAGS ?= --release
 R22_SIGNOFF_FLAGS ?= --release
+R30_SIGNOFF_FLAGS ?= --release
 SIGNOFF_LANES := $(BUILD)/signoff_lanes
 
-.PHONY: signoff signoff-1-x signoff-2-0 signoff-levels-2-0 signoff-2-1 signoff-levels-2-1 signoff-2-2 signoff-levels-2-2 \
-  signoff-wait-states signoff-listed-misses signoff-levels signoff-levels-1-1 signoff-levels-1-2 signoff-checks signoff-checks-eco pin-order-eco pin-order-1-1 pin-order-1-2
+# SIGN-OFF SLOTS
+# A top's fault and mutant steps compile benches of about 2 GB each, as
+# many at once as the run has cores. Three lanes at the machine's full core
+# count once filled 47 GB, and the kernel ended three top runs. Every run
+# therefore takes a slot of its kind, one or two for the partitions and as
+# many for the tops. The slots' cores add up to at most the machine's, and
+# at 2 GB a core they leave SIGNOFF_RESERVE_GB of the memory to the rest of
+# the run.
+MACHINE_CORES := $(shell nproc)
+MACHINE_MEMORY_GB := $(shell awk '/^MemTotal:/ {printf "%d", $$2 / 1048576}' /proc/meminfo)
+SIGNOFF_BENCH_GB ?= 2
+SIGNOFF_RESERVE_GB ?= 12
+SIGNOFF_CORES := $(shell awk 'BEGIN { cores = $(MACHINE_CORES); memory = int(($(MACHINE_MEMORY_GB) - $(SIGNOFF_RESERVE_GB)) / $(SIGNOFF_BENCH_GB)); \
+  if (memory < cores) cores = memory; if (cores < 4) cores = 4; print cores }')
+SIGNOFF_SLOTS_EACH := $(shell [ $(SIGNOFF_CORES) -ge 12 ] && echo 2 || echo 1)
+SIGNOFF_PAIR_JOBS := $(shell awk 'BEGIN { jobs = int($(SIGNOFF_CORES) / 5); print jobs < 2 ? 2 : jobs }')
+SIGNOFF_TOP_JOBS := $(shell awk 'BEGIN { jobs = int(($(SIGNOFF_CORES) / $(SIGNOFF_SLOTS_EACH)) - $(SIGNOFF_PAIR_JOBS)); print jobs < 2 ? 2 : jobs }')
+SIGNOFF_SLOTS := $(BUILD)/signoff_slots
+
+# $(call signoff_slot,configuration,flags): waits for a free slot of the
+# configuration's kind, then runs the sign-off command in it
+signoff_slot = mkdir -p $(SIGNOFF_SLOTS); \
+  case $(1) in rmh_top*) slots="$(addprefix top_,$(shell seq $(SIGNOFF_SLOTS_EACH)))"; jobs=$(SIGNOFF_TOP_JOBS);; \
+    *) slots="$(addprefix pair_,$(shell seq $(SIGNOFF_SLOTS_EACH)))"; jobs=$(SIGNOFF_PAIR_JOBS);; esac; \
+  while :; do \
+    for slot in $$slots; do \
+      flock -n -E 75 $(SIGNOFF_SLOTS)/$$slot $(SIGNOFF) run signoff/$(1).toml $(2) -j $$jobs; \
+      status=$$?; [ $$status -ne 75 ] && break 2; \
+    done; sleep 20; \
+  done; [ $$status -eq 0 ]
+
+SIGNOFF_FLAGS_rmh_port_pair = $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_rmh_top = $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_rmh_port_pair_eco = $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_rmh_top_eco = $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_rmh_port_pair_1_1 = $(R11_SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_rmh_top_1_1 = $(R11_SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_rmh_top_1_2 = $(R12_SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_rmh_port_pair_2_0 = $(R20_SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_rmh_top_2_0 = $(R20_SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_rmh_port_pair_2_1 = $(R21_SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_rmh_top_2_1 = $(R21_SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_rmh_port_pair_2_2 = $(R22_SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_rmh_top_2_2 = $(R22_SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_rmh_port_pair_3_0 = $(R30_SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_rmh_top_3_0 = $(R30_SIGNOFF_FLAGS)
+SIGNOFF_CONFIGS := rmh_port_pair rmh_port_pair_eco rmh_port_pair_1_1 rmh_port_pair_2_0 rmh_port_pair_2_1 rmh_port_pair_2_2 \
+  rmh_port_pair_3_0 rmh_top rmh_top_eco rmh_top_1_1 rmh_top_1_2 rmh_top_2_0 rmh_top_2_1 rmh_top_2_2 rmh_top_3_0
+
+.PHONY: signoff signoff-builds signoff-build-1-x signoff-build-2-x signoff-runs signoff-lanes \
+  signoff-1-x signoff-after-1-x signoff-2-0 signoff-after-2-0 signoff-levels-2-0 signoff-2-1 signoff-after-2-1 signoff-levels-2-1 \
+  signoff-2-2 signoff-after-2-2 signoff-levels-2-2 signoff-3-0 signoff-after-3-0 signoff-levels-3-0 \
+  signoff-wait-states signoff-listed-misses signoff-levels signoff-levels-1-1 signoff-levels-1-2 signoff-checks signoff-checks-eco \
+  pin-order-eco pin-order-1-1 pin-order-1-2
 signoff:
-	@mkdir -p $(SIGNOFF_LANES)
-	@$(MAKE) --no-print-directory source-1-1 source-1-2 eco-kit $(TB_BUILD)/kit_cells.v
-	@$(MAKE) --no-print-directory pair-2-0 top-2-0
-	@( status=0; \
-	  $(MAKE) --no-print-directory signoff-2-2 > $(SIGNOFF_LANES)/release_2_2.log 2>&1 || status=1; \
-	  $(MAKE) --no-print-directory signoff-2-0 > $(SIGNOFF_LANES)/release_2_0.log 2>&1 || status=1; \
-	  exit $$status ) & lane_2_x=$$!; \
-	$(MAKE) --no-print-directory signoff-2-1 > $(SIGNOFF_LANES)/release_2_1.log 2>&1 & lane_2_1=$$!; \
+	@mkdir -p $(SIGNOFF_LANES); \
+	python3 $(ROOT)/checks/machine_load.py watch --pid $$$$ --csv $(SIGNOFF_LANES)/machine_load.csv & \
+	echo "SIGN-OFF SLOTS: $(MACHINE_CORES) cores, $(MACHINE_MEMORY_GB) GB; $(SIGNOFF_SLOTS_EACH) slots of $(SIGNOFF_PAIR_JOBS) cores for the partitions, $(SIGNOFF_SLOTS_EACH) of $(SIGNOFF_TOP_JOBS) for the tops"; \
 	fail=0; \
-	$(MAKE) --no-print-directory signoff-1-x || fail=1; \
-	wait $$lane_2_x || fail=1; \
-	wait $$lane_2_1 || fail=1; \
-	for release in 2_0 2_1 2_2; do \
-	  echo "RELEASE $${release/_/.} (build/signoff_lanes/release_$$release.log):"; \
-	  grep -E '^(SIGNOFF|FAIL|LISTED MISS|[A-Z -]+(PASS|FAIL))' $(SIGNOFF_LANES)/release_$$release.log; \
+	$(MAKE) --no-print-directory signoff-builds || fail=1; \
+	$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_CONFIGS)) signoff-runs; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  [ "$$(cat $(SIGNOFF_LANES)/signoff_$$config.status 2>/dev/null)" = 0 ] || { echo "FAIL sign-off of $$config"; fail=1; }; \
 	done; \
+	$(MAKE) --no-print-directory signoff-lanes || fail=1; \
 	$(MAKE) --no-print-directory signoff-listed-misses; \
+	sleep 16; python3 $(ROOT)/checks/machine_load.py summary --csv $(SIGNOFF_LANES)/machine_load.csv || fail=1; \
 	[ $$fail -eq 0 ]
 
-# Releases 1.0 to 1.2, one after another, since each builds on the last
+# BUILDS
+# Releases 1.0 to 1.2 one after another, since each builds on the last,
+# and the others beside them. Every flow keeps its pinned thread count, so
+# the two lanes stay near the machine's cores. 2.0's layouts, which 2.1 to
+# 3.0 read, come first.
+signoff-builds:
+	@$(MAKE) --no-print-directory source-1-1 source-1-2 eco-kit $(TB_BUILD)/kit_cells.v
+	@$(MAKE) --no-print-directory pair-2-0 top-2-0
+	@$(MAKE) --no-print-directory signoff-build-2-x > $(SIGNOFF_LANES)/build_2_x.log 2>&1 & lane=$$!; \
+	fail=0; \
+	$(MAKE) --no-print-directory signoff-build-1-x > $(SIGNOFF_LANES)/build_1_x.log 2>&1 || { echo "FAIL builds of 1.0 to 1.2"; tail -20 $(SIGNOFF_LANES)/build_1_x.log; fail=1; }; \
+	wait $$lane || { echo "FAIL builds of 2.1 to 3.0"; tail -20 $(SIGNOFF_LANES)/build_2_x.log; fail=1; }; \
+	[ $$fail -eq 0 ]
+
+SIGNOFF_BUILD_1_0 := handoff-pair final-top pin-order-frozen eco-top pin-order-eco
+SIGNOFF_BUILD_1_1 := source-1-1 pair-1-1 top-1-1 pin-order-1-1 $(R11_TOP_WORK)/frozen.toml
+SIGNOFF_BUILD_1_2 := source-1-2 top-1-2 pin-order-1-2
+SIGNOFF_BUILD_2_0 := source-1-2 eco-kit pair-2-0 top-2-0
+SIGNOFF_BUILD_2_1 := source-1-2 eco-kit pair-2-1 top-2-1 $(P20_WORK)/final.gds $(T20_WORK)/final.gds
+SIGNOFF_BUILD_2_2 := source-1-2 eco-kit pair-2-2 top-2-2 $(P20_WORK)/final.gds $(T20_WORK)/final.gds
+SIGNOFF_BUILD_3_0 := source-1-2 eco-kit pair-3-0 top-3-0
+
+signoff-build-1-x:
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_1_0)
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_1_1)
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_1_2)
+
+signoff-build-2-x:
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_2_1)
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_2_2)
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_3_0)
+
+# RUNS
+# One target a configuration, each in its slot, the tops after their
+# partitions, whose reports they read. A run's status goes to a file, so
+# that a failed partition does not keep its top from running.
+signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+
+signoff-run-%:
+	@mkdir -p $(SIGNOFF_LANES)
+	@start=$$(date +%H:%M:%S); \
+	{ $(call signoff_slot,$*,$(SIGNOFF_FLAGS_$*)); } > $(SIGNOFF_LANES)/signoff_$*.log 2>&1; \
+	echo $$? > $(SIGNOFF_LANES)/signoff_$*.status; \
+	echo "$$(grep -E '^SIGNOFF (PASS|PARTIAL|OPEN|FAIL|ERROR)' $(SIGNOFF_LANES)/signoff_$*.log | tail -1 || echo "SIGNOFF no verdict: $*") ($$start to $$(date +%H:%M:%S))"
+
+signoff-run-rmh_top: signoff-run-rmh_port_pair
+signoff-run-rmh_top_eco: signoff-run-rmh_port_pair_eco
+signoff-run-rmh_top_1_1 signoff-run-rmh_top_1_2: signoff-run-rmh_port_pair_1_1
+signoff-run-rmh_top_2_0: signoff-run-rmh_port_pair_2_0
+signoff-run-rmh_top_2_1: signoff-run-rmh_port_pair_2_1
+signoff-run-rmh_top_2_2: signoff-run-rmh_port_pair_2_2
+signoff-run-rmh_top_3_0: signoff-run-rmh_port_pair_3_0
+
+# OWN CHECKS AND VIEWS
+# A lane each release, once every sign-off run has ended, since some checks
+# read the runs' parasitics
+SIGNOFF_AFTER := 1-x 2-0 2-1 2-2 3-0
+
+signoff-lanes:
+	@fail=0; pids=; \
+	for release in $(SIGNOFF_AFTER); do \
+	  $(MAKE) --no-print-directory signoff-after-$$release > $(SIGNOFF_LANES)/release_$$release.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || fail=1; done; \
+	for release in $(SIGNOFF_AFTER); do \
+	  echo "RELEASE $${release/-/.} (build/signoff_lanes/release_$$release.log):"; \
+	  grep -E '^(SIGNOFF|FAIL|LISTED MISS|PASS [0-9.]+ own|[A-Z -]+(PASS|FAIL))' $(SIGNOFF_LANES)/release_$$release.log; \
+	done; \
+	[ $$fail -eq 0 ]
+
+# Releases 1.0 to 1.2
 signoff-1-x:
 	@fail=0; \
 	$(MAKE) --no-print-directory signoff-levels || fail=1; \
+	$(MAKE) --no-print-directory signoff-levels-1-1 || fail=1; \
+	$(MAKE) --no-print-directory signoff-levels-1-2 || fail=1; \
+	$(MAKE) --no-print-directory signoff-after-1-x || fail=1; \
+	[ $$fail -eq 0 ]
+
+signoff-after-1-x:
+	@fail=0; \
 	$(MAKE) --no-print-directory signoff-checks || fail=1; \
 	$(MAKE) --no-print-directory signoff-checks-eco || fail=1; \
 	$(MAKE) --no-print-directory handoff-frozen handoff-eco || { echo "FAIL handoff of release 1.0"; fail=1; }; \
-	$(MAKE) --no-print-directory signoff-levels-1-1 || fail=1; \
 	$(MAKE) --no-print-directory signoff-checks-1-1 || fail=1; \
 	$(MAKE) --no-print-directory handoff-1-1 || { echo "FAIL handoff of release 1.1"; fail=1; }; \
-	$(MAKE) --no-print-directory signoff-levels-1-2 || fail=1; \
 	$(MAKE) --no-print-directory signoff-checks-1-2 || fail=1; \
 	$(MAKE) --no-print-directory handoff-1-2 || { echo "FAIL handoff of release 1.2"; fail=1; }; \
 	$(MAKE) --no-print-directory signoff-wait-states || fail=1; \
 	[ $$fail -eq 0 ]
 
 # The register crossing's wait states on each 1.x release's RTL at 118 MHz.
-# Release 2.0 has the 1.2 copy's RTL at the same period, and 2.1 and 2.2
+# Release 2.0 has the 1.2 copy's RTL at the same period, and 2.1 to 3.0
 # run the check at 7.69 ns among their own checks.
 AHB_WAIT_RELEASES := 1.0,$(ROOT), 1.1,$(R11_SRC),source-1-1 1.2-and-2.0,$(R12_SRC),source-1-2
 
@@ -191,59 +315,64 @@ signoff-listed-misses:
 	  done; \
 	done
 
-# Releases 2.0 and 2.1 build on nothing but the 1.2 copy and the kit update,
-# so they run beside the others, each in a lane of its own. 2.1's frozen
-# check and floorplan figures read 2.0's final layouts, which are made
-# before the lanes start. A partition's sign-off run comes first, because
-# the top's configuration reads its report.
-signoff-2-0:
+# Releases 2.0 to 3.0 build on nothing but the 1.2 copy and the kit update.
+# 2.1's and 2.2's frozen checks and floorplan figures read 2.0's final
+# layouts. A partition's sign-off run comes first, because the top's
+# configuration reads its report.
+signoff-2-0 signoff-2-1 signoff-2-2 signoff-3-0: signoff-%:
 	@fail=0; \
-	$(MAKE) --no-print-directory signoff-levels-2-0 || fail=1; \
+	$(MAKE) --no-print-directory signoff-levels-$* || fail=1; \
+	$(MAKE) --no-print-directory signoff-after-$* || fail=1; \
+	[ $$fail -eq 0 ]
+
+signoff-after-2-0:
+	@fail=0; \
 	$(MAKE) --no-print-directory handoff-2-0 || { echo "FAIL handoff of release 2.0"; fail=1; }; \
 	$(MAKE) --no-print-directory signoff-checks-2-0 || fail=1; \
 	[ $$fail -eq 0 ]
 
-signoff-levels-2-0: source-1-2 eco-kit pair-2-0 top-2-0
-	@fail=0; for level in rmh_port_pair_2_0 rmh_top_2_0; do \
-	  $(SIGNOFF) run signoff/$$level.toml $(R20_SIGNOFF_FLAGS) || fail=1; \
-	done; [ $$fail -eq 0 ]
-
-signoff-2-1:
+signoff-after-2-1:
 	@fail=0; \
-	$(MAKE) --no-print-directory signoff-levels-2-1 || fail=1; \
 	$(MAKE) --no-print-directory handoff-2-1 || { echo "FAIL handoff of release 2.1"; fail=1; }; \
 	$(MAKE) --no-print-directory signoff-checks-2-1 || fail=1; \
 	[ $$fail -eq 0 ]
 
-signoff-levels-2-1: source-1-2 eco-kit pair-2-1 top-2-1 $(P20_WORK)/final.gds $(T20_WORK)/final.gds
-	@fail=0; for level in rmh_port_pair_2_1 rmh_top_2_1; do \
-	  $(SIGNOFF) run signoff/$$level.toml $(R21_SIGNOFF_FLAGS) || fail=1; \
-	done; [ $$fail -eq 0 ]
-
-signoff-2-2:
+signoff-after-2-2:
 	@fail=0; \
-	$(MAKE) --no-print-directory signoff-levels-2-2 || fail=1; \
-	$(MAKE) --no-print-directory handoff || { echo "FAIL handoff of release 2.2"; fail=1; }; \
+	$(MAKE) --no-print-directory handoff-2-2 || { echo "FAIL handoff of release 2.2"; fail=1; }; \
 	$(MAKE) --no-print-directory signoff-checks-2-2 || fail=1; \
 	[ $$fail -eq 0 ]
 
-signoff-levels-2-2: source-1-2 eco-kit pair-2-2 top-2-2 $(P20_WORK)/final.gds $(T20_WORK)/final.gds
-	@fail=0; for level in rmh_port_pair_2_2 rmh_top_2_2; do \
-	  $(SIGNOFF) run signoff/$$level.toml $(R22_SIGNOFF_FLAGS) || fail=1; \
-	done; [ $$fail -eq 0 ]
+signoff-after-3-0:
+	@fail=0; \
+	$(MAKE) --no-print-directory handoff || { echo "FAIL handoff of release 3.0"; fail=1; }; \
+	$(MAKE) --no-print-directory signoff-checks-3-0 || fail=1; \
+	[ $$fail -eq 0 ]
 
-signoff-levels: handoff-pair final-top pin-order-frozen eco-top pin-order-eco
-	@fail=0; for level in $(SIGNOFF_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) || fail=1; \
-	done; [ $$fail -eq 0 ]
+# $(call signoff_levels,configurations)
+signoff_levels = fail=0; $(foreach level,$(1),( $(call signoff_slot,$(level),$(SIGNOFF_FLAGS_$(level))) ) || fail=1;) \
+  [ $$fail -eq 0 ]
 
-signoff-levels-1-1: source-1-1 pair-1-1 top-1-1 pin-order-1-1 $(R11_TOP_WORK)/frozen.toml
-	@fail=0; for level in $(R11_SIGNOFF_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml $(R11_SIGNOFF_FLAGS) || fail=1; \
-	done; [ $$fail -eq 0 ]
+signoff-levels-2-0: $(SIGNOFF_BUILD_2_0)
+	@$(call signoff_levels,rmh_port_pair_2_0 rmh_top_2_0)
 
-signoff-levels-1-2: source-1-2 top-1-2 pin-order-1-2
-	$(SIGNOFF) run signoff/rmh_top_1_2.toml $(R12_SIGNOFF_FLAGS)
+signoff-levels-2-1: $(SIGNOFF_BUILD_2_1)
+	@$(call signoff_levels,rmh_port_pair_2_1 rmh_top_2_1)
+
+signoff-levels-2-2: $(SIGNOFF_BUILD_2_2)
+	@$(call signoff_levels,rmh_port_pair_2_2 rmh_top_2_2)
+
+signoff-levels-3-0: $(SIGNOFF_BUILD_3_0)
+	@$(call signoff_levels,rmh_port_pair_3_0 rmh_top_3_0)
+
+signoff-levels: $(SIGNOFF_BUILD_1_0)
+	@$(call signoff_levels,$(SIGNOFF_LEVELS))
+
+signoff-levels-1-1: $(SIGNOFF_BUILD_1_1)
+	@$(call signoff_levels,$(R11_SIGNOFF_LEVELS))
+
+signoff-levels-1-2: $(SIGNOFF_BUILD_1_2)
+	@$(call signoff_levels,rmh_top_1_2)
 
 pin-order-1-2: top-1-2
 	$(MAKE) --no-print-directory pin-order HANDOFF_SOURCE=release_1_2
