@@ -40,6 +40,17 @@ max = 4975000
 figure = "power_mw"
 max = 123.35
 
+# MARGINS
+# The specification's sign-off margins of release 3.0, at every mode and
+# corner
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.10
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
+
 # ELECTRICAL LIMITS
 # The slew and fanout that the repairs aim at on data paths
 [timing]
