@@ -924,3 +924,200 @@ unit gate and none on a synchronizer or crossing register, the partition's
 chain lengths (352 and 353 flops), the 44.5% utilization, and the bank
 gates' enable timing with their earlier clocks. The top's chain lengths were
 not read in that review.
+
+Review of the 3.0 plan
+----------------------
+
+The area recovery's plan (specification, "Area recovery 3.0") was reviewed
+twice. A1 to A7 were found in the plan before the layout, against 2.0's,
+2.1's and 2.2's routed layouts and sign-off outputs. R1 onwards were found
+by a second reading, by a reviewer who had no part in the 3.0 section, of
+the specification and that section, in ordinary operation, at limits and
+mode changes and against the budgets, with 3.0's trials, flow reports and
+partition sign-off at hand. Runs named ``pair30_NN`` and ``top30_NN`` are
+recorded in runs/rmh_3_0_trial_01.rst and runs/rmh_3_0_layout_01.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The narrowing was allowed out of the inner column, where 2.0's global
+       route overflowed in front of the 164 top-side pins and 2.1 closed it
+       only with a 50% density cap; taking 33.76 um there leaves 74.8 um and
+       cuts Metal2 and Metal4 from 226 to 155 tracks under those pins
+     - serious
+     - The narrowing comes out of the two pin channels (16.80 um each, 43.6
+       um of logic left in each), and the inner column keeps 108.56 um
+     - Trial ``pair30_01`` to ``pair30_03`` and the partition's global
+       route (no edge over capacity)
+   * - A2
+     - 2.2's routed cells fill 74% of the new area outside the strip, about
+       79% outside 2.1's caps, above any layout here that routed, and the
+       plan had no remedy
+     - serious
+     - The netlist was placed and globally routed on the 52% outline before
+       the pin order was committed, with one fix a trial, and the
+       utilization was never lowered. Three trials routed at 52%, so the
+       outline did not grow
+     - runs/rmh_3_0_trial_01.rst, the partition's global route
+   * - A3
+     - The idle-power bounds were 2.1's (62.5 and 6.63 mW), so a 3.0 layout
+       could give back 7% of 2.2's full load and 30% of its idle, and
+       sign-off's ``power_mw`` never sees idle
+     - serious
+     - The idle-power check of 3.0 takes 57.7 mW at full load and 5.05 mW
+       idle (2.2's figures with the check's 1% agreement), beside the
+       ``power_mw`` goals at 2.2's figures
+     - ``check-idle-power`` in ``make signoff-checks-3-0``,
+       ``check-idle-power-bounds-cases-3-0``, sign-off ``goals``
+   * - A4
+     - 2.2's partition already missed the flat hold margin of +0.05 ns
+       (+0.045 ns at the fast corner on ``b_rx_data[29]``, +0.056 ns at the
+       level), and 3.0 keeps that path and its repair target
+     - serious
+     - The partition's hold in sign-off must leave the flat check its
+       +0.05 ns, and the flat check names its worst path. In 3.0 the
+       partition's worst hold is +0.068 ns on an internal path of the
+       ingress unit, and the PCS inputs stand above it
+     - ``check-flat-timing-3-0`` at the fast corner
+   * - A5
+     - The centre column did not follow the plan's own 52% rule, since rows
+       cover about 97.5% of the column, and the top's area goal was tight
+     - minor
+     - The column is sized from the rows it holds (198.24 um for 3.0's
+       netlist with its spares, 52.0%), and the top's goal is 4,975,000 um2
+     - Floorplan figures of the 3.0 top (judged), sign-off ``goals``
+   * - A6
+     - The partition's PCS pins stand 10.08 um from the die edge in every
+       1.x and 2.x release, over the plan's 10 um
+     - minor
+     - Die-edge strips of 9.60 um (20 sites) on both sides
+     - Floorplan figures of the 3.0 top (judged), and their bad input with
+       a partition one site in
+   * - A7
+     - Byte-for-byte GDS could fail on the writer's timestamps
+     - minor
+     - No fix: every release run since 1.1 compared GDS checksums across
+       rebuilds and found them equal
+     - Release run ``release_3_0``
+   * - R1
+     - The routed top (``top30_04``) had 36 clock pins over the 0.75 ns
+       slew limit, up to 1.02 ns at ``u_sequencer.packet_enable`` behind an
+       inferred ``sg13g2_slgcp_1``, whose eight flops reach 500 um up the
+       column, and the section did not say so
+     - serious
+     - The top's tree hook lists the bank gates' outputs for the tree
+       builder, which left them unbuffered (``TOP_TREE_BANK_GATES``). The
+       same run showed ``test_mode`` at 1.50 ns up the column, which a
+       wire-length bound and a drive-8 buffer mend
+     - Sign-off ``electrical`` of ``rmh_top_3_0`` (pass), runs
+       ``top30_06`` and ``top30_07``
+   * - R2
+     - No evidence yet for most 3.0 targets: no top sign-off, no flat
+       timing, idle power, scan enable, current density, TopMetal2 spacing
+       or top IR, while the section said every 2.2 target holds
+     - serious
+     - Both levels signed off and 3.0's own checks run; the section has its
+       results table
+     - ``SIGNOFF PASS`` on both 3.0 levels, ``make signoff-checks-3-0``
+       (all 26), release run ``release_3_0``
+   * - R3
+     - The section had no targets table, 3.0's bars stood only in the
+       configurations and the checks, and the sign-off margins were held
+       by no goal or check
+     - serious
+     - Targets table in the section, and the margins as ``[[goal]]``
+       entries at both levels (setup +0.10 ns, hold +0.05 ns); the layout
+       run record written
+     - Sign-off ``goals`` of both 3.0 levels,
+       runs/rmh_3_0_layout_01.rst
+   * - R4
+     - The power margins were thin and unmeasured: idle 5.05 mW against
+       2.2's 5.00 mW, the partition at 28.68 against 28.82 mW, and nothing
+       measured the top's 37 gates, its drive-1 clock nets and its stages
+       behind the gates
+     - serious
+     - Measured: full load 55.89 mW, idle 4.27 mW (7.6%), top 122.00 mW
+       against 123.35 mW
+     - ``check-idle-power`` of 3.0, sign-off ``goals``
+   * - R5
+     - The inverter-pair tree of ``pair30_04`` failed the gate-level
+       ``idle_spells`` run from every start, and naming the buffers was
+       taken as the fix without a cause; a logically equal tree that
+       changes the result points to a race in the zero-delay run or to a
+       real hazard, and the buffer tree can hide either
+     - serious
+     - Traced on the failing layout rebuilt in a folder of its own. Every
+       partition output matches the RTL up to the first edge after the
+       bench raises ``scan_en`` in ``idle_spells`` (57,160 ns). In shift
+       ``cr_a`` of ``u_pair0`` carries chain data, and the sequencer's RTL
+       assertions, disabled only by ``rst_n``, count it as credits. The
+       failing layout shifts the last broadcast word into
+       ``u_a_egress.read_pending``; the signed-off one shifts other flops
+       there and passes in Verilator, but fails the same way in the
+       event-driven simulator. Every clock sink of the inverter-pair tree
+       sees the true polarity. Neither the RTL nor the bench changes in
+       3.0 (both are the 1.2 copy's, the bench locked), so the weakness is
+       listed
+     - Gate-level runs of both layouts in both simulators
+       (runs/rmh_3_0_layout_01.rst); README, "Open items"
+   * - R6
+     - With the stages behind the top's gates the sequencer's gate is
+       clocked 2.7 ns before its registers, and the section gave neither
+       the wake term's budget nor its slack
+     - minor
+     - The section gives it: +1.35 ns at the slow corner on sign-off's
+       layout, the other gates +1.74 to +1.95 ns
+     - Sign-off ``slack`` of ``rmh_top_3_0``, flat timing
+   * - R7
+     - The top's 37 inferred gates have no reset-open term, so a bank
+       without reset keeps its start value through a reset that arrives
+       already low, and the random-start check had not run on 3.0
+     - minor
+     - As in 2.2 (P3), a gate opens exactly when its bank loads and every
+       bank with a reset takes it asynchronously; the random starts and the
+       four-state reset check run among 3.0's checks
+     - ``check-reset-starts-3-0`` (300 of 300), ``check-reset-x`` on both
+       3.0 netlists
+   * - R8
+     - The section gave 68 gates for 1,056 bits for the counters in
+       inference, where the runs read 105 gates for 823 bits in all
+     - minor
+     - Text corrected
+     - runs/rmh_3_0_layout_01.rst, "Top gating"
+   * - R9
+     - The section said 2.x placed the east partitions one site further in,
+       which 2.2's DEF does not show (10.08 um on both sides)
+     - minor
+     - Sentence dropped
+     - ``build/rmh_top_2_2/final.def``
+   * - R10
+     - Small figures were off: the east pin span, the PCS pitch, the
+       channels' logic width, the fill, the column's widening and the top's
+       spare groups
+     - minor
+     - Text corrected
+     - Pin orders, floorplan figures
+   * - R11
+     - Only the tree stage's SRAM lead was given, with no routed lead and
+       no hold at the SRAM pins, while the partition's worst hold is
+       +0.068 ns
+     - minor
+     - Measured on the routed layout: the least lead is 0.954 ns at the
+       slow corner and 0.420 ns at the fast one, and hold into the SRAM
+       pins keeps +0.101 ns at the fast corner
+     - ``make sram-lead-3-0`` on sign-off's layout and parasitics
+
+The same reading found these sound: the partition's utilization and
+outline (52.2%, 1,106,341 um2), its width and bands, the column (198.24 um,
+52.0%), the die (2,676.96 x 1,840.86 um, 4,927,909 um2, 1.454:1), the
+partition places and the 9.60 um strips, the plain channels, the symmetric
+TopMetal1 straps, the scan chains (8 of 352 or 353 flops), the top's 37
+gates of at most eight flops for 279 bits, the trial table against the
+logs, and the 3.0 partition netlist byte-equal to 2.2's.

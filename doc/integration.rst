@@ -592,3 +592,50 @@ views and the clock latency.
   the tester must give both clocks their edges together at the pins, as a
   shift at 25 MHz on both does, or change ``scan_en`` with the other clock
   stopped. The 1 ns rule under "Test" stays for releases 2.0 and 2.1.
+
+Changes in release 3.0
+----------------------
+
+Release 3.0 is release 2.2 on a smaller die. The function, ports,
+registers, resets, modes, latency, throughput and timing budgets at the pins
+are 2.2's. The outline, the pins' places, the partitions' places and the
+TopMetal2 straps are new, so 3.0 is a footprint of its own and does not
+drop into a chip floorplanned for 2.x.
+
+- Outline: the die is 2,676.96 x 1,840.86 um (4,927,909 um2, 5.3% under
+  2.x's 5,205,717 um2). A partition is 1,229.76 x 899.64 um, placed at
+  (9.60, 931.98) and (9.60, 12.18) um R0 on the west and at (1,437.60,
+  931.98) and (1,437.60, 12.18) um MY on the east.
+- Pins: the order of every edge is 2.x's. The PCS pins of ports 0 to 3 run
+  from north on the west edge and those of ports 4 to 7 on the east edge,
+  each port's pins over a quarter of the edge. The AHB-Lite, clock, reset and
+  test pins stand at the foot of the centre column on the south edge, two
+  Metal2 tracks apart. ``pin_order.csv`` of each level gives every pin's
+  place and layer.
+- Supply: the top's TopMetal2 straps are 10 um wide and 10 um apart at a
+  100 um pitch over the whole new die, with the Metal4 pairs in the die-edge
+  strips. The chip's bumps or pads must meet them where they now run.
+- Views: ``make handoff`` writes release 3.0's views into
+  ``build/handoff/release_3_0/LEVEL/``, from ``build/rmh_port_pair_3_0`` and
+  ``build/rmh_top_3_0``, with the same files as 2.2 and the spare-cell lists
+  (256 cells in the partition, 238 at the top, none used). ``make
+  handoff-2-2``, ``make handoff-2-1`` and ``make handoff-2-0`` write the
+  earlier releases' views.
+- Clock gates: the top gates 37 register banks of 279 bits (2.2: 3 of 17).
+  Their test enable is ``scan_en``, so every gate is open in shift mode and
+  the 35 scan chains keep their lengths.
+- Clock pin latency of the 3.0 views, in ns, read as for 1.x:
+
+  ================= ============== ======== ======== ======== ======== ======== ========
+  Level             Clock pin      Slow min Slow max Typ min  Typ max  Fast min Fast max
+  ================= ============== ======== ======== ======== ======== ======== ========
+  ``rmh_top``       ``clk_core``   1.921    3.749    1.192    2.329    0.776    1.550
+  ``rmh_top``       ``clk_fabric`` 1.156    1.518    0.716    0.941    0.467    0.613
+  ``rmh_port_pair`` ``clk_core``   1.241    2.387    0.776    1.466    0.503    0.956
+  ================= ============== ======== ======== ======== ======== ======== ========
+
+  The top's delay stages now stand behind its gates, and the fabric side's
+  bank gates have trees of their own, so both clocks reach the top's
+  registers later than in 2.2.
+- Test: as in 2.2, the tester must give both clocks their edges together at
+  the pins, or change ``scan_en`` with the other clock stopped.

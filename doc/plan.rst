@@ -1812,6 +1812,318 @@ the SRAM inputs (+0.062 ns). In flat timing the partition's hold reads
 +0.045 ns at the fast corner, positive but under the +0.05 ns that the
 margins set for sign-off's figures.
 
+Area recovery 3.0
+-----------------
+
+Release 3.0 is release 2.2's design on a smaller die: the same function (the
+1.2 copy of the RTL and bench, ``DESC_DEPTH`` 8), the same clock gates with
+their delay stages behind them, and the same clocks (``clk_core`` 7.69 ns in
+``func``). 2.2 fills 2.0's fixed outline to 44.5%, a listed miss. 3.0 sizes a
+new partition outline at 52% starting utilization for the gated netlist and
+builds a die from four such partitions and the top's centre column. The
+outline and the pins change, so 3.0 is a new footprint and no drop-in for
+2.x. Every other target of 2.2 holds at every mode and corner.
+
+- ``signoff/rmh_port_pair_3_0.toml`` and ``signoff/rmh_top_3_0.toml``
+  include locked limits of their own names, which are 2.2's. Levels, clocks,
+  modes, port names, budgets, slew and fanout are 2.2's, and so are the
+  constraints (``constraints/release_2_2``): no 3.0 timing report called for
+  a new split.
+- Neither configuration has a ``[frozen]`` table. The committed pin orders
+  (``flow/rmh_port_pair_3_0/pin_order.csv``, ``flow/rmh_top_3_0/pin_order.csv``)
+  are the footprint and are compared as ``[[rebuilt]]``. Both levels carry
+  release 1.1's spare groups, counted in the utilization.
+- The RTL is unchanged. The top's synthesis gates more banks than 2.2's
+  (below), by a synthesis setting alone.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+We count the starting utilization as in 2.0 and 2.2: synthesized
+standard-cell area with plain flops, plus the spare cells, over the core
+outside the SRAMs and their halos. The 3.0 synthesis equals 2.2's byte for
+byte.
+
+================================== ====================== ==============================
+Figure                             Value                  Source
+================================== ====================== ==============================
+Synthesized standard-cell area     201,783 um2 (8,388)    3.0 synthesis
+Spare cells, 16 groups             3,977 um2 (256)        as 1.1
+Core outside SRAMs at 52%          395,692 um2            (201,783 + 3,977) / 0.52
+SRAMs and halos                    694,167 um2            as 2.0, the strip unchanged
+Core area needed                   1,089,859 um2
+Pin channels                       2 x 83.20 um           100 less 16.80, 43.6 um of logic
+                                                          between the 20 um pin halos
+                                                          once the SRAMs sit on sites
+Core width                         1,220.16 um            2.0's 1,253.76 less 2 x 16.80,
+                                                          2,542 sites
+Core height                        892.08 um, 236 rows    1,089,859 / 1,220.16 = 893.2,
+                                                          down to whole rows
+Core outside SRAMs and halos       394,313 um2            1,088,480 less 694,167
+Starting utilization               52.2%                  205,760 / 394,313
+Partition outline                  1,229.76 x 899.64 um   margins 4.80 and 3.78 um
+Outline area                       1,106,341 um2          5.8% under 2.0's 1,174,774
+Aspect                             1.37:1
+================================== ====================== ==============================
+
+The narrowing comes out of the two pin channels and not out of the inner
+column or the SRAM halos (review finding A1). The inner column keeps 2.0's
+108.56 um in front of the 164 top-side pins, where 2.0's global route was
+over capacity and 2.1 needed its 50% density cap. 237 rows would give 51.6%,
+and 236 were taken as the nearer figure. The strip stands on the row nearest
+the core's mid-height (y 105.84 to 791.33 um), which leaves bands of
+94.53 um north and 92.06 um south (2.2: 109.65 and 107.18 um). Routed,
+2.2's cells (293,980 um2) would fill 74.6% of the new area outside the
+strip (review finding A2),
+so the floorplan was placed and globally routed before any pin order was
+committed.
+
+Trial floorplan
+~~~~~~~~~~~~~~~
+
+The 3.0 netlist was placed, given its tree and globally routed on the 52%
+outline with 2.2's settings, then with one fix a trial (runs/rmh_3_0_trial_01.rst).
+
+======== ============================================ ========================= ===============
+Trial    Change                                       Global route over         Fullest spot
+                                                      capacity
+======== ============================================ ========================= ===============
+1        2.2's settings                               1 Metal2 edge, last gcell 81%
+                                                      column in front of the
+                                                      top-side pins beside
+                                                      ``clk_core``
+2        no cells in the 8.16 um of core along the    1 Metal3 edge, 44 um in,  87%
+         east edge over the pin span                  on the delay stages' nets
+3        each further delay stage 40 um on from its   none                      86%
+         gate towards the gate's loads
+======== ============================================ ========================= ===============
+
+Both trial edges came from the unit gates' delay stages, which 2.2 places at
+their gates beside ``clk_core``. In 3.0 each further stage stands 40 um on
+from the gate towards the centre of the gate's first loads
+(``CLOCK_DELAY_STEP``), and the pin-edge keep-out stays, so that the Metal2
+tracks of the last gcell column serve the pin wires. Density caps, the
+bands and the channels were left as in 2.1. Placement density at trial 3
+was 77.6% and 76.7% in the north and south bands, 64% in the outer column,
+82% and 84% in the pin channels and 67% in the inner column, with the
+densest 40 um bin at 97%.
+
+Pins
+~~~~
+
+The PCS pins stay on the west edge in port order from north, port ``a``'s
+71 over the north half and port ``b``'s 71 over the south half, about
+6.2 um apart. The 164 other signal pins stay on the east edge, six Metal3
+tracks (2.52 um) apart, from 241.92 to 657.72 um, centred on mid-height.
+
+Die
+~~~
+
+The die keeps 2.0's arrangement: ``u_pair0`` (north-west) and ``u_pair1``
+(south-west) R0, ``u_pair2`` and ``u_pair3`` their MY images on the east,
+the top's cells in the centre column and its AHB-Lite, clock, reset and
+scan pins at the column's foot on the south edge.
+
+====================================== ================= =========================
+Figure                                 Value             Source
+====================================== ================= =========================
+Top's synthesized standard-cell area   181,382 um2       3.0 synthesis, with the
+                                       (9,345)           gating below
+Top's spare cells, 14 groups           3,683 um2         2.0's groups, 1.1's
+                                                         rules
+Centre column                          198.24 um         (181,382 + 3,683) /
+                                                         0.52 = 355,894 um2 of
+                                                         rows, 1,796.7 um tall
+Column rows                            356,169 um2
+Starting utilization of the column     52.0%
+Die-edge strips, west and east         9.60 um           20 sites, PCS pins
+                                                         9.60 um from the edge
+Plain channel, north to south          20.16 um
+Strips along the north and south       9.24, 12.18 um    plain
+Die                                    2,676.96 x        4,927,909 um2, 5.3%
+                                       1,840.86 um       under 2.x's 5,205,717
+Aspect                                 1.454             1.2 to 1.5
+====================================== ================= =========================
+
+Rows cover 97.6% of the column's height, so the column comes out about
+2.5% wider than the die height alone would give (review finding A5). The
+first sizing, 202.56 um, took 2.2's top netlist of 185,443 um2. With the
+gating below the netlist is 2.2% smaller, and the column was sized again.
+The strips of 20 sites bring the partitions' PCS pins within the plan's
+10 um of the die edge, where every 1.x and 2.x release has 10.08 um
+(review finding A6).
+
+In 2.x the top's global route cut Metal2 and Metal3 everywhere outside the
+centre column. In the 9.60 um strips that left too few Metal2 tracks beside
+the east partitions' PCS pins, and the first top trial overflowed 27 gcell
+edges along the east strip. In 3.0 the strips and the 10 um of each
+partition along its outer edge are left uncut, as the column is
+(``TOP_EDGE_STRIPS_UNCUT``). The global route then had no edge over
+capacity, with its fullest spot in the column at 115% of what detailed
+routing can fill, and routed with no violation.
+
+Power grid
+~~~~~~~~~~
+
+The partition keeps 2.0's Metal1 rails, its TopMetal1 straps every 37.8 um
+in a pattern symmetric about the core's centre line, the one-cut stacks of
+2.1 and the Metal4 to TopMetal1 stacks onto the SRAM supply pins, on the new
+height (32 strap pitches across 1,220.16 um). The top lays its TopMetal1
+pairs with one up the middle of the column and its TopMetal2 straps, 10 um
+wide and 10 um apart at a 100 um pitch, over the new die, with the Metal4
+pairs in the die-edge strips. TM2.bR spacing, IR drop and the grid's
+current density at full load are checked on the 3.0 layouts.
+
+Clock trees and the SRAM lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees are built by 2.2's rules at both levels, with these changes.
+
+- Partition. The tree builder chose inverter pairs on the denser core. The
+  tree keeps to the buffers that it chose for 2.2 (``CTS_BUF_LIST``). The
+  routed partition with the inverter pairs failed sign-off's gate-level
+  ``idle_spells`` run from every start, on the sequencer's credit assertion.
+  That was traced to the bench's scan episode, not to the tree: the
+  sequencer's RTL assertions stay armed while the partition's chains shift,
+  and whether one fires depends on the chain order, which placement sets
+  (review finding R5). The delay stages stand 40 um
+  apart (above). The SRAM repeater chains and the delay stages pad with
+  ``sg13g2_dlygate4sd2_1`` where 0.45 to 0.75 ns is missing; with buffers
+  alone the ingress chains took five pads each and sign-off's power rose
+  0.13 mW over 2.2's.
+- Top. The delay stages that hold the top's registers back to the
+  partitions' leaf latency stand behind the top's gates, as in the
+  partition (``TOP_STAGES_BEHIND_GATES``), so that they are quiet while a
+  gate is shut. Each gate's enable is then timed against a clock earlier by
+  the stages' delay.
+
+The SRAM lead is bounded as in 2.1 and 2.2: at least 0.73 ns at the slow
+corner, for hold at the SRAM inputs, and 1.0 ns planned. At the tree stage
+the SRAMs lead their registers by 1.043 to 1.107 ns at the slow corner and
+0.462 to 0.496 ns at the fast one.
+
+Top gating
+~~~~~~~~~~
+
+Synthesis passed over the top's configuration and sequencer banks in 2.2
+because of the reset's constraints, not the RTL. Clock-gate inference keeps
+the multiplexer of an enable that reads a register whose asynchronous reset
+is not timed to the enable's clock. Every register behind those enables is
+reset through ``rmh_reset_sync``, and the constraints bound ``rst_core_n``
+with ``set_max_delay -ignore_clock_latency``, an exception, so inference
+took the core reset as untimed and counted the banks nowhere: 2.2's
+synthesis report gave 3 gates for 17 bits and no bank left for its enable
+(tools/README.rst, "Log excerpts").
+
+For 3.0, synthesis times ``rst_core_n`` as an input of ``clk_core`` while it
+infers gates, and layout keeps the constraints' bound. The statistics
+counters, which load on almost every edge behind their unit gate, are kept
+out of inference: with them in, it gave 105 gates for 823 bits and more
+area than it saved. Synthesis then gates 37 banks of 279 bits at the top
+(2.2: 3 of 17), the core side's reply bank (169 bits) and the sequencer's
+chosen-packet, stamp and sequence banks (93 bits) among them, and the top's
+area falls 2.2%.
+
+137 bits keep their multiplexers, which the synthesis report counts as
+banks with a late or untimed enable: the core side's live configuration, whose enable
+reads ``hold_write`` from the fabric side, and the fabric side's holding
+and copy registers, whose reset and enable come across the crossing. Gating
+them needs an RTL change. A trial patch that gave the live configuration and
+the holding register gates of their own passed the bench and equivalence,
+but one that also gated the copy bank differed from the RTL where a reset
+release met a clock edge. We left the RTL unchanged: the configuration's 532
+bits, these among them, drew 0.006 mW in 2.1's breakdown.
+
+The gates' test pins join ``scan_en`` after the floorplan, as in 2.2. The
+placed netlist is proven equal to the RTL, and sign-off's ``equiv`` and
+``rtl`` follow the gates.
+
+Margins
+~~~~~~~
+
+Setup must keep at least +0.10 ns and hold at least +0.05 ns at each level
+in sign-off and in flat timing across the levels (review finding A4). Both
+3.0 configurations hold the level's margins as goals. 2.2's partition read
++0.056 ns of hold at the level on a PCS input and +0.045 ns flat. In 3.0 the
+partition's worst hold at the fast corner is +0.068 ns on an internal path
+of the ingress unit (``prefetch_entry`` into ``word_threshold``), and the
+PCS inputs stand above it. The flat check names its worst path: +0.058 ns
+in the partition (shift mode, ``rst_core_n`` into ``word_threshold[2]``)
+and +0.054 ns across the whole design (``u_pair3/u_b_checker.commit_ptr``).
+
+- Sign-off read the unit gates' enable from ``rst_core_n`` 0.17 ns worse
+  than the flow (-0.061 ns in the first routed partition), because of the
+  long wire from the egress unit to its gate beside ``clk_core``, so the
+  partition's repairs keep 0.3 ns of setup in hand.
+- At the top, the sequencer's gated banks stand two gates deep, and sign-off
+  read their hold from the sequencer's grant at +0.0496 ns with the flow's
+  0.05 ns of hold in hand, so the top's repairs keep 0.08 ns.
+- With its stages behind the gate, the sequencer's unit gate is clocked
+  about 2.7 ns before its registers at the slow corner. Its enable (the wake
+  term) keeps +1.35 ns there, read on sign-off's layout and parasitics, and
+  the top's other gates +1.74 to +1.95 ns.
+
+Targets
+~~~~~~~
+
+==================================== =====================================
+Target                               Bar
+==================================== =====================================
+Partition starting utilization       52% (floorplan figures, 50 to 54%)
+Partition outline                    at most 1,113,000 um2 (``[[goal]]``)
+Die                                  at most 4,975,000 um2 (``[[goal]]``),
+                                     1.2:1 to 1.5:1, plain channels at
+                                     most 30 um, PCS pins within 10 um of
+                                     the die edge, the column at 52%
+Full-load standard-cell power        at most 57.7 mW, idle-power check
+Idle standard-cell power             at most 5.05 mW and 14% of full load
+Sign-off ``power_mw``                partition 28.82 mW, top 123.35 mW
+                                     (``[[goal]]``)
+Sign-off margins                     setup at least +0.10 ns, hold at
+                                     least +0.05 ns at each level
+                                     (``[[goal]]``) and flat
+``scan_en`` at a ``clk_fabric`` edge hold met
+Everything else                      as 2.2
+==================================== =====================================
+
+The idle-power check fails on 2.1's own windows with these bounds.
+
+Results
+~~~~~~~
+
+Both levels are signed off: ``SIGNOFF PASS rmh_port_pair_3_0: 30 passed``
+and ``SIGNOFF PASS rmh_top_3_0: 32 passed`` (faults 17 of 17), recorded
+with ``--record``, and 3.0's own checks pass (``make signoff-checks-3-0``,
+all 26, the macro places not run since the footprint is new). The runs are
+in runs/rmh_3_0_trial_01.rst and runs/rmh_3_0_layout_01.rst.
+
+============================================ ====================== ======================
+Figure (slow corner unless named)            2.2                    3.0
+============================================ ====================== ======================
+Partition outline                            1,263.36 x 929.88 um   1,229.76 x 899.64 um
+Die                                          5,205,717 um2 (1.440)  4,927,909 um2 (1.454)
+Starting utilization, partition / column     44.5% / 52.4%          52.2% / 52.0%
+Standard cells, whole design, full load      57.11 mW               55.89 mW
+Standard cells, whole design, idle           5.00 mW (8.8%)         4.27 mW (7.6%)
+Sign-off power, partition / top              28.82 / 123.35 mW      28.68 / 122.00 mW
+Partition setup / hold (fast), func          +0.145 / +0.056 ns     +0.316 / +0.068 ns
+Top setup / hold (fast), func                +0.520 / +0.098 ns     +0.539 / +0.074 ns
+Flat timing, partition, setup / hold         +0.219 / +0.045 ns     +0.303 / +0.058 ns
+Flat timing, whole design, setup / hold      +0.509 / +0.061 ns     +0.494 / +0.054 ns
+Partition cells, hold buffers                13,504, 711            13,705, 728
+Top cells, hold buffers, clock gates         13,484, 310, 10        13,579, 502, 44
+Routed SRAM lead, least, slow / fast         0.947 / 0.395 ns       0.954 / 0.420 ns
+Hold into the SRAM pins, fast                +0.062 ns              +0.101 ns
+Static IR drop, partition / top              0.46% / 0.15%          0.50% / 0.15%
+Current density, worst ratio                 0.186 / 0.168          0.203 / 0.222
+``scan_en`` hold at a ``clk_fabric`` edge    +0.179 ns (fast)       +0.306 ns (fast)
+============================================ ====================== ======================
+
+The top's registers now spread their clock arrivals over 0.77 ns at the
+slow corner (2.2: 0.12 ns), because the gated banks stand a gate and a tree
+deeper than their neighbours. Sign-off's port skew stays within its bounds
+(0.09 ns on ``clk_core``), and the flat check holds the paths across.
+
 Verification
 ------------
 

@@ -360,3 +360,131 @@ the own checks of 2.1 and the release run ``release_2_1`` (commit
 Release 2.1's partition has 10,934 standard cells after synthesis and
 15,797 routed (without fill and antenna diodes), and the top has 9,678 and
 13,453 of its own.
+
+Release 2.2
+-----------
+
+Release 2.2's figures are from ``rmh_port_pair_2_2_01``, ``rmh_top_2_2_01``,
+the own checks of 2.2 and the release run ``release_2_2`` (commit
+``39f69a6``), at a core period of 7.69 ns on 2.0's floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 34 18
+
+   * - Target
+     - Specification
+     - 2.2
+     - Check
+   * - Egress throughput, all ports loaded
+     - one max-length packet per 20 cycles
+     - 20.00 cycles per packet
+     - sign-off ``bench``
+   * - Error counters
+     - RX_CRC_N and RX_LEN_N stop at 0xFFFFFFFF, the others wrap
+     - saturate, others wrap
+     - ``check-counters``
+   * - Byte and halfword reads
+     - answered like a word read; narrow writes and an odd halfword get ERROR
+     - whole register, OKAY; writes and odd halfword ERROR
+     - sign-off ``bench`` (``+test=ahb,narrow``), ``faults``
+   * - Full-load power, standard cells, whole design
+     - at most 62.5 mW in 2.2 (80% of 2.1's)
+     - 57.11 mW
+     - ``check-idle-power``
+   * - Idle power, standard cells, whole design
+     - at most 14% of full load, and in 2.2 at most 6.63 mW
+     - 5.00 mW, 8.8%
+     - ``check-idle-power``
+   * - Sign-off power, sign-off's workload
+     - in 2.2 at most 2.1's
+     - partition 28.82 mW, top 123.35 mW
+     - sign-off ``goals``
+   * - Core clock, partition
+     - 7.69 ns, 250 ps setup and 50 ps hold uncertainty; in 2.2 setup at least +0.10 ns and hold +0.05 ns
+     - setup +0.145 ns, hold +0.056 ns
+     - sign-off ``slack``
+   * - Core and fabric clocks, top
+     - 7.69 ns and 20 ns, margins as above
+     - setup +0.520 ns, hold +0.098 ns
+     - sign-off ``slack``
+   * - Flat timing across the hierarchy
+     - every mode and corner
+     - setup +0.219 ns, hold +0.045 ns (partition); +0.509 ns, +0.061 ns (whole design)
+     - ``check-flat-timing``
+   * - Slew and fanout on every net, slow corner
+     - 0.75 ns and 8
+     - 0.52 ns in the partition, 0.59 ns at the top; fanout 8
+     - sign-off ``electrical``
+   * - ``scan_en`` at a ``clk_fabric`` edge
+     - hold into the fabric side's flops
+     - +0.179 ns (fast), +0.602 ns (slow)
+     - ``scan-enable-fabric-2-2``
+   * - Stamp to write
+     - at most 5 cycles, same on all ports
+     - 4 cycles on all eight ports
+     - ``check-latency``
+   * - Scan chains
+     - at most 1,000 flops
+     - partition 8 of 352 to 353, top 886, 886 and 362; 35 chains shift
+     - ``check-scan``
+   * - Control outputs known after reset
+     - none unknown (four-state)
+     - pass
+     - ``check-reset-x``
+   * - Reset from random starts
+     - 300 of 300
+     - 300 of 300
+     - ``check-reset-starts``
+   * - Static IR drop
+     - 2% partition, 1% top
+     - 0.46% and 0.15%
+     - sign-off ``ir``
+   * - Current density of the grid at full load
+     - DC limits of the technology LEF
+     - worst cut 0.186 of its limit (partition), 0.168 (top)
+     - ``check-current-density-2-2``
+   * - TopMetal2 spacing
+     - 5 um beside lines over 5 um wide
+     - 6.5 um
+     - ``check-tm2-spacing``
+   * - Starting utilization, partitions
+     - 52%
+     - 44.5% (a listed miss: 2.0's outline kept for the drop-in)
+     - floorplan figures
+   * - Channels, die aspect
+     - at most 30 um, 1.2:1 to 1.5:1
+     - 20.16, 9.66 and 11.76 um, 2,737.92 x 1,901.34 um (1.440)
+     - floorplan figures, sign-off ``frozen``
+   * - Footprint
+     - 2.0's die, partition outline, places, pins and TopMetal2 straps
+     - unchanged at both levels
+     - sign-off ``frozen``, ``rebuilt``, ``check-macro-places-2-2``
+   * - Banned cells of the kit update
+     - none at any level
+     - 0 at both levels
+     - ``check-banned-2-2``
+   * - Spare cells
+     - about 1 to 2% of each level's cells
+     - partition 256 (1.9%), top 238 (1.8%)
+     - ``spare_list.tcl``
+   * - Partition global route
+     - no edge over capacity before detailed routing
+     - none
+     - router's overflow
+   * - DRC, LVS
+     - no waiver
+     - 0, clean at both levels
+     - sign-off ``drc``, ``lvs``
+   * - Coverage
+     - 90% of lines and branches
+     - top 100% / 99.2%, partition 100% / 100%
+     - sign-off ``coverage``
+   * - Mutants
+     - 26 of 30 and 14 of 20
+     - top 27/30 and 18/20 at a release (20/20 in ``rmh_top_2_2_01``), partition 27/30 and 20/20
+     - sign-off ``mutants``
+
+Release 2.2's partition has 8,388 standard cells after synthesis and
+13,504 routed (without fill and antenna diodes), and the top has 9,611 and
+13,484 of its own.

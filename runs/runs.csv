@@ -116,3 +116,16 @@ top22_05,2.2 top (scan_en's fabric delay from the clock edge at the pin),0.090,0
 rmh_port_pair_2_2_01,2.2 partition sign-off at 7.69 ns (extracted; SIGNOFF PASS; 28.82 mW),0.145,0.000,0.056,-,0,293980
 rmh_top_2_2_01,2.2 top sign-off at 7.69 ns (extracted; SIGNOFF PASS; faults 17 of 17; 123.35 mW),0.520,0.000,0.098,-,0,265233
 release_2_2,release sign-off from a clean checkout with the lock beside it (all thirteen SIGNOFF PASS; exit 0),0.145,0.000,0.027,0,0,-
+pair30_01,3.0 partition trial to global route on the 52% outline (2.2's settings; 1 Metal2 edge over),0.158,0.000,0.117,1,-,-
+pair30_02,3.0 partition trial (pin-edge keep-out; 1 Metal3 edge over),-0.071,0.000,0.091,1,-,-
+pair30_03,3.0 partition trial (delay stages stepped towards their loads),0.168,0.000,0.093,0,-,-
+pair30_04,3.0 partition to GDS (sign-off figures: the inverter-pair tree failed gatesim),-0.061,-0.119,0.078,0,0,296337
+pair30_05,3.0 partition (sign-off figures: buffer tree; 0.3 ns setup kept; power 28.95 mW over the goal),0.678,0.000,0.088,0,0,294791
+pair30_06,3.0 partition (sign-off figures: short delay cell pads; power 28.68 mW),0.316,0.000,0.068,0,0,293682
+top30_01,3.0 top trial to global route (27 Metal2 edges over along the east strip),0.386,0.000,0.060,27,-,-
+top30_02,3.0 top trial (strips and partition edges uncut; routed),0.391,0.000,0.059,0,0,-
+top30_03,3.0 top on pair30_05's views (routed),0.660,0.000,-,0,0,-
+top30_04,3.0 top with the gated synthesis (column 192.00 um; sign-off electrical 39 pins over),0.450,0.000,-,0,0,-
+top30_05,3.0 top with the column at 198.24 um,0.270,0.000,0.088,0,0,-
+top30_06,3.0 top (trees below the bank gates; wire-length bound; flow setup and sign-off hold),0.490,0.000,0.0496,0,0,-
+top30_07,3.0 top (drive 8 on nets over 900 um; 0.08 ns hold kept; flow setup and sign-off hold),0.490,0.000,0.074,0,0,-

@@ -23,9 +23,10 @@ export PAIR_PIN_KEEPOUT = 8.16
 # stands 40 um on towards its gate's loads.
 export CLOCK_DELAY_STEP = 40
 
-# On the denser 3.0 core the tree builder chose inverter pairs, and the
-# routed partition then failed sign-off's gate-level idle-spells run. The
-# tree keeps to the buffers that it chose for 2.2.
+# On the denser 3.0 core the tree builder chose inverter pairs. The tree
+# keeps to the buffers that it chose for 2.2. The gate-level idle-spells
+# failure of the inverter-pair layout came from its scan chain order, not
+# from the tree (runs/rmh_3_0_layout_01.rst).
 export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # REPAIRS
