@@ -2,13 +2,13 @@ Dochart-RMH
 ===========
 
 Dochart-RMH is the switching core of an eight-port reflective memory hub on
-IHP SG13G2 at 130 MHz (releases 2.1 and 2.2; 118 MHz up to release 2.0). It takes writes from eight PCS links, checks them,
+IHP SG13G2 at 130 MHz (releases 2.1 to 3.0; 118 MHz up to release 2.0). It takes writes from eight PCS links, checks them,
 gives every write one global sequence number and reflects it out of every
 enabled port. It is built as four hardened port-pair partitions
 (`rmh_port_pair`) around a top (`rmh_top`) that holds the sequencer, the
 AHB-Lite register slave and the clock crossing, with 16 two-port SRAMs.
 
-![Release 2.2's routed die: four partitions with their SRAMs turned in one strip, and the top's cells in the centre column (runs/rmh_top_2_2_final.png)](runs/rmh_top_2_2_final.png)
+![Release 3.0's routed die: four partitions with their SRAMs turned in one strip, and the top's cells in the centre column (runs/rmh_top_3_0_final.png)](runs/rmh_top_3_0_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and
 registers are in [doc/interface.rst](doc/interface.rst), the review
@@ -20,32 +20,37 @@ release are in [doc/releases.rst](doc/releases.rst).
 Status
 ------
 
-Release 2.2 is the current release: release 2.1 with less power. Its
-function, clocks (`clk_core` 7.69 ns in the functional mode), die, partition
-outline and places, pins and TopMetal2 straps are 2.1's, so it drops into a
-chip floorplanned for 2.0 or 2.1. It is a new layout of both levels on 2.0's
-floorplan (the specification, section "Power recovery 2.2"; the runs in
-runs/rmh_2_2_baseline_01.rst and runs/rmh_2_2_layout_01.rst). No RTL
-changed: synthesis gives every enable bank of eight bits or more a latch
-clock gate of its own with `scan_en` as its test enable (278 in each
-partition, 3 at the top), and the partition's SRAM-lead delay stages stand
-behind every unit gate, so they are quiet while it is shut. The whole
-design's standard cells draw 57.11 mW at full load against 2.1's 78.14 mW
-(73%) and 5.00 mW idle against 6.63 mW, by the project's idle-power check.
-`signoff run --record` gives **SIGNOFF PASS** on `rmh_port_pair_2_2` (31
-passed, 28.82 mW against 2.1's 35.43 mW) and `rmh_top_2_2` (33 passed,
-faults 17 of 17, 123.35 mW against 149.82 mW), and every own check of 2.2
-passes but the partition's starting utilization, which falls to 44.5% in
-2.0's fixed outline (a listed miss). The change of `scan_en` is now timed
-against the clock of the flops it reaches, and its hold at a `clk_fabric`
-edge is met (`make scan-enable-fabric-2-2`: +0.179 ns at the fast corner).
-The release run `release_2_2` (commit `39f69a6`, `make signoff
+Release 3.0 is the current release: release 2.2's design on a smaller die.
+Its function, clock gates and clocks (`clk_core` 7.69 ns in the functional
+mode) are 2.2's. The partition outline is sized again at 52% starting
+utilization for the gated netlist, 1,229.76 x 899.64 um, narrowed out of the
+pin channels only, and the die of four partitions and the top's centre
+column is 2,676.96 x 1,840.86 um (4,927,909 um2, 5.3% under 2.x, 1.454:1),
+with its die-edge strips at 9.60 um so that the partitions' PCS pins stand
+within 10 um of the die edge. The outline and pins are new, so 3.0 is a new
+footprint and no drop-in for 2.x (the specification, section "Area recovery
+3.0"; the runs in runs/rmh_3_0_trial_01.rst and runs/rmh_3_0_layout_01.rst).
+The floorplan was tried at placement and global route before any pin order
+was committed, and three changes there routed it at 52%. The top's synthesis
+now gates 37 banks of 279 bits (2.2: 3 of 17), once the reset's delay bound,
+which hid them from gate inference, is timed for synthesis, and the top's
+delay stages stand behind its gates. The whole design's standard cells draw
+55.89 mW at full load and 4.27 mW idle (2.2: 57.11 and 5.00 mW).
+`signoff run --record` gives **SIGNOFF PASS** on `rmh_port_pair_3_0` (30
+passed, 28.68 mW) and `rmh_top_3_0` (32 passed, faults 17 of 17,
+122.00 mW), and every own check of 3.0 passes (`make signoff-checks-3-0`,
+26 checks; the macro places are not run, since the footprint is new).
+The release run `release_3_0` (commit `c77634a`, `make signoff
 SIGNOFF_FLAGS=--release` from a fresh clone with an empty `build/` and the
-lock beside it) ended with exit 0 in 124.4 minutes: **SIGNOFF PASS** on all
-thirteen configurations of releases 1.0 to 2.2, `lock` compared in each,
-every own check passing with the utilization reported apart as a listed
-miss, and every layout byte for byte as before (runs/release_2_2.rst). 2.2
-is signed off.
+lock beside it) started at 16:08 and had signed off eleven of the fifteen
+configurations, 3.0's both among them, when this was written; its record
+goes to runs/release_3_0.rst when it ends.
+
+Release 2.2 (`release_2_2`, commit `39f69a6`) is release 2.1 with less
+power on 2.0's floorplan and pins: clock gates on every enable bank of the
+partition and the delay stages behind the gates. It stays buildable and
+signed off as released, with its starting utilization of 44.5% a listed
+miss, and `make handoff-2-2` gives its views.
 
 Release 2.1 (`release_2_1`, commit `d658070`) is release 2.0 at 130 MHz
 on 2.0's floorplan and pins: the partition's boundary budgets split again,
@@ -71,8 +76,8 @@ Release 1.1 (`release_1_1`, commit `051b486`) and release 1.0
 released. Release 1.1's error counters (RX_CRC_N and RX_LEN_N) stop at
 0xFFFFFFFF, its partition's unit gates also open during reset, and both of
 its levels carry spare-cell groups. `make signoff` rebuilds 1.0, then 1.1 on
-top of it, then 1.2 on top of that, and beside them 2.0, 2.1 and 2.2 from
-the 1.2 copy, and signs each off again.
+top of it, then 1.2 on top of that, and beside them 2.0 to 3.0 from the 1.2
+copy, and signs each off again.
 
 The releases are kept apart by patches. Release 1.0's `rtl/` and `tb/` are
 the released sources. `make source-1-1` copies them to
@@ -84,11 +89,9 @@ that check them). A fix to shared code then reaches every release, an older
 release can never pick up a newer change by accident, and the difference
 between two releases is the patches alone. The configurations name the
 copies through `designs/rmh_top_1_1.json`, `designs/rmh_port_pair_1_1.json`
-and `designs/rmh_top_1_2.json`, and releases 2.0, 2.1 and 2.2, whose
-function is the 1.2 copy, through `designs/rmh_port_pair_2_0.json`,
-`designs/rmh_top_2_0.json`, `designs/rmh_port_pair_2_1.json`,
-`designs/rmh_top_2_1.json`, `designs/rmh_port_pair_2_2.json` and
-`designs/rmh_top_2_2.json`.
+and `designs/rmh_top_1_2.json`, and releases 2.0 to 3.0, whose function
+is the 1.2 copy, through `designs/rmh_port_pair_2_0.json` to
+`designs/rmh_top_3_0.json`, two a release.
 
 Targets and results
 -------------------
@@ -106,49 +109,53 @@ each release run signs off every earlier release again.
 | 2.0 | compact outline, new layout | 2,737.92 x 1,901.34 um | 8.47 ns (118 MHz) | `7dd4a68` | `release_2_0` | SIGNOFF PASS on all nine configurations |
 | 2.1 | 130 MHz speed grade of 2.0, new layout on 2.0's floorplan and pins | 2,737.92 x 1,901.34 um | 7.69 ns (130 MHz) | `d658070` | `release_2_1` | SIGNOFF PASS on all eleven configurations |
 | 2.2 | power recovery of 2.1: clock gates on every enable bank, delay stages behind the gates, new layout on 2.0's floorplan and pins | 2,737.92 x 1,901.34 um | 7.69 ns (130 MHz) | `39f69a6` | `release_2_2` | SIGNOFF PASS on all thirteen configurations |
+| 3.0 | area recovery of 2.2: partition outline at 52%, new die and pins, the top's banks gated | 2,676.96 x 1,840.86 um | 7.69 ns (130 MHz) | `c77634a` | `release_3_0` | in progress |
 
-The targets below are given against the current release, 2.2, with 2.1's
-figure beside it where the two differ. 2.2's figures are from
-`rmh_port_pair_2_2_01`, `rmh_top_2_2_01` and the own checks of 2.2; 2.1's
-from `rmh_port_pair_2_1_01`, `rmh_top_2_1_01` and `release_2_1`. The slow
-corner is 1.08 V and 125 C, the fast one 1.32 V and -40 C. Sign-off times
-every mode at the slow, typical and fast corners with extracted parasitics
-and the kit update's raised rules.
+The targets below are given against the current release, 3.0, with 2.2's
+figure beside it where the two differ. 3.0's figures are from
+`rmh_port_pair_3_0`, `rmh_top_3_0` (both `--record`) and the own checks of
+3.0; 2.2's from `rmh_port_pair_2_2_01`, `rmh_top_2_2_01` and `release_2_2`.
+The slow corner is 1.08 V and 125 C, the fast one 1.32 V and -40 C.
+Sign-off times every mode at the slow, typical and fast corners with
+extracted parasitics and the kit update's raised rules.
 
-| Target | Specification | 2.2 | 2.1, where it differs | Check |
+| Target | Specification | 3.0 | 2.2, where it differs | Check |
 |---|---|---|---|---|
 | Egress throughput, all ports loaded | one max-length packet per 20 cycles | 20.00 cycles per packet | | sign-off `bench` |
 | Error counters | RX_CRC_N and RX_LEN_N stop at 0xFFFFFFFF, the others wrap | saturate, others wrap | | `check-counters` |
 | Byte and halfword reads | answered like a word read; narrow writes and an odd halfword get ERROR | whole register, OKAY; writes and odd halfword ERROR | | sign-off `bench` (`+test=ahb,narrow`), `faults` |
-| Full-load power, standard cells, whole design | at most 62.5 mW in 2.2 (80% of 2.1's) | 57.11 mW | 78.14 mW | `check-idle-power` |
-| Idle power, standard cells, whole design | at most 14% of full load, and in 2.2 at most 6.63 mW | 5.00 mW, 8.8% | 6.63 mW, 8.5% | `check-idle-power` |
-| Sign-off power, sign-off's workload | in 2.2 at most 2.1's | partition 28.82 mW, top 123.35 mW | 35.43 mW, 149.82 mW | sign-off `goals` |
-| Core clock, partition | 7.69 ns, 250 ps setup and 50 ps hold uncertainty; in 2.2 setup at least +0.10 ns and hold +0.05 ns | setup +0.145 ns, hold +0.056 ns | setup +0.452 ns, hold +0.094 ns | sign-off `slack` |
-| Core and fabric clocks, top | 7.69 ns and 20 ns, margins as above | setup +0.520 ns, hold +0.098 ns | setup +0.494 ns, hold +0.106 ns | sign-off `slack` |
-| Flat timing across the hierarchy | every mode and corner | setup +0.219 ns, hold +0.045 ns (partition); +0.509 ns, +0.061 ns (whole design) | +0.482 / +0.065 ns; +0.540 / +0.094 ns | `check-flat-timing` |
-| Slew and fanout on every net, slow corner | 0.75 ns and 8 | 0.52 ns in the partition, 0.59 ns at the top; fanout 8 | 0.50 ns, 0.58 ns | sign-off `electrical` |
-| `scan_en` at a `clk_fabric` edge | hold into the fabric side's flops | +0.179 ns (fast), +0.602 ns (slow) | -0.165 ns, -0.322 ns (tester rule) | `scan-enable-fabric-2-2` |
+| Partition starting utilization | 52% (50 to 54%) | 52.2% | 44.5% (listed miss) | floorplan figures |
+| Partition outline | at most 1,113,000 um2 in 3.0 | 1,229.76 x 899.64 um, 1,106,341 um2 | 1,263.36 x 929.88 um | sign-off `goals` |
+| Die | at most 4,975,000 um2 in 3.0, 1.2:1 to 1.5:1, plain channels at most 30 um, PCS pins within 10 um of the die edge | 2,676.96 x 1,840.86 um, 4,927,909 um2, 1.454; channels 20.16, 9.24 and 12.18 um; partition PCS pins 9.60 um in | 5,205,717 um2, 1.440; 10.08 um | sign-off `goals`, floorplan figures |
+| Centre column | the top's cells and spares at 52% of its rows | 198.24 um, 52.0% | 191.04 um | floorplan figures |
+| Full-load power, standard cells, whole design | at most 57.7 mW in 3.0 | 55.89 mW | 57.11 mW | `check-idle-power` |
+| Idle power, standard cells, whole design | at most 14% of full load and 5.05 mW in 3.0 | 4.27 mW, 7.6% | 5.00 mW, 8.8% | `check-idle-power` |
+| Sign-off power, sign-off's workload | in 3.0 at most 2.2's | partition 28.68 mW, top 122.00 mW | 28.82 mW, 123.35 mW | sign-off `goals` |
+| Core clock, partition | 7.69 ns, 250 ps setup and 50 ps hold uncertainty; setup at least +0.10 ns and hold +0.05 ns | setup +0.316 ns, hold +0.068 ns | setup +0.145 ns, hold +0.056 ns | sign-off `slack`, `goals` |
+| Core and fabric clocks, top | 7.69 ns and 20 ns, margins as above | setup +0.539 ns, hold +0.074 ns | setup +0.520 ns, hold +0.098 ns | sign-off `slack`, `goals` |
+| Flat timing across the hierarchy | every mode and corner, margins as above | setup +0.303 ns, hold +0.058 ns (partition); +0.494 ns, +0.054 ns (whole design) | +0.219 / +0.045 ns; +0.509 / +0.061 ns | `check-flat-timing` |
+| Slew and fanout on every net, slow corner | 0.75 ns and 8 | within both at both levels | | sign-off `electrical` |
+| `scan_en` at a `clk_fabric` edge | hold into the fabric side's flops | +0.306 ns (fast), +0.799 ns (slow) | +0.179 ns, +0.602 ns | `scan-enable-fabric-3-0` |
+| SRAM clock lead | at least 0.73 ns at the slow corner | 0.954 ns slow, 0.420 ns fast (least), hold into the SRAM pins +0.101 ns | 0.947 ns, 0.395 ns; +0.062 ns | `sram-lead-3-0` |
 | Stamp to write | at most 5 cycles, same on all ports | 4 cycles on all eight ports | | `check-latency` |
 | Scan chains | at most 1,000 flops | partition 8 of 352 to 353, top 886, 886 and 362; 35 chains shift | | `check-scan` |
 | Control outputs known after reset | none unknown (four-state) | pass | | `check-reset-x` |
 | Reset from random starts | 300 of 300 | 300 of 300 | | `check-reset-starts` |
-| Static IR drop | 2% partition, 1% top | 0.46% and 0.15% | 0.42% and 0.19% | sign-off `ir` |
-| Current density of the grid at full load | DC limits of the technology LEF | worst cut 0.186 of its limit (partition), 0.168 (top) | 0.162, 0.165 | `check-current-density-2-2` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | 6.5 um | | `check-tm2-spacing` |
-| Starting utilization, partitions | 52% | 44.5% (a listed miss: 2.0's outline kept for the drop-in) | 51.9% | floorplan figures |
-| Channels, die aspect | at most 30 um, 1.2:1 to 1.5:1 | 20.16, 9.66 and 11.76 um, 2,737.92 x 1,901.34 um (1.440) | | floorplan figures, sign-off `frozen` |
-| Footprint | 2.0's die, partition outline, places, pins and TopMetal2 straps | unchanged at both levels | | sign-off `frozen`, `rebuilt`, `check-macro-places-2-2` |
-| Banned cells of the kit update | none at any level | 0 at both levels | | `check-banned-2-2` |
-| Spare cells | about 1 to 2% of each level's cells | partition 256 (1.9%), top 238 (1.8%) | partition 256 (1.6%) | `spare_list.tcl` |
-| Partition global route | no edge over capacity before detailed routing | none | | router's overflow |
+| Static IR drop | 2% partition, 1% top | 0.50% and 0.15% | 0.46% and 0.15% | sign-off `ir` |
+| Current density of the grid at full load | DC limits of the technology LEF | worst ratio 0.203 (partition), 0.222 (top) | 0.186, 0.168 | `check-current-density-3-0` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 10.0 um | 6.5 um | `check-tm2-spacing` |
+| Footprint | new in 3.0: committed pin orders of both levels | as committed | 2.0's, frozen | sign-off `rebuilt` |
+| Banned cells of the kit update | none at any level | 0 at both levels | | `check-banned-3-0` |
+| Spare cells | about 1 to 2% of each level's cells | partition 256 (1.9%), top 238 (1.8%) | | `spare_list.tcl` |
+| Global route | no edge over capacity before detailed routing | none at either level | | router's overflow |
 | DRC, LVS | no waiver | 0, clean at both levels | | sign-off `drc`, `lvs` |
 | Coverage | 90% of lines and branches | top 100% / 99.2%, partition 100% / 100% | | sign-off `coverage` |
-| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 18/20 at a release (20/20 in `rmh_top_2_2_01`), partition 27/30 and 20/20 | | sign-off `mutants` |
+| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 18/20 at a release (20/20 with `--record`), partition 27/30 and 20/20 | | sign-off `mutants` |
 
-Release 2.2's partition has 8,388 standard cells after synthesis and 13,504
-routed (without fill and antenna diodes), and the top has 9,611 and 13,484
-of its own (2.1: 10,934 and 15,797; 9,678 and 13,453). The figures of
-releases 1.0 to 2.1, the runs they come from and the cell counts of every
+Release 3.0's partition has 8,388 standard cells after synthesis and 13,705
+routed (without fill and antenna diodes), and the top has 9,345 and 13,579
+of its own (2.2: 8,388 and 13,504; 9,611 and 13,484). The figures of
+releases 1.0 to 2.2, the runs they come from and the cell counts of every
 release are in [doc/releases.rst](doc/releases.rst).
 
 Tools and sign-off
@@ -164,10 +171,12 @@ frozen design, `signoff/rmh_port_pair_eco.toml` and
 1.1's, `signoff/rmh_port_pair_2_0.toml` and `signoff/rmh_top_2_0.toml`
 for release 2.0, with their outlines as goals, and
 `signoff/rmh_port_pair_2_1.toml` and `signoff/rmh_top_2_1.toml` for release
-2.1, and `signoff/rmh_port_pair_2_2.toml` and `signoff/rmh_top_2_2.toml` for
+2.1, `signoff/rmh_port_pair_2_2.toml` and `signoff/rmh_top_2_2.toml` for
 release 2.2 with 2.1's power as goals, whose `[frozen]` tables hold 2.0's
-footprint. Each includes the specification's locked limits, 2.0, 2.1 and
-2.2 their own locked sets. The 1.1
+footprint, and `signoff/rmh_port_pair_3_0.toml` and
+`signoff/rmh_top_3_0.toml` for release 3.0 with its outlines, 2.2's power
+and the margins as goals. Each includes the specification's locked limits,
+2.0 to 3.0 their own locked sets. The 1.1
 configurations also include the frozen check's exceptions, which
 `make frozen-except-1-1` and `make frozen-except-pair-1-1` write from the ECO's
 record and sign-off compares with the build. The 1.2 configuration's frozen
@@ -190,14 +199,13 @@ The test command is:
 It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and
 `mutants` on both levels of releases 1.0 and 1.1 and on release 1.2's top,
 and the counter bench on the 1.1 and 1.2 copies. Beside them it takes
-release 2.2's partition from synthesis to its routed views with the flow's
+release 3.0's partition from synthesis to its routed views with the flow's
 own checks (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies, banned cells), proves the placed netlist equal to the
-RTL with its clock gates, runs the floorplan figures on the partition (the
-starting utilization its one listed miss), synthesizes the 2.2 top on the
-partition's views, and runs the early sign-off on both 2.2 levels.
-It took 12.0 minutes from a clean clone of commit `39f69a6` with an empty
-HOME, with the release run beside it. In a clone with no lock beside it, `lock` reads not applicable.
+RTL with its clock gates, runs the floorplan figures on the partition,
+synthesizes the 3.0 top on the partition's views, and runs the early
+sign-off on both 3.0 levels. It took 11.0 minutes from a clean clone of commit `4bf5ead` with an empty HOME, with the release run beside it. In a clone with no lock beside
+it, `lock` reads not applicable.
 Other targets:
 
 | Target | What it does |
@@ -221,7 +229,7 @@ Other targets:
 | `make check-top-1-2`, `make picture-change-1-2` | no banned cell, SRAMs and partitions in place, every cell of 1.1 in its place; and the picture of the change |
 | `make mask-list-1-2`, `check-mask-list-cases` | 1.1's and 1.2's top GDS compared layer by layer, and the comparison on bad streams |
 | `make check-reset-starts` | the bench's `reset_core` from 300 fixed random starts, on the 1.2 copy (`RESET_STARTS_SOURCE` chooses another) |
-| `make handoff`, `make handoff-2-1`, `make handoff-2-0`, `make handoff-1-2`, `make handoff-1-1`, `make handoff-eco`, `make handoff-frozen` | GDS, netlist, LEF, Liberty and SPEF at three corners, standalone SDC per mode and pin order of both levels (and the spare-cell list from 1.1 on, and the mask list in 1.2), from release 2.2, 2.1, 2.0, 1.2, 1.1, or release 1.0's ECO or frozen databases |
+| `make handoff`, `make handoff-2-2`, `make handoff-2-1`, `make handoff-2-0`, `make handoff-1-2`, `make handoff-1-1`, `make handoff-eco`, `make handoff-frozen` | GDS, netlist, LEF, Liberty and SPEF at three corners, standalone SDC per mode and pin order of both levels (and the spare-cell list from 1.1 on, and the mask list in 1.2), from release 3.0, 2.2, 2.1, 2.0, 1.2, 1.1, or release 1.0's ECO or frozen databases |
 | `make check-handoff-sdc`, `check-handoff-cases` | the delivered SDCs give the project's worst slacks in one session, and the check fails on its bad inputs |
 | `make synth-pair-2-0`, `place-pair-2-0`, `cts-pair-2-0`, `grt-pair-2-0`, `route-pair-2-0`, `final-pair-2-0`, `pair-2-0` | release 2.0's partition by stage, and with its views, spare list and pin order |
 | `make synth-top-2-0`, `place-top-2-0`, `cts-top-2-0`, `grt-top-2-0`, `route-top-2-0`, `final-top-2-0`, `top-2-0` | release 2.0's top by stage on the 2.0 partition's views |
@@ -236,8 +244,10 @@ Other targets:
 | `make signoff-checks-2-2`, `compare-2-2` | every own check of 2.1 on 2.2 under 2.2's names and 2.2's own (idle-power bounds and their bad input, utilization as the one listed miss of the floorplan figures, scan enable against the fabric clock, current density), and the 2.1-to-2.2 table of sign-off's figures |
 | `make baseline-power-2-2`, `power-breakdown-2-2` | power by group, unit, clock branch and enable bank of 2.1's and of 2.2's layouts, on sign-off's workload and in the idle-power check's windows |
 | `make check-idle-power-2-2`, `scan-enable-fabric-2-2` | the idle-power check with 2.2's bounds, and the `scan_en` hold at a `clk_fabric` edge on 2.2's top |
-| `make check-current-density-2-1`, `check-current-density-2-2`, `check-current-density-cases` | every cut and wire of the grid against the technology LEF's DC limits at full load, and the check on bad inputs |
-| `make signoff` | every release to GDS, the sign-off command on all thirteen configurations (1.1's, 1.2's, 2.0's, 2.1's and 2.2's with the release bars), every own check on every design, the wait-state check on every release's RTL, the listed misses reported apart, and the hand-off views; 2.0 to 2.2 run beside 1.0 to 1.2 |
+| `make check-current-density-2-1`, `check-current-density-2-2`, `check-current-density-3-0`, `check-current-density-cases` | every cut and wire of the grid against the technology LEF's DC limits at full load, and the check on bad inputs |
+| `make synth-pair-3-0` ... `pair-3-0`, `make synth-top-3-0` ... `top-3-0`, `equiv-pair-3-0` | release 3.0's partition and top by stage, and the placed partition's equivalence |
+| `make signoff-checks-3-0`, `compare-3-0`, `sram-lead-3-0` | every own check of 2.2 on 3.0 under 3.0's names and 3.0's own (the floorplan figures judging the column and the partitions' PCS pins, and their bad inputs; idle-power bounds of 3.0 and their bad input), the 2.2-to-3.0 table of sign-off's figures, and the routed SRAM lead |
+| `make signoff` | every release to GDS, the sign-off command on all fifteen configurations (1.1's to 3.0's with the release bars) in slots bounded by the machine's cores and memory, every own check on every design, the wait-state check on every release's RTL, the listed misses reported apart, the hand-off views, and the peak load and memory of the run |
 | `make check-latency`, `check-scan`, `check-reset-x` `LEVEL=...`, `make check-idle-power` | the project's own simulation checks |
 | `make check-layout` | flat timing, TopMetal2 spacing, floorplan figures, clock-path slew |
 | `make check-cases` | each own simulation check on its bad input |
@@ -249,26 +259,35 @@ Open items
 
 What stays open, and the weaknesses we know of:
 
-- Release 2.2's partition netlist fills 2.0's fixed outline to 44.5%, under
-  the 52% it was sized for, because the hold multiplexers left with the
-  clock gates. The outline stays for the drop-in, and the floorplan figures'
-  miss is listed (`check-floorplan-figures-2-2-utilization` holds it to be
-  the only one). A 52% outline would be an area derivative of its own.
-- 2.2's partition closes with less margin than 2.1's: setup +0.145 ns, now
-  on its unit gates' enables, whose clock is earlier than their registers'
-  since the delay stages stand behind the gates, and hold +0.056 ns on an
-  input pin and +0.062 ns at the SRAM inputs. In flat timing the
-  partition's hold reads +0.045 ns at the fast corner, positive but under
-  the +0.05 ns that the margins set for sign-off's figures.
-- At the top, synthesis gated only the AHB-Lite slave's held request (17
-  bits, which load on every fabric edge, so the 3 gates cost 0.010 mW) and
-  none of the configuration or sequencer banks, for a reason that we did
-  not trace (0.25 mW at full load in 2.1). The top's delay stages stay in
-  front of its gates (0.24 mW, idle too). The framers' output banks load on
-  95% of edges, so their gates save little.
+- Sign-off's gate-level runs can fail on a scan chain order. In the bench's
+  `idle_spells` run the partition's chains shift while the top's sequencer
+  is out of reset, and the sequencer's RTL assertions, which only `rst_n`
+  disables, read the chain data on `cr_a` as credits. 3.0's first routed
+  partition failed there from every start, and the signed-off one passes in
+  Verilator but fails the same way in the event-driven simulator (review
+  finding R5). The function is not at fault: every output matches the RTL
+  until `scan_en` rises. Holding the assertions off while `scan_en` is high,
+  in the RTL or the bench, would end it; both are the 1.2 copy's, and the
+  bench is locked.
+- 3.0's top gates 279 bits but not the core side's live configuration or
+  the fabric side's holding and copy registers (137 bits), whose enables
+  read the other clock's flags. Gating them needs an RTL change; a trial
+  patch for two of the three passed the bench and equivalence, and was not
+  taken. The configuration's 532 bits drew 0.006 mW in 2.1.
+- 3.0's top registers spread their clock arrivals over 0.77 ns at the slow
+  corner (2.2: 0.12 ns), since the gated banks stand a gate and a tree
+  deeper. Sign-off's port skew and every timing check pass; the whole
+  design's flat hold is +0.054 ns, 0.004 ns over the margin.
+- The synthesis of releases 2.1 to 3.0 does not read
+  `rmh_environment.sdc`, which their SDCs source from the folder above
+  their own, because synthesis reads SDCs only from the SDC's own folder.
+  It then runs without the derates and driving cells that layout and
+  sign-off take, and its log warns of it.
+- Release 2.2's partition netlist fills 2.0's fixed outline to 44.5%, a
+  listed miss of 2.2, which 3.0 closes with its own outline.
 - Sizing down at global route was tried on 2.2's partition and left out:
   0.4% of the flow's power estimate for 0.09 ns of setup (`pair22_05`).
-- The density caps of 2.1 and 2.2 act on the global placer only. The
+- The density caps of 2.1 to 3.0 act on the global placer only. The
   detailed placer takes every blockage as a hard one, so the flow removes
   the caps before legalization.
 - The slew limit is held by margins in the flow (20%, no drive-1 cell on a
@@ -288,10 +307,9 @@ What stays open, and the weaknesses we know of:
   and seven back to back up to release 2.0 (six in 2.1), not the five that
   the documents gave up to 2.0 (`make check-ahb-wait`). The sign-off bench
   does not count these wait states.
-- Releases 2.0 to 2.2 share the partition's PCS pins 10.08 um inside the
-  die edge, behind the port buffers of the die-edge strip, as in every 1.x
-  release. The plan's bound of 10 um is met by the die pins.
-- The floorplan figures script, which 2.0 to 2.2 share, holds the halos,
+- Releases 1.0 to 2.2 keep the partition's PCS pins 10.08 um inside the
+  die edge; 3.0 puts them 9.60 um in.
+- The floorplan figures script, which 2.0 to 3.0 share, holds the halos,
   margins and the 52% target as its own constants.
 - Release 2.0 stays as released: its partition's shift-mode hold is
   +0.027 ns at the fast corner, and its global route left 106 edges over
@@ -300,7 +318,7 @@ What stays open, and the weaknesses we know of:
   came from the rail-to-strap stacks in the columns (runs/rmh_2_1_layout_01.rst).
 - 2.0's 36 banned cells of the first layouts came from a don't-use list
   that reached the flow as one joined name, which sign-off does not check.
-  The flow stops on a banned cell at each level's end, in 2.0 to 2.2.
+  The flow stops on a banned cell at each level's end, in 2.0 to 3.0.
 
 - Release 1.1's router moved 199 old nets of the top and 21 of the partition
   whose pins did not change. Release 1.2 moves none (its 14 rerouted nets
