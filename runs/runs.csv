@@ -129,3 +129,4 @@ top30_04,3.0 top with the gated synthesis (column 192.00 um; sign-off electrical
 top30_05,3.0 top with the column at 198.24 um,0.270,0.000,0.088,0,0,-
 top30_06,3.0 top (trees below the bank gates; wire-length bound; flow setup and sign-off hold),0.490,0.000,0.0496,0,0,-
 top30_07,3.0 top (drive 8 on nets over 900 um; 0.08 ns hold kept; flow setup and sign-off hold),0.490,0.000,0.074,0,0,-
+release_3_0,release sign-off from a clean checkout with the lock beside it (all fifteen SIGNOFF PASS; exit 0 in 206.1 min),0.316,0.000,0.068,0,0,-

@@ -42,9 +42,13 @@ passed, 28.68 mW) and `rmh_top_3_0` (32 passed, faults 17 of 17,
 26 checks; the macro places are not run, since the footprint is new).
 The release run `release_3_0` (commit `c77634a`, `make signoff
 SIGNOFF_FLAGS=--release` from a fresh clone with an empty `build/` and the
-lock beside it) started at 16:08 and had signed off eleven of the fifteen
-configurations, 3.0's both among them, when this was written; its record
-goes to runs/release_3_0.rst when it ends.
+lock beside it) ended with exit 0 in 206.1 minutes: **SIGNOFF PASS** on all
+fifteen configurations of releases 1.0 to 3.0, `lock` compared in each,
+every own check passing with 2.2's utilization and the earlier tops'
+scan-enable misses reported apart, and every layout byte for byte as
+before (runs/release_3_0.rst). Its sign-off runs took slots bounded by the
+machine's cores and memory: the memory in use peaked at 17.0 of 47.2 GB.
+3.0 is signed off.
 
 Release 2.2 (`release_2_2`, commit `39f69a6`) is release 2.1 with less
 power on 2.0's floorplan and pins: clock gates on every enable bank of the
@@ -109,7 +113,7 @@ each release run signs off every earlier release again.
 | 2.0 | compact outline, new layout | 2,737.92 x 1,901.34 um | 8.47 ns (118 MHz) | `7dd4a68` | `release_2_0` | SIGNOFF PASS on all nine configurations |
 | 2.1 | 130 MHz speed grade of 2.0, new layout on 2.0's floorplan and pins | 2,737.92 x 1,901.34 um | 7.69 ns (130 MHz) | `d658070` | `release_2_1` | SIGNOFF PASS on all eleven configurations |
 | 2.2 | power recovery of 2.1: clock gates on every enable bank, delay stages behind the gates, new layout on 2.0's floorplan and pins | 2,737.92 x 1,901.34 um | 7.69 ns (130 MHz) | `39f69a6` | `release_2_2` | SIGNOFF PASS on all thirteen configurations |
-| 3.0 | area recovery of 2.2: partition outline at 52%, new die and pins, the top's banks gated | 2,676.96 x 1,840.86 um | 7.69 ns (130 MHz) | `c77634a` | `release_3_0` | in progress |
+| 3.0 | area recovery of 2.2: partition outline at 52%, new die and pins, the top's banks gated | 2,676.96 x 1,840.86 um | 7.69 ns (130 MHz) | `c77634a` | `release_3_0` | SIGNOFF PASS on all fifteen configurations |
 
 The targets below are given against the current release, 3.0, with 2.2's
 figure beside it where the two differ. 3.0's figures are from
