@@ -10,15 +10,17 @@ in the Dochart-RMH interface note.
 Clocks
 ------
 
-================ =========== ===================================================
-Clock            Func mode   Notes
-================ =========== ===================================================
-``clk_core``     118 MHz     Clocks the core and every PCS port. Enters at the
-                             middle of the south edge
-``clk_fabric``   50 MHz      Clocks the AHB-Lite slave only. Asynchronous to
-                             ``clk_core``
-Both, shift mode 25 MHz      Scan shift
-================ =========== ===================================================
+================ ================= ===========================================
+Clock            Func mode         Notes
+================ ================= ===========================================
+``clk_core``     130 MHz (7.69 ns) Clocks the core and every PCS port. Enters
+                 from release 2.1, at the middle of the south edge
+                 118 MHz (8.47 ns)
+                 before
+``clk_fabric``   50 MHz            Clocks the AHB-Lite slave only.
+                                   Asynchronous to ``clk_core``
+Both, shift mode 25 MHz            Scan shift
+================ ================= ===========================================
 
 The PCS ports are timed to ``clk_core`` at the block's internal registers.
 The chip clocks its side of the PCS links from ``clk_core`` with the block's
@@ -30,7 +32,8 @@ Resets
 
 Both resets are active low, asserted asynchronously and released inside the
 block through a two-flop synchronizer of their own clock. Either can be
-asserted alone.
+asserted alone once both have been low together after power-up (Dochart-RMH
+interface note, section "Resets").
 
 ================ ============= =================================================
 Reset            Minimum low   Outcome
@@ -48,10 +51,11 @@ specification's section "Resets". A shorter pulse can leave a crossing
 handshake out of step.
 
 ``rst_pcs_n`` is an output, the synchronized core reset. It goes low with
-``rst_core_n`` and rises on a ``clk_core`` edge two cycles after
-``rst_core_n`` rises. In test mode it follows ``rst_core_n`` directly. Every
-PCS block must use it as described under "PCS obligations" below. The AHB-Lite
-master must drive IDLE on ``ahb_htrans`` while ``rst_fabric_n`` is low.
+``rst_core_n`` and rises on the third ``clk_core`` edge after ``rst_core_n``
+rises. In test mode it falls with ``rst_core_n`` and rises on the first
+``clk_core`` edge after it. Every PCS block must use it as described under
+"PCS obligations" below. The AHB-Lite master must drive IDLE on
+``ahb_htrans`` while ``rst_fabric_n`` is low.
 
 Pins
 ----
@@ -139,11 +143,11 @@ Register access
 The register map, access rules and responses are in the Dochart-RMH interface
 note, section "AHB-Lite slave". The slave decodes ``ahb_haddr[11:0]``, so the
 chip's decoder gives it a 4 KB window and drives ``ahb_hsel``. Accesses to
-core-side registers cross to ``clk_core`` and insert wait states while they do:
-up to six fabric cycles for an access after an idle bus and seven (140 ns)
-for one that follows another core-side access, measured up to release 2.0.
-At 130 MHz (release 2.1) it is six in both cases. A bus watchdog must allow
-for that.
+core-side registers cross to ``clk_core`` and insert wait states while they do.
+Up to release 2.0 (8.47 ns) they are at most seven fabric cycles (140 ns) for
+an access whose address phase is in the last data cycle of another core-side
+access, six otherwise. From release 2.1 (7.69 ns) it is six in both cases. A
+bus watchdog must allow for that.
 After a core reset software polls STATUS until the core is ready before it
 writes ENABLE. Until then core-side accesses get ERROR. Software disables a
 port whose link is down, so that its egress queue does not fill and hold up
@@ -271,8 +275,9 @@ partition, and they are not used. ``HANDOFF_RCX_RULES_slow``, ``_typ`` and
 ===== ============================================== ==========================
 Mode  Clocks                                         Case analysis
 ===== ============================================== ==========================
-func  ``clk_core`` 8.47 ns, ``clk_fabric`` 20 ns     ``scan_en`` = 0,
-                                                     ``test_mode`` = 0
+func  ``clk_core`` 130 MHz (7.69 ns) from release    ``scan_en`` = 0,
+      2.1, 118 MHz (8.47 ns) before; ``clk_fabric``  ``test_mode`` = 0
+      20 ns
 shift Both clocks 40 ns                              ``scan_en`` = 1,
                                                      ``test_mode`` = 1
 ===== ============================================== ==========================
@@ -326,7 +331,9 @@ Port budgets
 
 Each budget is the share of the period that lies outside the level, counted
 from the mean clock arrival at the level's own registers. The minimum is 0 ns
-unless given.
+unless given. The tables give the budgets up to release 2.0, at 8.47 ns;
+release 2.1 changes those that follow the core period (section "Changes in
+release 2.1").
 
 =================================== ============ ========= ===================
 ``rmh_top`` ports (func)            Clock        Max (ns)  Notes
@@ -353,7 +360,8 @@ unless given.
 =================================== ============ ========= ===================
 
 In shift mode every port of both levels has 16 ns (40% of the period) against
-its own clock, and the resets of ``rmh_top`` keep their bound of 8.47 ns.
+its own clock, and the resets of ``rmh_top`` keep their bound of one core
+period (8.47 ns up to release 2.0).
 
 Keep-outs
 ---------

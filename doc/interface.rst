@@ -17,7 +17,8 @@ the east edge, in port order from north. Everything else is on the south edge.
 ==================== ===== ===== ========== ==============================================
 Port                 Dir   Width Clock      Meaning
 ==================== ===== ===== ========== ==============================================
-``clk_core``         in    1                Core clock, 118 MHz (8.47 ns)
+``clk_core``         in    1                Core clock, 130 MHz (7.69 ns) from release
+                                            2.1, 118 MHz (8.47 ns) before
 ``clk_fabric``       in    1                AHB-Lite clock, 50 MHz (20 ns), asynchronous
 ``rst_core_n``       in    1     async      Core reset, active low
 ``rst_fabric_n``     in    1     clk_fabric Fabric (AHB-Lite bus) reset, active low
@@ -30,7 +31,7 @@ Port                 Dir   Width Clock      Meaning
 ``rxN_data[31:0]``   in    32    clk_core   Receive word
 ``rxN_last``         in    1     clk_core   Receive word is the CRC word of a packet
 ``rxN_ready``        out   1     clk_core   Receive word accepted at this edge
-``rxN_pause``        out   1     clk_core   Ingress queue above a pause threshold
+``rxN_pause``        out   1     clk_core   Ingress queue at or above a pause threshold
 ``txN_valid``        out   1     clk_core   Transmit word valid
 ``txN_data[31:0]``   out   32    clk_core   Transmit word
 ``txN_last``         out   1     clk_core   Transmit word is the CRC word
@@ -55,11 +56,11 @@ packet it is sending and then hold off until pause falls.
 
 ``rst_pcs_n`` is on the south edge with the other resets, and the chip routes
 it to the PCS blocks on both sides. It is low while the core is in reset and
-for three ``clk_core`` cycles after ``rst_core_n`` rises (the two synchronizer
-stages and the output register). While it is low the PCS must discard any transmit
-packet that it has not finished, and it must restart its receive side at a
-header. This keeps a packet that was cut by a core reset from being joined to
-the first packet after it.
+rises on the third ``clk_core`` edge after ``rst_core_n`` rises (the two
+synchronizer stages and the output register). While it is low the PCS must
+discard any transmit packet that it has not finished, and it must restart its
+receive side at a header. This keeps a packet that was cut by a core reset
+from being joined to the first packet after it.
 
 Scan chains ``scan_in[8K+7:8K]`` and ``scan_out[8K+7:8K]`` belong to partition
 ``u_pairK``. Bits 32 and 33 are the top's two ``clk_core`` chains and bit 34
@@ -128,19 +129,21 @@ accepts and discards words up to and including the next word with ``last``
 a packet that never ends is counted once and the port resynchronizes on the
 word after the next ``last``. A length error takes precedence over a CRC
 error. A packet is only started when the ingress queue has room for 16 data
-words and a free descriptor, so ``rxN_ready`` stays high for the whole of a
-packet once its header has been accepted, unless the skid buffer is full
-(``rxN_valid`` gaps do not matter).
+words and a free descriptor. A header that arrives while the queue lacks room
+waits in the skid buffer, and ``rxN_ready`` can fall after the header or the
+word after it until the packet starts. From then on it stays high to the
+packet's end (``rxN_valid`` gaps do not matter).
 
 Ordering and broadcast
 ----------------------
 
 The sequencer makes one decision at a time. On the decision edge it picks the
 next valid head round-robin among enabled ports, starting after the last port
-chosen, provided that every enabled egress queue has room for 19 words. It
-registers the header with its source field written, and advances the sequence
-counter. The stamp is the counter value before the increment, so the first
-packet after a core reset carries 0. The counter wraps at 2^32.
+chosen, provided that every enabled egress queue has room for 19 words. After
+a core reset the first pick starts at port 0. It registers the header with
+its source field written, and advances the sequence counter. The stamp is the
+counter value before the increment, so the first packet after a core reset
+carries 0. The counter wraps at 2^32.
 
 No decision is made while no port is enabled, while the first configuration
 transfer after a core reset has not landed, or while a packet is still being
@@ -237,11 +240,13 @@ At a decision the counters of the enabled ports are lowered by len + 3 (the
 edge after the decision). Each ``cr_x`` pulse raises the counter of its port
 by one. When a lowering and a ``cr_x`` pulse fall on the same edge, both
 apply. The framer returns one credit for each word it reads from the egress
-SRAM, at the read, so its output buffer may read ahead while ``tx_ready`` is
-low. The CRC word is formed by the framer and takes neither SRAM space nor a
-credit. A port has room when its counter is at least 19. The room check and
-``bc_wen`` use the enables held before the decision edge, so an enable write
-that lands on the decision edge counts from the next decision.
+SRAM, at the read. The framer reads up to five words ahead of the PCS (its
+four-word buffer and the ``tx`` register), so a port held by a low
+``tx_ready`` has their credits back. The CRC word is formed by the framer and
+takes neither SRAM space nor a credit. A port has room when its counter is at
+least 19. The room check and ``bc_wen`` use the enables held before the
+decision edge, so an enable write that lands on the decision edge counts from
+the next decision.
 
 Pause
 -----
@@ -285,7 +290,8 @@ transfer, which must be aligned to its size. An address outside the map below
 and a write to a read-only register also get ERROR. A transfer answered with
 ERROR has no effect, so a refused write leaves no trace in either copy of the
 configuration. ``hrdata`` is 0 for writes and errors. ``htrans`` BUSY and IDLE
-are answered OKAY with no wait.
+are answered OKAY with no wait. A STATUS read takes one wait state, and a
+refused transfer one wait state before its two-cycle ERROR response.
 
 Register map
 ~~~~~~~~~~~~
@@ -296,7 +302,9 @@ Offset       Name         Access Side   Fields
 0x000        ENABLE       RW     core   [7:0] port enables, reset 0
 0x004        STATUS       RO     fabric [0] core ready, [1] transfer busy
 0x020 + 4N   THRESH_N     RW     core   [9:0] word threshold, reset 384; [21:16]
-                                        descriptor threshold, reset 3/4 of DESC_DEPTH
+                                        descriptor threshold, reset 3/4 of DESC_DEPTH.
+                                        DESC_DEPTH is 8, so the descriptor threshold
+                                        resets to 6
 0x100 + 4N   RX_GOOD_N    RO     core   Good packets received on port N
 0x120 + 4N   RX_CRC_N     RO     core   Packets dropped on CRC, stops at 0xFFFFFFFF
 0x140 + 4N   RX_LEN_N     RO     core   Packets dropped on length, stops at 0xFFFFFFFF
@@ -315,8 +323,9 @@ few. RX_GOOD_N, TX_SENT_N and STALLS wrap, since software takes their
 differences. In release 1.0 every counter wraps. They are cleared by a core
 reset only. ``core ready`` is 1 when the core is out of reset and has
 received its configuration after that reset. It also reads 0 after a fabric reset until the reload from
-the core has completed. ``transfer busy`` is 1 while a crossing transfer is under
-way.
+the core has completed. ``transfer busy`` stays 1 until the handshake is back at
+idle, so it can read 1 together with ``core ready``. The configuration's reset
+values hold once both resets have been low together (section "Resets").
 
 Core-side registers
 ~~~~~~~~~~~~~~~~~~~
@@ -337,8 +346,8 @@ The fabric copy takes a written value only when the core acknowledges the
 transfer, so a write that ends with ERROR leaves no trace in either copy.
 Because the bus stalls, a second write can never overtake the first. While the
 core is in reset, as seen by the fabric, an access to a core-side register gets
-an ERROR response, and a transfer under way at that moment is abandoned and
-answered with ERROR.
+an ERROR response. A transfer under way at that moment ends as given under
+"Requests that meet".
 
 Resets
 ------
@@ -348,7 +357,8 @@ synchronizer of their own clock. ``rst_core_n`` may be released at any time.
 ``rst_fabric_n`` is the AHB-Lite bus reset and, as AHB-Lite requires, must be
 released synchronously to ``clk_fabric``, because the slave's ready and
 address-phase registers take it directly. Each must be held low for at least 100 ns,
-which is five ``clk_fabric`` cycles and twelve ``clk_core`` cycles. That
+which is five ``clk_fabric`` cycles and thirteen ``clk_core`` cycles from
+release 2.1 (twelve before). That
 covers the other side's two-flop view of the reset and the abandonment of a
 transfer under way.
 
@@ -366,6 +376,10 @@ fabric alone     The core's configuration and traffic continue unchanged. After 
 both             As a core reset, with the fabric copy at its reset values, so every
                  port stays disabled until software enables it.
 ================ ========================================================================
+
+The configuration is defined once both resets have been low together. At
+power-up both must be asserted together; a reset alone before that passes on
+the other side's unknown copy.
 
 ``ahb_hreadyout`` is high while ``rst_fabric_n`` is low. A transfer whose
 address phase ends while the slave is still held by its synchronized reset is
@@ -392,7 +406,9 @@ AHB write while a transfer is pending                       Impossible: the bus 
 Counter read as it increments, at any size                  Old or new value, whole
 Fabric reset during a transfer                              The core completes its side; the fabric
                                                             reloads after release
-Core reset during a transfer                                The access ends with ERROR
+Core reset during a transfer                                The access ends with ERROR, unless the core
+                                                            acknowledged before the fabric saw its
+                                                            reset: then OKAY, and a write is kept
 First fabric cycle after ``rst_fabric_n`` rises             Held with ``hreadyout`` low, then done
 Access in the first cycle after ``rst_core_n`` rises        ERROR until the fabric sees the core ready,
                                                             then normal

@@ -4,8 +4,9 @@ Dochart-RMH specification
 Dochart-RMH is the switching core of an eight-port reflective memory hub. It
 takes checked writes from eight PCS links, puts every one of them in a single
 global order and sends each of them out of every enabled port. It is built on
-IHP SG13G2 at 118 MHz as four hardened port-pair partitions (``rmh_port_pair``,
-instances ``u_pair0`` to ``u_pair3``) and a top, ``rmh_top``, which holds the
+IHP SG13G2 at 130 MHz (7.69 ns) from release 2.1, 118 MHz (8.47 ns) before,
+as four hardened port-pair partitions (``rmh_port_pair``, instances
+``u_pair0`` to ``u_pair3``) and a top, ``rmh_top``, which holds the
 sequencer, the AHB-Lite slave and the statistics. The design has 16 SRAMs and
 about 66,000 placed cells.
 
@@ -56,8 +57,10 @@ Ingress checker
 The ``rx`` pins go straight into a free-running input register. ``rxN_ready``
 is registered, so the PCS can send two more words after it falls, and a
 two-word skid buffer takes them. A packet is only started when the queue has
-room for 16 data words and a free descriptor, so ``rxN_ready`` never falls for
-lack of room in the middle of a packet.
+room for 16 data words and a free descriptor. A header that arrives while the
+queue lacks room waits in the skid buffer, and ``rxN_ready`` can fall after
+the header or the word after it until the packet starts. From then on it stays
+high to the packet's end.
 
 E0 is the edge at which word k is accepted.
 
@@ -166,15 +169,19 @@ Edge   Action
 R-1    Read address register loaded
 R      SRAM read, read data valid about 6.6 ns later (slow corner)
 R+1    Word in the read register at the SRAM pins, ``cr_x`` pulse
-R+2    Word in the ``tx`` register (or the skid buffer while ``txN_ready`` is low),
-       CRC advanced
+R+2    Word in the framer's four-word buffer
+R+3    Word in the ``tx`` register (or held in the buffer while ``txN_ready`` is
+       low), CRC advanced
 ====== ============================================================================
 
 ``txN_ready`` passes one level of select logic into the ``tx`` register, so the
 framer holds its word in every cycle in which the PCS does not take it. The
-two-word skid absorbs the two words already read. After the last data word the
-CRC word follows with ``txN_last``. For an empty egress queue the header is
-written at T3, read at T4 and on the ``tx`` pins after T6.
+four-word buffer absorbs the words already read, since the queue reads a word
+only when the buffer has a place for it and for every word in flight (the
+read-ahead is given in the interface note, section "Egress credits"). After
+the last data word the CRC word follows with ``txN_last``. For an empty egress
+queue the header is written at T3, read at T4 and on the ``tx`` pins after
+T7.
 
 Stamp latency
 ~~~~~~~~~~~~~
@@ -208,9 +215,10 @@ Throughput
 A maximum-length packet is 19 broadcast words (header, sequence, address and
 16 data words) and 20 ``tx`` words with the CRC. The broadcast register holds
 those words from T0 to T18, and the next decision can be made at T19. The
-egress link needs 20 cycles for the same packet. Under full load the egress
-queues therefore fill by one word per packet until the room check holds the
-sequencer, after about 490 packets, and the decisions then settle at one every
+egress link needs 20 cycles for the same packet, in which it reads 19 SRAM
+words, since the CRC word is not stored. Under full load the egress queues
+therefore fill by 0.95 of a word per packet until the room check holds the
+sequencer, after about 520 packets, and the decisions then settle at one every
 20 cycles. Every egress port
 then sends one maximum-length packet every 20 cycles, and STALLS grows by about
 one per packet. The workload run of the testbench measures this as
@@ -223,14 +231,11 @@ Descriptor depth
 holds 73 bits in flops (header, address, 9-bit start pointer), with their
 write enables and read select, which is about 440 cells per entry in a
 partition. The ingress SRAM holds the data of 32 maximum-length packets, so a
-depth of 8 to 32 is useful, and 16 is planned. The value is set once from the
-first synthesis, to the depth whose partition comes nearest 14,000 placed
-cells, and the outline follows from it. Until then it stays at 16 in
-``rmh_pkg``.
+depth of 8 to 32 is useful. The value was set once from the first synthesis:
+the sizing runs chose 8, which ``rmh_pkg`` holds, and the outline follows
+from it (section "Partition").
 
-Note that the descriptor threshold resets to 12. With a depth below 12 that
-threshold can never be reached, so a depth below 12 also needs a new reset
-value for it.
+The descriptor threshold resets to 3/4 of the depth, which is 6.
 
 Register crossings
 ------------------
@@ -255,17 +260,19 @@ to three core cycles after it arrives, since the first edge may just miss
 it, and the core acknowledges on its capture edge. The acknowledge can
 therefore arrive after A3, and the fabric's synchronizer shows it only on
 the second edge after the first that sees it, at A5, so the slave completes
-at A6. An access after an idle bus holds ``ahb_hreadyout`` low for up to six
-fabric cycles. An access that follows another core-side access must first
-see that access's acknowledge fall through the same synchronizers, which
-can delay its launch by one more fabric cycle, so back-to-back accesses
-hold it low for up to seven (140 ns). Releases 1.0 to 2.0 stated five: their
-table (16.9 ns, 8.5 ns, 40 ns and 20 ns, 85.4 ns) left out the slave's two
-cycles before the launch and the rounding of each synchronizer to the
-receiving edge. The sign-off bench does not count the wait states of
+at A6. An access with one idle fabric cycle or more after the previous
+core-side access holds ``ahb_hreadyout`` low for up to six fabric cycles. An
+access whose address phase is in the last data cycle of another core-side
+access (back to back) must first see that access's acknowledge fall through
+the same synchronizers, which can delay its launch by one more fabric cycle,
+so it holds it low for up to seven (140 ns). Releases 1.0 to 2.0 stated
+five: their table (16.9 ns, 8.5 ns, 40 ns and 20 ns, 85.4 ns) left out the
+slave's two cycles before the launch and the rounding of each synchronizer to
+the receiving edge. The sign-off bench does not count the wait states of
 core-side accesses, so ``make check-ahb-wait`` reads 4,000 core-side
-counters on the 1.2 copy's RTL, in pairs after one to three idle cycles,
-while the two clocks drift through every phase:
+counters on the 1.2 copy's RTL, in pairs after one to three idle cycles (the
+first after an idle bus, the second back to back), while the two clocks
+drift through every phase:
 
 ============ ======================== ============================
 Core period  After an idle bus        Back to back
@@ -318,9 +325,9 @@ any fabric edge in reset, since the master drives IDLE then.
 
 The core reset is the longer one, because the fabric clock is the slower
 clock. The 100 ns in the interface note (five fabric cycles, twelve core
-cycles) leaves one fabric cycle of margin. ``rst_pcs_n`` stays low for two
-more core cycles after ``rst_core_n`` rises, while the core's own synchronizer
-releases.
+cycles at 8.47 ns) leaves one fabric cycle of margin. ``rst_pcs_n`` rises on
+the third ``clk_core`` edge after ``rst_core_n`` rises: two edges for the core's
+own synchronizer and one for its output register.
 
 In test mode (``test_mode`` high) the reset synchronizers are bypassed and the
 tester drives both resets directly.
@@ -464,10 +471,11 @@ We worked each case that can meet a closed gate through cycle by cycle:
   whatever the gates, and the gates open while it is low.
 - Scan shift. ``scan_en`` drives the test enable of every gate.
 
-No gate adds a cycle anywhere. A lone packet after an idle spell reaches
-``tx0_valid`` 12 cycles after the edge that takes its CRC word, the
-same as with the top's registers on a free clock, and the stamp still reaches
-every egress SRAM four cycles after the decision.
+No gate adds a cycle anywhere. For a lone packet after any idle spell,
+``tx0_valid`` rises 11 edges after the edge that takes its CRC word, on every
+port at once (the PCS can take the header at the 12th), the same as with the
+top's registers on a free clock, and the stamp still reaches every egress
+SRAM four cycles after the decision.
 
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
@@ -525,12 +533,15 @@ Modes and constraints
 
 There are two modes, each with its own SDC.
 
-======== ================ ================ ===========================================
-Mode     ``clk_core``     ``clk_fabric``   Case analysis
-======== ================ ================ ===========================================
-func     8.47 ns          20 ns            ``scan_en`` = 0, ``test_mode`` = 0
-shift    40 ns            40 ns            ``test_mode`` = 1, ``scan_en`` timed
-======== ================ ================ ===========================================
+======== ================== ================ ===========================================
+Mode     ``clk_core``       ``clk_fabric``   Case analysis
+======== ================== ================ ===========================================
+func     130 MHz (7.69 ns)  20 ns            ``scan_en`` = 0, ``test_mode`` = 0
+         from release 2.1,
+         118 MHz (8.47 ns)
+         before
+shift    40 ns              40 ns            ``test_mode`` = 1, ``scan_en`` timed
+======== ================== ================ ===========================================
 
 In shift mode ``scan_en`` is left free and timed as an input, so that the
 change between shift and capture is checked, and the resets reach the
@@ -540,7 +551,8 @@ Setup uncertainty is 250 ps on ``clk_core`` and 600 ps on ``clk_fabric``, hold
 uncertainty 50 ps on both, with 5% early and late derates on cells and nets at
 every level. The two clocks are asynchronous in both modes. Every path between
 them, and every path from an asynchronous reset pin into its synchronizer, is
-bounded with ``set_max_delay 8.47 -ignore_clock_latency`` and released from
+bounded to one core period with ``set_max_delay -ignore_clock_latency``
+(8.47 ns; 7.69 ns from release 2.1, section "Crossings") and released from
 hold with ``set_false_path -hold``. The bound keeps a holding register's data
 settled before the synchronized request that reads it, which arrives at least
 one receiving period after the request is launched. There are no clock groups
@@ -554,11 +566,11 @@ Boundary budgets
 ~~~~~~~~~~~~~~~~
 
 A path between a partition and the top gets 8.22 ns (8.47 ns less 0.25 ns
-setup uncertainty), split between the two levels. Both ends see the same
-mean clock arrival, since the top's branch is balanced to the partitions'
-leaves. These numbers are the partition's own port delays in its SDC, and the
-top's share is what the top's layout must meet between the partition pin and
-its own register.
+setup uncertainty; from release 2.1 see "Boundary budgets at 7.69 ns"), split
+between the two levels. Both ends see the same mean clock arrival, since the
+top's branch is balanced to the partitions' leaves. These numbers are the
+partition's own port delays in its SDC, and the top's share is what the top's
+layout must meet between the partition pin and its own register.
 
 .. list-table::
    :header-rows: 1
@@ -1521,8 +1533,7 @@ follows at 7.69 ns. None of them changes an outcome.
 
 - Register crossings: the request passes the core's synchronizer in 15.4
   to 23.1 ns and the core acknowledges within 7.7 ns. An access takes up to
-  six fabric cycles after an idle bus and, at 7.69 ns, also back to back
-  ("Register crossings").
+  six fabric cycles, at 7.69 ns also back to back ("Register crossings").
 - Resets: the fabric side samples a core reset 15 ns, shows it 23 ns and
   has abandoned a transfer 31 ns after assertion (17, 25 and 34 ns at
   8.47 ns), and the minimum reset of 100 ns is 13 core cycles.

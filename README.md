@@ -307,9 +307,10 @@ What stays open, and the weaknesses we know of:
   at least 1 ns after a `clk_fabric` edge, or with that clock stopped. 2.2
   meets it, and its tester must keep both clocks' edges together at the
   pins (integration notes, "Changes in release 2.2").
-- A core-side AHB-Lite access takes up to six wait states after an idle bus
-  and seven back to back up to release 2.0 (six in 2.1), not the five that
-  the documents gave up to 2.0 (`make check-ahb-wait`). The sign-off bench
+- Up to release 2.0 a core-side AHB-Lite access takes up to seven wait
+  states when its address phase is in the last data cycle of another
+  core-side access, six otherwise (six in both cases from 2.1), not the five
+  that the documents gave up to 2.0 (`make check-ahb-wait`). The sign-off bench
   does not count these wait states.
 - Releases 1.0 to 2.2 keep the partition's PCS pins 10.08 um inside the
   die edge; 3.0 puts them 9.60 um in.
