@@ -9,3 +9,7 @@ check_simulate = $(SIMULATE) -f $(1) --top $(2) $(CHECK_SIM_OPTIONS) $(3) < /dev
 
 # $(call check_sim_include,folder): where a testbench finds its generated includes
 check_sim_include = +incdir+$(1)
+
+# $(call check_random_start,seed,module): every register of the module starts
+# at a two-state value drawn from the seed
+check_random_start = --two-state=random:$(1) --two-state-module $(2)
