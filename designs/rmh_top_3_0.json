@@ -86,7 +86,7 @@
   "flow": {
     "config": "flow/rmh_top_3_0/config.mk",
     "sdc": [
-      "constraints/release_2_2/rmh_top_func.sdc"
+      "constraints/release_3_0/rmh_top_func.sdc"
     ]
   },
   "goal": {

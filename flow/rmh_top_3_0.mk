@@ -1,7 +1,7 @@
 # RELEASE 3.0 TOP
 # A new die around four copies of the 3.0 partition, with the centre column
 # sized again for the top's own cells. The configuration takes 2.2's, and
-# the constraints are 2.2's.
+# the constraints are 2.2's but for the top's scan_en.
 T30_CONFIG := $(ROOT)/flow/rmh_top_3_0/config.mk
 T30_DIR := $(ROOT)/flow/rmh_top_3_0
 T30_WORK := $(BUILD)/rmh_top_3_0
@@ -10,8 +10,8 @@ T30_REPORTS := $(T30_WORK)/reports/ihp-sg13g2/rmh_top/base
 T30_LOGS := $(T30_WORK)/logs/ihp-sg13g2/rmh_top/base
 T30_NETLIST := $(T30_WORK)/synth.v
 T30_THREADS ?= 8
-T30_SDC := $(ROOT)/constraints/release_2_2/rmh_top_func.sdc
-T30_SDC_FILES := $(wildcard $(ROOT)/constraints/release_2_2/*.sdc) $(ROOT)/constraints/rmh_environment.sdc
+T30_SDC := $(ROOT)/constraints/release_3_0/rmh_top_func.sdc
+T30_SDC_FILES := $(wildcard $(ROOT)/constraints/release_3_0/*.sdc) $(ROOT)/constraints/rmh_environment.sdc
 
 T30_FLOW = cd $(T30_WORK) && $(ORFS) DESIGN_CONFIG=$(T30_CONFIG) WORK_HOME=$(T30_WORK) \
   FLOW_COMMON=$(ROOT)/flow/common RMH_TOP_NETLIST=$(T30_NETLIST) RMH_TOP_SDC=$(T30_SDC) PAIR_VIEWS=$(P30_VIEWS) \
@@ -59,7 +59,7 @@ $(T30_NETLIST): $(T30_WORK)/synth/rmh_top.f $(T30_SDC_FILES) $(P30_VIEW_STAMP) $
 $(T30_RESULTS)/1_2_yosys.v: $(T30_NETLIST) $(T30_SDC_FILES)
 	mkdir -p $(T30_RESULTS)/constraints
 	cp $(T30_NETLIST) $@
-	cp $(ROOT)/constraints/release_2_2/*.sdc $(T30_RESULTS)/constraints/
+	cp $(ROOT)/constraints/release_3_0/*.sdc $(T30_RESULTS)/constraints/
 	cp $(ROOT)/constraints/rmh_environment.sdc $(T30_RESULTS)/
 	echo "source $(T30_RESULTS)/constraints/$(notdir $(T30_SDC))" > $(T30_RESULTS)/1_2_yosys.sdc
 

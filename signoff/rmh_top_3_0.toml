@@ -60,7 +60,7 @@ max_fanout = 8
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/release_2_2/rmh_top_func.sdc"]
+sdc = ["constraints/release_3_0/rmh_top_func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -25,8 +25,11 @@ proc ::mean_clock_arrival {pins scene} {
   return [expr {$total / [llength $pins]}]
 }
 
-# Register clock pins below a gate, every step-th one
+# Register clock pins below a gate, every step-th one. With
+# TOP_BALANCE_THROUGH_GATES set, the walk passes clock inverters and the
+# bank gates below, whose clock input is also named CLK, to their flops.
 proc ::gate_sinks {gate step} {
+  set through [expr {[info exists ::env(TOP_BALANCE_THROUGH_GATES)] && $::env(TOP_BALANCE_THROUGH_GATES)}]
   set sinks {}
   set nets [list [[$gate findITerm GCLK] getNet]]
   while {[llength $nets] > 0} {
@@ -37,10 +40,19 @@ proc ::gate_sinks {gate step} {
           continue
         }
         set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
         set output [$inst findITerm X]
-        if {[[$iterm getMTerm] getName] eq "A" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        if {$through && $output eq "NULL"} {
+          set output [$inst findITerm Y]
+        }
+        set gated [$inst findITerm GCLK]
+        if {$pin eq "A" && $output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend next [$output getNet]
-        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        } elseif {$through && $pin eq "CLK" && $gated ne "NULL"} {
+          if {[$gated getNet] ne "NULL"} {
+            lappend next [$gated getNet]
+          }
+        } elseif {$pin eq "CLK"} {
           lappend sinks "[$inst getName]/CLK"
         }
       }
@@ -76,6 +88,34 @@ proc ::partition_leaf_latency {lib_file slew} {
   set d0 [lindex $delays [expr {$i - 1}]]
   set d1 [lindex $delays $i]
   return [expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}]
+}
+
+# SOUTH PIN ROW
+# With TOP_PIN_ROW_KEEPOUT set, the first row under the south pins' span
+# keeps no cells from here on. A Metal1 pin beneath a pin's Metal2 shape can
+# have no access, and the legalizer after the repairs put a gate there
+# (run top30r_01).
+if {[info exists ::env(TOP_PIN_ROW_KEEPOUT)] && $::env(TOP_PIN_ROW_KEEPOUT)} {
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set left [$die xMax]
+  set right [$die xMin]
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      if {[$box yMin] == [$die yMin]} {
+        set left [expr {min($left, [$box xMin])}]
+        set right [expr {max($right, [$box xMax])}]
+      }
+    }
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set margin [expr {round(5 * $dbu)}]
+  odb::dbBlockage_create $block [expr {$left - $margin}] [$core yMin] [expr {$right + $margin}] \
+    [expr {[$core yMin] + $row_height}]
+  detailed_placement
+  puts [format "No cells in the first row from %.2f to %.2f um" \
+    [expr {($left - $margin) / double($dbu)}] [expr {($right + $margin) / double($dbu)}]]
 }
 
 # BRANCH BALANCE
@@ -162,10 +202,60 @@ foreach gate $gates {
   lappend lines [format "%-40s slow %.3f, fast %.3f ns" [$gate getName] \
     [::mean_clock_arrival $sinks slow] [::mean_clock_arrival $sinks fast]]
 }
+
+# Every clock pin that the balance counts as a register's, for the report's
+# check
+set registers {}
+foreach gate $gates {
+  foreach pin [::gate_sinks $gate 1] {
+    lappend registers [format "register %s %s" [$gate getName] $pin]
+  }
+}
 set file [open $::env(REPORTS_DIR)/4_clock_balance.rpt w]
-puts $file [join $lines "\n"]
+puts $file [join [concat $lines $registers] "\n"]
 close $file
 puts [join $lines "\n"]
+
+# SCAN ENABLE DELAY
+# The tester changes scan_en at a clk_core edge at the pin, while the
+# registers' clocks stand up to 3.7 ns after it at the slow corner. With
+# TOP_SCAN_ENABLE_STAGES set, that many delay cells at the port hold the
+# whole tree back, where the hold repair would put a chain in front of each
+# leaf. The count is fixed because the estimate here reads the tree before
+# its repair (run top30r_01 read -2.98 ns of hold, sign-off -2.43 ns).
+proc ::scan_enable_slack {side} {
+  set path [lindex [find_timing_paths -from [get_clocks clk_core] -through [get_ports scan_en] \
+    -to [get_clocks clk_core] -path_delay $side] 0]
+  if {$path eq ""} {
+    utl::error FLW 916 "No $side path from scan_en at clk_core."
+  }
+  return [get_property $path slack]
+}
+
+if {[info exists ::env(TOP_SCAN_ENABLE_STAGES)]} {
+  set port [$block findBTerm scan_en]
+  set port_box [[lindex [$port getBPins] 0] getBBox]
+  set location [list [expr {[$port_box xMin] / double($dbu)}] [expr {[$port_box yMax] / double($dbu) + 10.0}]]
+  set before [::scan_enable_slack min]
+  set scan_cells {}
+  for {set stage 0} {$stage < $::env(TOP_SCAN_ENABLE_STAGES)} {incr stage} {
+    set loads {}
+    foreach iterm [[$port getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    lappend scan_cells [insert_buffer -buffer_cell $delay_cell -load_pins $loads -location $location \
+      -buffer_name scan_enable_delay -net_name scan_enable_delay]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  foreach cell $scan_cells {
+    set_dont_touch $cell
+  }
+  puts [format "scan_en at clk_core: %d delay cells, hold %.3f -> %.3f ns, setup %.3f ns" \
+    $stage $before [::scan_enable_slack min] [::scan_enable_slack max]]
+}
 
 # TIMING REPAIR
 repair_timing_helper

@@ -18,6 +18,19 @@ export TOP_COLUMN = 198.24
 export TOP_STAGES_BEHIND_GATES = 1
 export TOP_TREE_BANK_GATES = 1
 
+# The balance counts the flops behind the bank gates, not the gates' clock
+# inputs, in the registers' mean arrival.
+export TOP_BALANCE_THROUGH_GATES = 1
+
+# Five delay cells at the scan_en port put its change at a clk_core edge
+# in the middle of the window that the registers' clocks leave it
+# (specification, "Scan enable at the core clock").
+export TOP_SCAN_ENABLE_STAGES = 5
+
+# PLACEMENT
+# No cell stays in the first row under the south pins after the clock tree.
+export TOP_PIN_ROW_KEEPOUT = 1
+
 # The gated sequencer banks stand two gates deep, and sign-off read their
 # hold from the unit's grant 0.0004 ns under the +0.05 ns margin (run
 # top30_05) with the flow's 0.05 ns, so the flow keeps 0.08 ns.

@@ -1,0 +1,1 @@
+../release_2_2/rmh_port_pair_func.sdc
