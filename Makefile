@@ -38,6 +38,7 @@ include checks/baseline_2_1.mk
 include checks/release_2_1.mk
 include checks/release_2_2.mk
 include checks/release_3_0.mk
+include checks/reset_alone.mk
 include checks/power_breakdown.mk
 
 .PHONY: help

@@ -42,6 +42,12 @@ flat_spefs = - $(FLAT_TOP_SIGNOFF)/parasitics/$(1).spef \
 endif
 FLAT_OUT ?= $(CHECKS_OUT)/flat_$(FLAT_LEVEL)
 
+# Releases up to 2.2 ask for no negative slack across the levels, 3.0 for
+# its sign-off margins.
+FLAT_SETUP_MARGIN ?= 0
+FLAT_HOLD_MARGIN ?= 0
+FLAT_MARGINS = -v setup_margin=$(FLAT_SETUP_MARGIN) -v hold_margin=$(FLAT_HOLD_MARGIN)
+
 # $(call flat_run,corner,spef pairs,netlists)
 define flat_run
 for mode in $(FLAT_MODES); do \
@@ -57,7 +63,7 @@ check-flat-timing:
 	@mkdir -p $(FLAT_OUT)
 	@( $(foreach corner,$(FLAT_CORNERS),$(call flat_run,$(corner),$(call flat_spefs,$(corner)),$(FLAT_NETLISTS));) ) \
 	  | tee $(FLAT_OUT)/summary.txt
-	@awk -f $(CHECKS_DIR)/flat_verdict.awk -v runs=$(words $(foreach corner,$(FLAT_CORNERS),$(FLAT_MODES))) $(FLAT_OUT)/summary.txt
+	@awk -f $(CHECKS_DIR)/flat_verdict.awk $(FLAT_MARGINS) -v runs=$(words $(foreach corner,$(FLAT_CORNERS),$(FLAT_MODES))) $(FLAT_OUT)/summary.txt
 
 # A preview from the layout flow's own netlists and SPEF, which are extracted
 # at typical RC only and so are read at every corner. It does not replace the
@@ -67,7 +73,7 @@ flat-timing-preview:
 	@( $(foreach corner,$(FLAT_CORNERS),$(call flat_run,$(corner),- $(CHECKS_TOP_RESULTS)/6_final.spef \
 	  $(foreach instance,$(FLAT_INSTANCES),$(instance) $(CHECKS_PAIR_RESULTS)/6_final.spef),$(CHECKS_TOP_RESULTS)/6_final.v $(CHECKS_PAIR_RESULTS)/6_final.v);) ) \
 	  | tee $(CHECKS_OUT)/flat_preview/summary.txt
-	@awk -f $(CHECKS_DIR)/flat_verdict.awk -v runs=6 $(CHECKS_OUT)/flat_preview/summary.txt
+	@awk -f $(CHECKS_DIR)/flat_verdict.awk $(FLAT_MARGINS) -v runs=6 $(CHECKS_OUT)/flat_preview/summary.txt
 flat-timing-preview: FLAT_TOP := rmh_top
 flat-timing-preview: FLAT_OUT := $(CHECKS_OUT)/flat_preview
 

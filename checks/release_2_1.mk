@@ -107,13 +107,14 @@ check-core-period-2-1:
 # runs on its own with its 2.1 SDC.
 R21_FLAT_LEVELS ?= pair top
 R21_FLAT_MODES ?= func shift
+R21_FLAT_MARGINS ?=
 
 check-flat-timing-2-1:
 	@failed=; for level in $(R21_FLAT_LEVELS); do for mode in $(R21_FLAT_MODES); do \
 	  design=$(PAIR_TOP); [ $$level = top ] && design=rmh_top; \
 	  FLAT_SDC_OVERRIDE=$(R21_SDC_DIR)/$${design}_$$mode.sdc $(MAKE) --no-print-directory check-flat-timing \
 	    FLAT_LEVEL=$$level FLAT_MODES=$$mode FLAT_OUT=$(R21_LAYOUT_OUT)/flat_$${level}_$$mode \
-	    FLAT_PAIR_SIGNOFF=$(R21_PAIR_SIGNOFF) FLAT_TOP_SIGNOFF=$(R21_TOP_SIGNOFF) || failed="$$failed $$level/$$mode"; \
+	    FLAT_PAIR_SIGNOFF=$(R21_PAIR_SIGNOFF) FLAT_TOP_SIGNOFF=$(R21_TOP_SIGNOFF) $(R21_FLAT_MARGINS) || failed="$$failed $$level/$$mode"; \
 	done; done; \
 	if [ -n "$$failed" ]; then echo "FLAT TIMING FAIL $(R21_LABEL):$$failed"; exit 1; fi; \
 	echo "FLAT TIMING PASS $(R21_LABEL): $(R21_FLAT_LEVELS) in $(R21_FLAT_MODES) at every corner"

@@ -1,7 +1,13 @@
+BEGIN {
+  if (setup_margin == "" || hold_margin == "") {
+    print "FLAT ERROR: no setup or hold margin given"
+    errors++
+  }
+}
 /^FLAT ERROR/ { errors++; next }
 /^FLAT / {
   results++
-  if ($4 < 0 || $6 < 0 || $8 > 0) {
+  if ($4 < setup_margin || $6 < hold_margin || $8 > 0) {
     misses++
     print "MISS: " $2 " setup " $4 " hold " $6 " unannotated " $8
   }
@@ -10,7 +16,7 @@
 }
 END {
   if (results + errors < runs) errors += runs - results - errors
-  printf "flat timing: %d of %d runs, worst setup %s ns, worst hold %s ns\n", results, runs, setup, hold
+  printf "flat timing: %d of %d runs, worst setup %s ns, worst hold %s ns, margins %s / %s ns\n", results, runs, setup, hold, setup_margin, hold_margin
   if (errors > 0 || misses > 0) {
     printf "Flat timing check failed: %d misses, %d runs without a result\n", misses, errors
     exit 1
