@@ -107,8 +107,7 @@ repair covers all of them. ``test_mode`` stays at 0 in the flow as in
 sign-off, because the reset bypass is static in every mode. The sign-off
 modes never set the variable. No multicycle path is used.
 
-Note that the specification's mode table times ``scan_en`` as a free input in
-shift. The shift SDCs hold it at 1 instead. With ``scan_en`` free in shift,
+The shift SDCs hold ``scan_en`` at 1. With ``scan_en`` free in shift,
 its paths from a ``clk_core`` input delay of 16 ns into the ``clk_fabric``
 flops would fall under the 8.47 ns crossing bound and fail. Its change is
 timed in the flow, at the functional period, as described above.

@@ -198,16 +198,17 @@ clock stopped.
 Hand-off views
 --------------
 
-Release 1.2 is the one to integrate. ``make handoff`` writes its views from
-the 1.2 top database (``6_final.odb`` in ``build/rmh_top_1_2``) and release
-1.1's partition database (in ``build/rmh_port_pair_1_1``), which 1.2 keeps,
-into ``build/handoff/release_1_2/LEVEL/``. The earlier releases' views stay
-buildable: ``make handoff-1-1`` writes release 1.1's into
-``build/handoff/release_1_1/LEVEL/``, ``make handoff-eco`` release 1.0's
-kit-update ECO's into ``build/handoff/eco/LEVEL/`` and ``make
-handoff-frozen`` the frozen design's into ``build/handoff/frozen/LEVEL/``.
-Each database needs its DEF and GDS beside it. ``make signoff`` builds all
-four sets after the sign-off runs.
+Release 3.0 is the one to integrate. ``make handoff`` writes its views from
+the 3.0 databases (``6_final.odb`` in ``build/rmh_port_pair_3_0`` and
+``build/rmh_top_3_0``) into ``build/handoff/release_3_0/LEVEL/``. The earlier
+releases' views stay buildable: ``make handoff-2-2``, ``handoff-2-1``,
+``handoff-2-0``, ``handoff-1-2`` and ``handoff-1-1`` write those releases'
+into ``build/handoff/release_X_Y/LEVEL/`` (1.2 from its own top and 1.1's
+partition, which 1.2 keeps), ``make handoff-eco`` release 1.0's kit-update
+ECO's into ``build/handoff/eco/LEVEL/`` and ``make handoff-frozen`` the
+frozen design's into ``build/handoff/frozen/LEVEL/``. Each database needs
+its DEF and GDS beside it. ``make signoff`` builds every set after the
+sign-off runs.
 
 ================== ============================ ===============================================
 View               File                         How it is made
@@ -599,7 +600,12 @@ views and the clock latency.
   launched at one clock's edge is not timed into the other clock's flops, so
   the tester must give both clocks their edges together at the pins, as a
   shift at 25 MHz on both does, or change ``scan_en`` with the other clock
-  stopped. The 1 ns rule under "Test" stays for releases 2.0 and 2.1.
+  stopped. The 1 ns rule under "Test" stays for releases 2.0 and 2.1. The
+  ``clk_core`` side counts from the registers' mean clock arrival, not from
+  the pin: read flat on 2.2's layout, a change at the ``clk_core`` pin
+  misses hold by 2.191 ns at the slow corner and 0.987 ns at the fast one,
+  so the tester must change ``scan_en`` between 2.3 and 6.4 ns after a
+  ``clk_core`` edge at the pins.
 
 Changes in release 3.0
 ----------------------
@@ -637,13 +643,19 @@ drop into a chip floorplanned for 2.x.
   ================= ============== ======== ======== ======== ======== ======== ========
   Level             Clock pin      Slow min Slow max Typ min  Typ max  Fast min Fast max
   ================= ============== ======== ======== ======== ======== ======== ========
-  ``rmh_top``       ``clk_core``   1.921    3.749    1.192    2.329    0.776    1.550
-  ``rmh_top``       ``clk_fabric`` 1.156    1.518    0.716    0.941    0.467    0.613
+  ``rmh_top``       ``clk_core``   1.936    3.562    1.200    2.222    0.780    1.487
+  ``rmh_top``       ``clk_fabric`` 1.128    1.506    0.694    0.928    0.449    0.600
   ``rmh_port_pair`` ``clk_core``   1.241    2.387    0.776    1.466    0.503    0.956
   ================= ============== ======== ======== ======== ======== ======== ========
 
   The top's delay stages now stand behind its gates, and the fabric side's
   bank gates have trees of their own, so both clocks reach the top's
   registers later than in 2.2.
-- Test: as in 2.2, the tester must give both clocks their edges together at
-  the pins, or change ``scan_en`` with the other clock stopped.
+- Test: the change of ``scan_en`` is timed from each clock's edge at the pin
+  into the flops and clock gates of that clock at both levels. Five delay
+  cells at the top's ``scan_en`` port hold it past the registers' clocks, so
+  a change at a ``clk_core`` edge keeps +0.452 ns of hold at the fast corner
+  and +0.128 ns of setup at the slow one (``make scan-enable-core-3-0``). As
+  in 2.2, the tester must give both clocks their edges together at the pins,
+  or change ``scan_en`` with the other clock stopped. Release 2.2 asks more
+  of a change at a ``clk_core`` edge (section "Changes in release 2.2").

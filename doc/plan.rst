@@ -540,12 +540,17 @@ func     130 MHz (7.69 ns)  20 ns            ``scan_en`` = 0, ``test_mode`` = 0
          from release 2.1,
          118 MHz (8.47 ns)
          before
-shift    40 ns              40 ns            ``test_mode`` = 1, ``scan_en`` timed
+shift    40 ns              40 ns            ``test_mode`` = 1, ``scan_en`` = 1
 ======== ================== ================ ===========================================
 
-In shift mode ``scan_en`` is left free and timed as an input, so that the
-change between shift and capture is checked, and the resets reach the
-registers directly from their pins.
+In shift mode the resets reach the registers directly from their pins. Both
+modes hold ``scan_en``, so sign-off times no change between shift and
+capture. The layout flow leaves it free and times its change at each
+clock's edge into the flops and clock gates of that clock, and the own
+checks read that hold on the routed, extracted layout: at a ``clk_fabric``
+edge from release 2.2 (``make scan-enable-fabric``), and at a ``clk_core``
+edge, counted from the pin at both levels, in 3.0 (``make
+scan-enable-core-3-0``, section "Scan enable at the core clock").
 
 Setup uncertainty is 250 ps on ``clk_core`` and 600 ps on ``clk_fabric``, hold
 uncertainty 50 ps on both, with 5% early and late derates on cells and nets at
@@ -2006,7 +2011,11 @@ The trees are built by 2.2's rules at both levels, with these changes.
   partitions' leaf latency stand behind the top's gates, as in the
   partition (``TOP_STAGES_BEHIND_GATES``), so that they are quiet while a
   gate is shut. Each gate's enable is then timed against a clock earlier by
-  the stages' delay.
+  the stages' delay. The registers whose mean arrival the stages set are
+  every flop below the gate, those behind its bank gates included: the
+  count follows clock buffers, inverters and each bank gate's ``GCLK``
+  (``TOP_BALANCE_THROUGH_GATES``), and ``4_clock_balance.rpt`` lists each
+  register clock pin counted.
 
 The SRAM lead is bounded as in 2.1 and 2.2: at least 0.73 ns at the slow
 corner, for hold at the SRAM inputs, and 1.0 ns planned. At the tree stage
@@ -2049,6 +2058,32 @@ The gates' test pins join ``scan_en`` after the floorplan, as in 2.2. The
 placed netlist is proven equal to the RTL, and sign-off's ``equiv`` and
 ``rtl`` follow the gates.
 
+Scan enable at the core clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tester changes ``scan_en`` at an edge of either clock, with both
+clocks' edges together at the pins. The top's constraints count its
+``clk_core`` delays from the pin, as its ``clk_fabric`` delays are, and not
+from the registers' mean arrival. The registers' clocks stand up to 3.6 ns
+after the pin at the slow corner and 1.5 ns at the fast one, so ``scan_en``
+must reach every flop and clock gate later than that and still settle
+before the next edge. Read flat on both levels, a change carried by the
+buffer tree alone misses hold by up to 2.43 ns at the slow corner and
+1.05 ns at the fast one, with at least +3.59 ns of setup.
+
+Five delay cells (``sg13g2_dlygate4sd3_1``, about 0.62 ns each at the slow
+corner and 0.28 ns at the fast one) stand at the ``scan_en`` port ahead of
+its tree (``TOP_SCAN_ENABLE_STAGES``), and the flow's hold repair adds the
+rest where a partition's view asks for it. Four would leave the latest
+registers short, and six left +0.04 ns of setup into a partition's unit
+gate. The count is fixed in the configuration rather than searched, since
+the estimate after the clock tree reads the ``scan_en`` tree before its
+repair, 0.55 ns of hold worse than sign-off. The partition's budget for
+``scan_en`` still counts from its mean arrival, which the top meets at
+each partition pin. A change at the ``clk_core`` pin then keeps +0.452 ns
+of hold at the fast corner and +0.128 ns of setup at the slow one, both
+into the partitions (``make scan-enable-core-3-0``).
+
 Margins
 ~~~~~~~
 
@@ -2060,7 +2095,9 @@ partition's worst hold at the fast corner is +0.068 ns on an internal path
 of the ingress unit (``prefetch_entry`` into ``word_threshold``), and the
 PCS inputs stand above it. The flat check names its worst path: +0.058 ns
 in the partition (shift mode, ``rst_core_n`` into ``word_threshold[2]``)
-and +0.054 ns across the whole design (``u_pair3/u_b_checker.commit_ptr``).
+and +0.059 ns across the whole design, on the same partition path as at
+the level (``u_pair3/u_a_ingress.prefetch_entry`` into
+``word_threshold[8]``).
 
 - Sign-off read the unit gates' enable from ``rst_core_n`` 0.17 ns worse
   than the flow (-0.061 ns in the first routed partition), because of the
@@ -2094,6 +2131,13 @@ Sign-off margins                     setup at least +0.10 ns, hold at
                                      least +0.05 ns at each level
                                      (``[[goal]]``) and flat
 ``scan_en`` at a ``clk_fabric`` edge hold met
+``scan_en`` at a ``clk_core`` edge   hold and setup into the flops and
+                                     clock gates of both levels, with the
+                                     margins above
+Top's branch balance                 every register below a gate counted,
+                                     no clock gate among them
+Each reset alone, random starts      as the interface note's "Resets"
+                                     gives, in each order
 Everything else                      as 2.2
 ==================================== =====================================
 
@@ -2102,11 +2146,14 @@ The idle-power check fails on 2.1's own windows with these bounds.
 Results
 ~~~~~~~
 
-Both levels are signed off: ``SIGNOFF PASS rmh_port_pair_3_0: 30 passed``
-and ``SIGNOFF PASS rmh_top_3_0: 32 passed`` (faults 17 of 17), recorded
-with ``--record``, and 3.0's own checks pass (``make signoff-checks-3-0``,
-all 26, the macro places not run since the footprint is new). The runs are
-in runs/rmh_3_0_trial_01.rst and runs/rmh_3_0_layout_01.rst.
+Both levels are signed off: ``SIGNOFF PASS rmh_port_pair_3_0: 31 passed``
+and ``SIGNOFF PASS rmh_top_3_0: 33 passed`` (faults 17 of 17) with the
+release bars, the top recorded with ``--record`` (32 passed) and the
+partition's record kept, and 3.0's own checks pass (``make
+signoff-checks-3-0``, all 33, the core reset alone on a bus never reset a
+listed miss, the macro places not run since the footprint is new). The runs
+are in runs/rmh_3_0_trial_01.rst, runs/rmh_3_0_layout_01.rst and, for the
+top as it stands, runs/rmh_3_0_top_02.rst.
 
 ============================================ ====================== ======================
 Figure (slow corner unless named)            2.2                    3.0
@@ -2114,25 +2161,31 @@ Figure (slow corner unless named)            2.2                    3.0
 Partition outline                            1,263.36 x 929.88 um   1,229.76 x 899.64 um
 Die                                          5,205,717 um2 (1.440)  4,927,909 um2 (1.454)
 Starting utilization, partition / column     44.5% / 52.4%          52.2% / 52.0%
-Standard cells, whole design, full load      57.11 mW               55.89 mW
-Standard cells, whole design, idle           5.00 mW (8.8%)         4.27 mW (7.6%)
-Sign-off power, partition / top              28.82 / 123.35 mW      28.68 / 122.00 mW
+Standard cells, whole design, full load      57.11 mW               55.86 mW
+Standard cells, whole design, idle           5.00 mW (8.8%)         4.28 mW (7.7%)
+Sign-off power, partition / top              28.82 / 123.35 mW      28.68 / 121.98 mW
 Partition setup / hold (fast), func          +0.145 / +0.056 ns     +0.316 / +0.068 ns
-Top setup / hold (fast), func                +0.520 / +0.098 ns     +0.539 / +0.074 ns
+Top setup / hold (fast), func                +0.520 / +0.098 ns     +0.576 / +0.083 ns
 Flat timing, partition, setup / hold         +0.219 / +0.045 ns     +0.303 / +0.058 ns
-Flat timing, whole design, setup / hold      +0.509 / +0.061 ns     +0.494 / +0.054 ns
+Flat timing, whole design, setup / hold      +0.509 / +0.061 ns     +0.446 / +0.059 ns
 Partition cells, hold buffers                13,504, 711            13,705, 728
-Top cells, hold buffers, clock gates         13,484, 310, 10        13,579, 502, 44
+Top cells, hold buffers, clock gates         13,484, 310, 10        13,695, 422, 44
 Routed SRAM lead, least, slow / fast         0.947 / 0.395 ns       0.954 / 0.420 ns
 Hold into the SRAM pins, fast                +0.062 ns              +0.101 ns
-Static IR drop, partition / top              0.46% / 0.15%          0.50% / 0.15%
-Current density, worst ratio                 0.186 / 0.168          0.203 / 0.222
-``scan_en`` hold at a ``clk_fabric`` edge    +0.179 ns (fast)       +0.306 ns (fast)
+Static IR drop, partition / top              0.46% / 0.15%          0.50% / 0.18%
+Current density, worst ratio                 0.186 / 0.168          0.203 / 0.270
+``scan_en`` hold at a ``clk_fabric`` edge    +0.179 ns (fast)       +1.100 ns (fast)
+``scan_en`` at ``clk_core``, hold / setup    -0.987 / +3.375 ns     +0.452 / +0.128 ns
+Top clock spread (``clock_skew_ns``)         0.120 ns               0.778 ns
 ============================================ ====================== ======================
 
-The top's registers now spread their clock arrivals over 0.77 ns at the
-slow corner (2.2: 0.12 ns), because the gated banks stand a gate and a tree
-deeper than their neighbours. Sign-off's port skew stays within its bounds
+The ``scan_en`` row gives hold at the fast corner and setup at the slow
+one, for a change at the ``clk_core`` pin (2.2 read on its own layout). The
+top's registers spread their clock arrivals over 0.78 ns at the slow corner
+(2.2: 0.12 ns), because the gated banks stand a gate and a tree deeper than
+their neighbours. The branch balance holds their mean, the gated banks'
+flops included, at the partitions' pins plus the leaf latency. Sign-off's
+port skew stays within its bounds
 (0.09 ns on ``clk_core``), and the flat check holds the paths across.
 
 Verification

@@ -130,3 +130,7 @@ top30_05,3.0 top with the column at 198.24 um,0.270,0.000,0.088,0,0,-
 top30_06,3.0 top (trees below the bank gates; wire-length bound; flow setup and sign-off hold),0.490,0.000,0.0496,0,0,-
 top30_07,3.0 top (drive 8 on nets over 900 um; 0.08 ns hold kept; flow setup and sign-off hold),0.490,0.000,0.074,0,0,-
 release_3_0,release sign-off from a clean checkout with the lock beside it (all fifteen SIGNOFF PASS; exit 0 in 206.1 min),0.316,0.000,0.068,0,0,-
+top30r_01,3.0 top (balance through the bank gates; six scan_en delay cells sized at the tree stage; detailed routing stopped on a pin without access; flow setup at global route),0.400,0.000,-,0,-,-
+top30r_02,3.0 top (first row under the south pins blocked; six scan_en delay cells; flow setup and sign-off hold),0.060,0.000,0.083,0,0,-
+top30r_03,3.0 top (five scan_en delay cells fixed; flow setup and sign-off hold),0.180,0.000,0.083,0,0,265695
+signoff_3_0_b,make signoff-3-0 on the second 3.0 top (both SIGNOFF PASS with the release bars; own checks all 33 with one listed miss),0.446,0.000,0.083,0,0,265695

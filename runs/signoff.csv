@@ -217,19 +217,19 @@ rmh_top_3_0,bench_idle_end_ns,25257.8
 rmh_top_3_0,bench_idle_start_ns,2187.8
 rmh_top_3_0,bench_tx_cycles_per_packet,20
 rmh_top_3_0,bench_wake_transit_cycles,12
-rmh_top_3_0,cell_area_um2,270777
+rmh_top_3_0,cell_area_um2,265695
 rmh_top_3_0,core_area_um2,4.92791e+06
 rmh_top_3_0,die_area_um2,4.92791e+06
 rmh_top_3_0,excepted_endpoints,5558
 rmh_top_3_0,exceptions,16
-rmh_top_3_0,hold_slack_ns,0.074206
+rmh_top_3_0,hold_slack_ns,0.082505
 rmh_top_3_0,max_delays_ns,7.69
 rmh_top_3_0,period_ns,7.69
-rmh_top_3_0,power_mw,122.004
-rmh_top_3_0,setup_slack_ns,0.539301
+rmh_top_3_0,power_mw,121.976
+rmh_top_3_0,setup_slack_ns,0.446314
 rmh_top_3_0,synth_cells,9345
 rmh_top_3_0,timed_endpoints,14125
-rmh_top_3_0,wire_length_um,966161
+rmh_top_3_0,wire_length_um,964756
 rmh_top_eco,bench_idle_end_ns,27752
 rmh_top_eco,bench_idle_start_ns,2342
 rmh_top_eco,bench_tx_cycles_per_packet,20

@@ -34,21 +34,31 @@ The floorplan was tried at placement and global route before any pin order
 was committed, and three changes there routed it at 52%. The top's synthesis
 now gates 37 banks of 279 bits (2.2: 3 of 17), once the reset's delay bound,
 which hid them from gate inference, is timed for synthesis, and the top's
-delay stages stand behind its gates. The whole design's standard cells draw
-55.89 mW at full load and 4.27 mW idle (2.2: 57.11 and 5.00 mW).
-`signoff run --record` gives **SIGNOFF PASS** on `rmh_port_pair_3_0` (30
-passed, 28.68 mW) and `rmh_top_3_0` (32 passed, faults 17 of 17,
-122.00 mW), and every own check of 3.0 passes (`make signoff-checks-3-0`,
-26 checks; the macro places are not run, since the footprint is new).
+delay stages stand behind its gates. The top was laid out again after the
+release run (runs/rmh_3_0_top_02.rst): its branch balance now counts the
+flops behind the bank gates, its constraints time a `scan_en` change from
+the `clk_core` pin as from the `clk_fabric` pin, five delay cells at the
+`scan_en` port hold that change past the registers' clocks, and the first
+row under the south pins keeps no cells. The partition is unchanged. The
+whole design's standard cells draw 55.86 mW at full load and 4.28 mW idle
+(2.2: 57.11 and 5.00 mW). `make signoff-3-0` (sign-off with the release
+bars, then the hand-off views and every own check) gives **SIGNOFF PASS**
+on `rmh_port_pair_3_0` (31 passed, 28.68 mW) and `rmh_top_3_0` (33
+passed, faults 17 of 17, 121.98 mW), and `PASS 3.0 own checks, all 33`,
+with the core reset alone on a bus never reset reported apart as a listed
+miss and the macro places not run, since the footprint is new. The top's
+`signoff run --record` gives **SIGNOFF PASS** (32 passed) and wrote its
+figures to `runs/signoff.csv`; the partition's record stands.
 The release run `release_3_0` (commit `c77634a`, `make signoff
 SIGNOFF_FLAGS=--release` from a fresh clone with an empty `build/` and the
 lock beside it) ended with exit 0 in 206.1 minutes: **SIGNOFF PASS** on all
 fifteen configurations of releases 1.0 to 3.0, `lock` compared in each,
 every own check passing with 2.2's utilization and the earlier tops'
 scan-enable misses reported apart, and every layout byte for byte as
-before (runs/release_3_0.rst). Its sign-off runs took slots bounded by the
-machine's cores and memory: the memory in use peaked at 17.0 of 47.2 GB.
-3.0 is signed off.
+before (runs/release_3_0.rst). That run signed off the first 3.0 top, and
+no release run has been made since. Rebuilt with the new scripts, 2.2's
+top keeps its released GDS (`1d99af5a9264`), and 3.0's new top is
+`06611f81f501`. 3.0 is signed off.
 
 Release 2.2 (`release_2_2`, commit `39f69a6`) is release 2.1 with less
 power on 2.0's floorplan and pins: clock gates on every enable bank of the
@@ -113,7 +123,7 @@ each release run signs off every earlier release again.
 | 2.0 | compact outline, new layout | 2,737.92 x 1,901.34 um | 8.47 ns (118 MHz) | `7dd4a68` | `release_2_0` | SIGNOFF PASS on all nine configurations |
 | 2.1 | 130 MHz speed grade of 2.0, new layout on 2.0's floorplan and pins | 2,737.92 x 1,901.34 um | 7.69 ns (130 MHz) | `d658070` | `release_2_1` | SIGNOFF PASS on all eleven configurations |
 | 2.2 | power recovery of 2.1: clock gates on every enable bank, delay stages behind the gates, new layout on 2.0's floorplan and pins | 2,737.92 x 1,901.34 um | 7.69 ns (130 MHz) | `39f69a6` | `release_2_2` | SIGNOFF PASS on all thirteen configurations |
-| 3.0 | area recovery of 2.2: partition outline at 52%, new die and pins, the top's banks gated | 2,676.96 x 1,840.86 um | 7.69 ns (130 MHz) | `c77634a` | `release_3_0` | SIGNOFF PASS on all fifteen configurations |
+| 3.0 | area recovery of 2.2: partition outline at 52%, new die and pins, the top's banks gated; top laid out again (balance through the bank gates, `scan_en` timed from the `clk_core` pin) | 2,676.96 x 1,840.86 um | 7.69 ns (130 MHz) | `c77634a`, top `cab26d6` | `release_3_0`, then `make signoff-3-0` | SIGNOFF PASS on all fifteen configurations; both 3.0 configurations again on the new top |
 
 The targets below are given against the current release, 3.0, with 2.2's
 figure beside it where the two differ. 3.0's figures are from
@@ -132,21 +142,24 @@ extracted parasitics and the kit update's raised rules.
 | Partition outline | at most 1,113,000 um2 in 3.0 | 1,229.76 x 899.64 um, 1,106,341 um2 | 1,263.36 x 929.88 um | sign-off `goals` |
 | Die | at most 4,975,000 um2 in 3.0, 1.2:1 to 1.5:1, plain channels at most 30 um, PCS pins within 10 um of the die edge | 2,676.96 x 1,840.86 um, 4,927,909 um2, 1.454; channels 20.16, 9.24 and 12.18 um; partition PCS pins 9.60 um in | 5,205,717 um2, 1.440; 10.08 um | sign-off `goals`, floorplan figures |
 | Centre column | the top's cells and spares at 52% of its rows | 198.24 um, 52.0% | 191.04 um | floorplan figures |
-| Full-load power, standard cells, whole design | at most 57.7 mW in 3.0 | 55.89 mW | 57.11 mW | `check-idle-power` |
-| Idle power, standard cells, whole design | at most 14% of full load and 5.05 mW in 3.0 | 4.27 mW, 7.6% | 5.00 mW, 8.8% | `check-idle-power` |
-| Sign-off power, sign-off's workload | in 3.0 at most 2.2's | partition 28.68 mW, top 122.00 mW | 28.82 mW, 123.35 mW | sign-off `goals` |
+| Full-load power, standard cells, whole design | at most 57.7 mW in 3.0 | 55.86 mW | 57.11 mW | `check-idle-power` |
+| Idle power, standard cells, whole design | at most 14% of full load and 5.05 mW in 3.0 | 4.28 mW, 7.7% | 5.00 mW, 8.8% | `check-idle-power` |
+| Sign-off power, sign-off's workload | in 3.0 at most 2.2's | partition 28.68 mW, top 121.98 mW | 28.82 mW, 123.35 mW | sign-off `goals` |
 | Core clock, partition | 7.69 ns, 250 ps setup and 50 ps hold uncertainty; setup at least +0.10 ns and hold +0.05 ns | setup +0.316 ns, hold +0.068 ns | setup +0.145 ns, hold +0.056 ns | sign-off `slack`, `goals` |
-| Core and fabric clocks, top | 7.69 ns and 20 ns, margins as above | setup +0.539 ns, hold +0.074 ns | setup +0.520 ns, hold +0.098 ns | sign-off `slack`, `goals` |
-| Flat timing across the hierarchy | every mode and corner, margins as above | setup +0.303 ns, hold +0.058 ns (partition); +0.494 ns, +0.054 ns (whole design) | +0.219 / +0.045 ns; +0.509 / +0.061 ns | `check-flat-timing` |
+| Core and fabric clocks, top | 7.69 ns and 20 ns, margins as above | setup +0.446 ns, hold +0.083 ns | setup +0.520 ns, hold +0.098 ns | sign-off `slack`, `goals` |
+| Flat timing across the hierarchy | every mode and corner, margins as above (in 2.2 no negative slack) | setup +0.303 ns, hold +0.058 ns (partition); +0.446 ns, +0.059 ns (whole design) | +0.219 / +0.045 ns; +0.509 / +0.061 ns | `check-flat-timing-3-0`, `check-flat-timing-cases-3-0` |
 | Slew and fanout on every net, slow corner | 0.75 ns and 8 | within both at both levels | | sign-off `electrical` |
-| `scan_en` at a `clk_fabric` edge | hold into the fabric side's flops | +0.306 ns (fast), +0.799 ns (slow) | +0.179 ns, +0.602 ns | `scan-enable-fabric-3-0` |
+| `scan_en` at a `clk_fabric` edge | hold into the fabric side's flops | +1.100 ns (fast), +2.654 ns (slow) | +0.179 ns, +0.602 ns | `scan-enable-fabric-3-0` |
+| `scan_en` at a `clk_core` edge at the pin | hold and setup into the flops and clock gates of both levels, margins as above | hold +0.452 ns (fast), +1.070 ns (slow); setup +0.128 ns (slow) | not timed: hold -0.987 ns (fast), -2.191 ns (slow) | `scan-enable-core-3-0`, `scan-enable-core-cases-3-0` |
+| Top's branch balance | the registers' mean arrival, bank-gated flops included, at the partitions' pins plus leaf latency | 1,772 register pins counted, no clock gate among them; spread 0.778 ns | 1,772, none (its bank gates are on `clk_fabric`); 0.120 ns | `check-clock-balance-3-0`, `check-clock-balance-cases-3-0` |
 | SRAM clock lead | at least 0.73 ns at the slow corner | 0.954 ns slow, 0.420 ns fast (least), hold into the SRAM pins +0.101 ns | 0.947 ns, 0.395 ns; +0.062 ns | `sram-lead-3-0` |
 | Stamp to write | at most 5 cycles, same on all ports | 4 cycles on all eight ports | | `check-latency` |
 | Scan chains | at most 1,000 flops | partition 8 of 352 to 353, top 886, 886 and 362; 35 chains shift | | `check-scan` |
 | Control outputs known after reset | none unknown (four-state) | pass | | `check-reset-x` |
 | Reset from random starts | 300 of 300 | 300 of 300 | | `check-reset-starts` |
-| Static IR drop | 2% partition, 1% top | 0.50% and 0.15% | 0.46% and 0.15% | sign-off `ir` |
-| Current density of the grid at full load | DC limits of the technology LEF | worst ratio 0.203 (partition), 0.222 (top) | 0.186, 0.168 | `check-current-density-3-0` |
+| Each reset alone from random starts | the interface note's "Resets", in each order, at 100 ns | 245 of 245 starts; core alone on a bus never reset a listed miss (12 of 75 hang) | not run | `check-reset-alone-3-0`, `check-reset-alone-cases-3-0` |
+| Static IR drop | 2% partition, 1% top | 0.50% and 0.18% | 0.46% and 0.15% | sign-off `ir` |
+| Current density of the grid at full load | DC limits of the technology LEF | worst ratio 0.203 (partition), 0.270 (top) | 0.186, 0.168 | `check-current-density-3-0` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | 10.0 um | 6.5 um | `check-tm2-spacing` |
 | Footprint | new in 3.0: committed pin orders of both levels | as committed | 2.0's, frozen | sign-off `rebuilt` |
 | Banned cells of the kit update | none at any level | 0 at both levels | | `check-banned-3-0` |
@@ -157,7 +170,7 @@ extracted parasitics and the kit update's raised rules.
 | Mutants | 26 of 30 and 14 of 20 | top 27/30 and 18/20 at a release (20/20 with `--record`), partition 27/30 and 20/20 | | sign-off `mutants` |
 
 Release 3.0's partition has 8,388 standard cells after synthesis and 13,705
-routed (without fill and antenna diodes), and the top has 9,345 and 13,579
+routed (without fill and antenna diodes), and the top has 9,345 and 13,695
 of its own (2.2: 8,388 and 13,504; 9,611 and 13,484). The figures of
 releases 1.0 to 2.2, the runs they come from and the cell counts of every
 release are in [doc/releases.rst](doc/releases.rst).
@@ -208,7 +221,7 @@ own checks (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies, banned cells), proves the placed netlist equal to the
 RTL with its clock gates, runs the floorplan figures on the partition,
 synthesizes the 3.0 top on the partition's views, and runs the early
-sign-off on both 3.0 levels. It took 11.0 minutes from a clean clone of commit `4bf5ead` with an empty HOME, with the release run beside it. In a clone with no lock beside
+sign-off on both 3.0 levels. It took 13.1 minutes from a clean clone of commit `6019dc6` with an empty HOME, with the top's sign-off run beside it. In a clone with no lock beside
 it, `lock` reads not applicable.
 Other targets:
 
@@ -250,7 +263,9 @@ Other targets:
 | `make check-idle-power-2-2`, `scan-enable-fabric-2-2` | the idle-power check with 2.2's bounds, and the `scan_en` hold at a `clk_fabric` edge on 2.2's top |
 | `make check-current-density-2-1`, `check-current-density-2-2`, `check-current-density-3-0`, `check-current-density-cases` | every cut and wire of the grid against the technology LEF's DC limits at full load, and the check on bad inputs |
 | `make synth-pair-3-0` ... `pair-3-0`, `make synth-top-3-0` ... `top-3-0`, `equiv-pair-3-0` | release 3.0's partition and top by stage, and the placed partition's equivalence |
-| `make signoff-checks-3-0`, `compare-3-0`, `sram-lead-3-0` | every own check of 2.2 on 3.0 under 3.0's names and 3.0's own (the floorplan figures judging the column and the partitions' PCS pins, and their bad inputs; idle-power bounds of 3.0 and their bad input), the 2.2-to-3.0 table of sign-off's figures, and the routed SRAM lead |
+| `make signoff-checks-3-0`, `compare-3-0`, `sram-lead-3-0` | every own check of 2.2 on 3.0 under 3.0's names and 3.0's own (the floorplan figures judging the column and the partitions' PCS pins, and their bad inputs; idle-power bounds of 3.0 and their bad input; flat timing against the margins; `scan_en` at the `clk_core` pin into both levels; the top's balance sample; each reset alone from random starts; each with its bad input), the 2.2-to-3.0 table of sign-off's figures, and the routed SRAM lead |
+| `make check-reset-alone`, `check-reset-alone-cases` | each reset alone from random two-state starts of the 1.2 copy at 7.69 ns (`RESET_ALONE_SEQUENCES` chooses the orders), and three mutants it must catch |
+| `make signoff-3-0` | release 3.0's builds, sign-off of both levels with the release bars, its hand-off views and every own check |
 | `make signoff` | every release to GDS, the sign-off command on all fifteen configurations (1.1's to 3.0's with the release bars) in slots bounded by the machine's cores and memory, every own check on every design, the wait-state check on every release's RTL, the listed misses reported apart, the hand-off views, and the peak load and memory of the run |
 | `make check-latency`, `check-scan`, `check-reset-x` `LEVEL=...`, `make check-idle-power` | the project's own simulation checks |
 | `make check-layout` | flat timing, TopMetal2 spacing, floorplan figures, clock-path slew |
@@ -278,10 +293,39 @@ What stays open, and the weaknesses we know of:
   read the other clock's flags. Gating them needs an RTL change; a trial
   patch for two of the three passed the bench and equivalence, and was not
   taken. The configuration's 532 bits drew 0.006 mW in 2.1.
-- 3.0's top registers spread their clock arrivals over 0.77 ns at the slow
+- 3.0's top registers spread their clock arrivals over 0.78 ns at the slow
   corner (2.2: 0.12 ns), since the gated banks stand a gate and a tree
-  deeper. Sign-off's port skew and every timing check pass; the whole
-  design's flat hold is +0.054 ns, 0.004 ns over the margin.
+  deeper than the flops beside them. The branch balance sets their mean
+  arrival, the gated banks' flops included, at the partitions' pins plus
+  the partitions' leaf latency, not their spread. Sign-off's port skew and
+  every timing check pass; the whole design's flat hold is +0.059 ns.
+- In releases 1.0 to 2.2 the top's constraints count `scan_en`'s
+  `clk_core` delays from the registers' mean clock arrival, not from the
+  pin, so no run of theirs holds a change at the `clk_core` pin. Read flat
+  on 2.2's layout (`scan-enable-core-3-0` on 2.2's sign-off extraction), such
+  a change misses hold by 2.191 ns at the slow corner and 0.987 ns at the
+  fast one, with +3.375 ns of setup or more over the 3.08 ns input delay.
+  The tester of those releases must change `scan_en` between 2.3 and 6.4 ns
+  after a `clk_core` edge at the pins. Releases 1.0 to 2.1 were not read.
+- The flat check of releases up to 2.2 fails only on negative slack, as
+  their specifications asked margins at each level alone. 2.2's partition
+  reads +0.045 ns of flat hold at the fast corner, under the +0.05 ns that
+  3.0 holds across the levels.
+- Each reset alone from a random start (`check-reset-alone`) runs on the
+  RTL of 2.0 to 3.0 only. A core reset alone with the bus never reset is a
+  listed miss of 3.0: in 12 of 75 starts the bus slave starts with
+  `hreadyout` low and no address phase held, and no transfer ends, since
+  only `rst_fabric_n` clears it (the interface note's "Resets" asks both
+  resets together at power-up). The check forces the four reset
+  synchronizer flops released for the first 10 ps, so that a random start
+  cannot shorten a reset below its minimum; keeps the design's assertions
+  off until the first core reset; judges no traffic in fabric-only starts,
+  whose core was never reset; judges pause only on disabled or empty ports;
+  and runs on the RTL with zero delay. When the fabric still owes its own
+  reload as a core reset ends, the first read stalls and answers OKAY where
+  the documents give ERROR after a core reset and a stall during a reload
+  without saying which comes first (11 core-only starts); the check takes
+  either.
 - The synthesis of releases 2.1 to 3.0 does not read
   `rmh_environment.sdc`, which their SDCs source from the folder above
   their own, because synthesis reads SDCs only from the SDC's own folder.
