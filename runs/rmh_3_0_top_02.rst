@@ -160,5 +160,9 @@ Open
   of hold against +0.128 ns of setup at the slow corner, because the flow
   repairs hold to the partitions' views.
 - Releases 1.0 to 2.1 were not read at a ``clk_core`` edge. No release run
-  was made on the new top; 2.2's top was rebuilt and compared, 2.0's and
-  2.1's were not.
+  was made on the new top. The partitions and tops of 2.0, 2.1 and 2.2 were
+  rebuilt with the new scripts and equal their released GDS (2.0
+  ``8e3407498684`` / ``a8e641f23ca4``, 2.1 ``1c1b3187b2bb`` /
+  ``6a81a5ccfd8e``, 2.2 ``a7b54d1baf2c`` / ``1d99af5a9264``), and the
+  balance check passes on the reports of all three (none has a bank gate
+  below ``clk_core``'s unit gates).
