@@ -160,9 +160,11 @@ Open
   of hold against +0.128 ns of setup at the slow corner, because the flow
   repairs hold to the partitions' views.
 - Releases 1.0 to 2.1 were not read at a ``clk_core`` edge. No release run
-  was made on the new top. The partitions and tops of 2.0, 2.1 and 2.2 were
-  rebuilt with the new scripts and equal their released GDS (2.0
+  was made on the new top. The partitions and tops of 1.0, 2.0, 2.1 and 2.2
+  were rebuilt with the new scripts and equal their released GDS (1.0
+  ``50d3611bf184`` / ``bad343aab501``, 2.0
   ``8e3407498684`` / ``a8e641f23ca4``, 2.1 ``1c1b3187b2bb`` /
   ``6a81a5ccfd8e``, 2.2 ``a7b54d1baf2c`` / ``1d99af5a9264``), and the
-  balance check passes on the reports of all three (none has a bank gate
-  below ``clk_core``'s unit gates).
+  balance check passes on the reports of all four (none has a bank gate
+  below ``clk_core``'s unit gates). The ECO, 1.1 and 1.2 start from 1.0's
+  routed databases and do not run the hook.

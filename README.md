@@ -57,8 +57,9 @@ every own check passing with 2.2's utilization and the earlier tops'
 scan-enable misses reported apart, and every layout byte for byte as
 before (runs/release_3_0.rst). That run signed off the first 3.0 top, and
 no release run has been made since. Rebuilt with the new scripts, the
-tops of 2.0, 2.1 and 2.2 keep their released GDS (`a8e641f23ca4`,
-`6a81a5ccfd8e`, `1d99af5a9264`), and 3.0's new top is `06611f81f501`.
+tops of 1.0, 2.0, 2.1 and 2.2, which share the changed hook, keep their
+released GDS (`bad343aab501`, `a8e641f23ca4`, `6a81a5ccfd8e`,
+`1d99af5a9264`), and 3.0's new top is `06611f81f501`.
 3.0 is signed off.
 
 Release 2.2 (`release_2_2`, commit `39f69a6`) is release 2.1 with less
