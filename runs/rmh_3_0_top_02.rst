@@ -168,3 +168,9 @@ Open
   balance check passes on the reports of all four (none has a bank gate
   below ``clk_core``'s unit gates). The ECO, 1.1 and 1.2 start from 1.0's
   routed databases and do not run the hook.
+  ``make signoff-2-2`` on the new scripts: ``SIGNOFF PASS
+  rmh_port_pair_2_2: 32 passed``, ``SIGNOFF PASS rmh_top_2_2: 34 passed``,
+  ``FLAT TIMING PASS 2.2`` (margins 0 / 0 ns, worst hold +0.045 ns) and
+  ``PASS 2.2 own checks, all 27`` with ``LISTED MISS 2.2
+  check-floorplan-figures-2-2``. The own checks of 1.x, 2.0 and 2.1 were
+  not run.

@@ -59,7 +59,10 @@ before (runs/release_3_0.rst). That run signed off the first 3.0 top, and
 no release run has been made since. Rebuilt with the new scripts, the
 tops of 1.0, 2.0, 2.1 and 2.2, which share the changed hook, keep their
 released GDS (`bad343aab501`, `a8e641f23ca4`, `6a81a5ccfd8e`,
-`1d99af5a9264`), and 3.0's new top is `06611f81f501`.
+`1d99af5a9264`), and 3.0's new top is `06611f81f501`. `make signoff-2-2`
+on the new scripts gives **SIGNOFF PASS** on `rmh_port_pair_2_2` (32
+passed) and `rmh_top_2_2` (34 passed) and `PASS 2.2 own checks, all 27`
+with 2.2's utilization miss, as released.
 3.0 is signed off.
 
 Release 2.2 (`release_2_2`, commit `39f69a6`) is release 2.1 with less
