@@ -143,11 +143,18 @@ Register access
 The register map, access rules and responses are in the Dochart-RMH interface
 note, section "AHB-Lite slave". The slave decodes ``ahb_haddr[11:0]``, so the
 chip's decoder gives it a 4 KB window and drives ``ahb_hsel``. Accesses to
-core-side registers cross to ``clk_core`` and insert wait states while they do.
-Up to release 2.0 (8.47 ns) they are at most seven fabric cycles (140 ns) for
-an access whose address phase is in the last data cycle of another core-side
-access, six otherwise. From release 2.1 (7.69 ns) it is six in both cases. A
-bus watchdog must allow for that.
+core-side registers cross to ``clk_core`` and insert wait states while they do:
+at most seven fabric cycles (140 ns) for an access whose address phase is in
+the last data cycle of another core-side access, and six otherwise. The first
+core-side access after a core reset that is not refused can also wait for the
+landing of the configuration, up to nine wait states (180 ns). After a fabric
+reset alone, a core-side access made before the reload of the fabric's copy
+has completed waits for it too, up to 17 wait states (340 ns) for one whose
+address phase is in the first fabric cycle after ``rst_fabric_n`` rises.
+These bounds hold at 8.47 ns (up to release 2.0) and at 7.69 ns (from release
+2.1), and the specification derives them in its section "Register
+crossings". An access made after STATUS has shown the core ready keeps to
+six, or seven back to back. A bus watchdog must allow for the longest.
 After a core reset software polls STATUS until the core is ready before it
 writes ENABLE. Until then core-side accesses get ERROR. Software disables a
 port whose link is down, so that its egress queue does not fill and hold up

@@ -290,8 +290,10 @@ transfer, which must be aligned to its size. An address outside the map below
 and a write to a read-only register also get ERROR. A transfer answered with
 ERROR has no effect, so a refused write leaves no trace in either copy of the
 configuration. ``hrdata`` is 0 for writes and errors. ``htrans`` BUSY and IDLE
-are answered OKAY with no wait. A STATUS read takes one wait state, and a
-refused transfer one wait state before its two-cycle ERROR response.
+are answered OKAY with no wait. A STATUS read and a transfer refused by the
+map or the size rule take one wait state, and a core-side access refused while
+the core is in reset or not yet ready takes two, before the two-cycle ERROR
+response.
 
 Register map
 ~~~~~~~~~~~~
@@ -409,9 +411,14 @@ Fabric reset during a transfer                              The core completes i
 Core reset during a transfer                                The access ends with ERROR, unless the core
                                                             acknowledged before the fabric saw its
                                                             reset: then OKAY, and a write is kept
-First fabric cycle after ``rst_fabric_n`` rises             Held with ``hreadyout`` low, then done
+First fabric cycle after ``rst_fabric_n`` rises             Held with ``hreadyout`` low, then done; a
+                                                            core-side access has the wait states given
+                                                            in the integration notes, "Register
+                                                            access"
 Access in the first cycle after ``rst_core_n`` rises        ERROR until the fabric sees the core ready,
-                                                            then normal
+                                                            then normal, with the first access's wait
+                                                            states as given in the integration notes,
+                                                            "Register access"
 Core-side access held over a fabric reset while the core    Carried out after the fabric's release, then
 is also in reset                                            ERROR as for any access while the core is
                                                             in reset

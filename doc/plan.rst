@@ -284,6 +284,39 @@ Core period  After an idle bus        Back to back
 The check passes at both periods against bounds of six and seven and fails
 against five.
 
+These bounds round each crossing of a synchronizer to the receiving edge on
+its own, so they hold at both core periods. At 7.69 ns thirteen core cycles
+are within 0.03 ns of five fabric cycles, so in the runs, whose RTL has no
+delays, the phase at which each crossing starts is tied to the one before,
+and no access takes seven. The bound stays seven, since the clock-to-output,
+wire and setup times of the layout move the edges at which each crossing is
+seen, and no run has measured them.
+
+After a core reset the fabric first sends its copy to the core (the landing),
+and sets core ready at the fabric edge C where that transfer completes, while
+the core's acknowledge is still high. An access whose A2 is at C or earlier
+is refused at A2, two wait states before its ERROR response. One whose A2 is
+C+1, the first edge that sees core ready, waits for that acknowledge to fall
+as in the back-to-back case: it falls before C+2, the fabric shows it at C+3
+and the access launches at C+4, which is its A5, and completes at A9. The
+first core-side access after a core reset that is not refused therefore
+holds ``ahb_hreadyout`` low for up to nine fabric cycles (180 ns) at both
+core periods.
+
+After a fabric reset alone, the synchronized fabric reset rises at the edge
+R, one or two edges after the edge A0 that takes an access whose address
+phase is in the first fabric cycle after ``rst_fabric_n`` rises, two when
+the synchronizer's first stage misses the release. The acknowledge's
+synchronizer leaves reset high and shows the core's low acknowledge at R+2,
+so the reload launches at R+3 and completes by R+7, as an access launched at
+A2 completes by A6. The waiting access then launches by R+11, as after the
+landing, and completes by R+15. It holds ``ahb_hreadyout`` low for up to 17
+fabric cycles (340 ns), 16 when the first stage takes the release at once.
+
+An access made after a STATUS read has shown the core ready has its A2 at
+C+4 or later, C being the edge where the landing or the reload completed, so
+the bounds of six and seven hold for it.
+
 The slave decodes each transfer from its captured address phase. Address bits
 8 to 2 give the register, and a size term decides whether the transfer is
 taken at all. In release 1.2 that term also takes a byte read, and a halfword
@@ -1538,7 +1571,8 @@ follows at 7.69 ns. None of them changes an outcome.
 
 - Register crossings: the request passes the core's synchronizer in 15.4
   to 23.1 ns and the core acknowledges within 7.7 ns. An access takes up to
-  six fabric cycles, at 7.69 ns also back to back ("Register crossings").
+  six fabric cycles, seven back to back, of which the runs on the RTL show
+  six ("Register crossings").
 - Resets: the fabric side samples a core reset 15 ns, shows it 23 ns and
   has abandoned a transfer 31 ns after assertion (17, 25 and 34 ns at
   8.47 ns), and the minimum reset of 100 ns is 13 core cycles.

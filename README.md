@@ -329,8 +329,8 @@ What stays open, and the weaknesses we know of:
   and runs on the RTL with zero delay. When the fabric still owes its own
   reload as a core reset ends, the first read stalls and answers OKAY where
   the documents give ERROR after a core reset and a stall during a reload
-  without saying which comes first (11 core-only starts); the check takes
-  either.
+  without saying which comes first (11 core-only starts), nor how long that
+  read waits; the check takes either.
 - The synthesis of releases 2.1 to 3.0 does not read
   `rmh_environment.sdc`, which their SDCs source from the folder above
   their own, because synthesis reads SDCs only from the SDC's own folder.
@@ -356,11 +356,15 @@ What stays open, and the weaknesses we know of:
   at least 1 ns after a `clk_fabric` edge, or with that clock stopped. 2.2
   meets it, and its tester must keep both clocks' edges together at the
   pins (integration notes, "Changes in release 2.2").
-- Up to release 2.0 a core-side AHB-Lite access takes up to seven wait
-  states when its address phase is in the last data cycle of another
-  core-side access, six otherwise (six in both cases from 2.1), not the five
-  that the documents gave up to 2.0 (`make check-ahb-wait`). The sign-off bench
-  does not count these wait states.
+- A core-side AHB-Lite access takes up to seven wait states when its
+  address phase is in the last data cycle of another core-side access, six
+  otherwise, at both core periods, not the five that the documents gave up
+  to 2.0 (`make check-ahb-wait`). At 7.69 ns (from 2.1) the check sees six
+  back to back on the zero-delay RTL; the bound stays seven (specification,
+  "Register crossings"). The first accesses after a reset can take more
+  (integration notes, "Register access"). The sign-off bench does not count
+  these wait states, and the own checks count them only for accesses away
+  from a reset.
 - Releases 1.0 to 2.2 keep the partition's PCS pins 10.08 um inside the
   die edge; 3.0 puts them 9.60 um in.
 - The floorplan figures script, which 2.0 to 3.0 share, holds the halos,
