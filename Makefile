@@ -39,6 +39,7 @@ include checks/release_2_1.mk
 include checks/release_2_2.mk
 include checks/release_3_0.mk
 include checks/reset_alone.mk
+include checks/egress_flow.mk
 include checks/power_breakdown.mk
 
 .PHONY: help
@@ -89,11 +90,14 @@ ci-function: source-1-1 source-1-2 eco-kit $(TB_BUILD)/kit_cells.v
 	( $(call signoff_only,rmh_port_pair,--only $(FUNCTION_CHECKS) -j 2,pair_function) ) & pair=$$!; \
 	$(MAKE) --no-print-directory ci-1-1 CI_1_1_JOBS=3 > $(CI_OUT)/release_1_1.log 2>&1 & release=$$!; \
 	$(MAKE) --no-print-directory ci-1-2 CI_1_2_JOBS=4 > $(CI_OUT)/release_1_2.log 2>&1 & release_1_2=$$!; \
+	$(MAKE) --no-print-directory check-egress-flow-releases check-egress-flow-cases > $(CI_OUT)/egress_flow.log 2>&1 & egress=$$!; \
 	wait $$top; top_status=$$?; wait $$pair; pair_status=$$?; wait $$release; release_status=$$?; \
-	wait $$release_1_2; release_1_2_status=$$?; \
+	wait $$release_1_2; release_1_2_status=$$?; wait $$egress; egress_status=$$?; \
 	tail -3 $(CI_OUT)/release_1_1.log; tail -3 $(CI_OUT)/release_1_2.log; \
-	echo "function checks: top $$top_status, partition $$pair_status, release 1.1 $$release_status, release 1.2 $$release_1_2_status"; \
-	[ $$top_status -eq 0 ] && [ $$pair_status -eq 0 ] && [ $$release_status -eq 0 ] && [ $$release_1_2_status -eq 0 ]
+	grep -E '(EGRESS FLOW|read_ahead_short|^run )' $(CI_OUT)/egress_flow.log; \
+	echo "function checks: top $$top_status, partition $$pair_status, release 1.1 $$release_status, release 1.2 $$release_1_2_status, egress flow $$egress_status"; \
+	[ $$top_status -eq 0 ] && [ $$pair_status -eq 0 ] && [ $$release_status -eq 0 ] && [ $$release_1_2_status -eq 0 ] \
+	  && [ $$egress_status -eq 0 ]
 
 ci-layout: equiv-pair-3-0 $(P30_WORK)/final.gds
 	$(MAKE) --no-print-directory check-floorplan-figures-3-0 R21_FIGURES_LEVELS=pair \
