@@ -50,8 +50,11 @@ Port                 Dir   Width Clock      Meaning
 
 A word moves on ``rx`` and ``tx`` at a rising edge of ``clk_core`` where both
 ``valid`` and ``ready`` are high. While ``txN_valid`` is high and
-``txN_ready`` low, the hub holds ``txN_data`` and ``txN_last`` unchanged. ``rxN_ready`` and every other output are
-driven from registers. ``rxN_pause`` is advisory: the PCS should finish the
+``txN_ready`` low, the hub holds ``txN_data`` and ``txN_last`` unchanged. From
+the cycle in which a packet's header is shown on ``txN`` to the edge that takes
+its CRC word, ``txN_valid`` stays high: the hub leaves no gap inside a packet,
+so a PCS that holds ``txN_ready`` high takes the packet's words back to back.
+``rxN_ready`` and every other output are driven from registers. ``rxN_pause`` is advisory: the PCS should finish the
 packet it is sending and then hold off until pause falls.
 
 ``rst_pcs_n`` is on the south edge with the other resets, and the chip routes

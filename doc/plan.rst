@@ -178,7 +178,13 @@ R+3    Word in the ``tx`` register (or held in the buffer while ``txN_ready`` is
 framer holds its word in every cycle in which the PCS does not take it. The
 four-word buffer absorbs the words already read, since the queue reads a word
 only when the buffer has a place for it and for every word in flight (the
-read-ahead is given in the interface note, section "Egress credits"). After
+read-ahead is given in the interface note, section "Egress credits"). The
+four words cover the two edges of the read and the count loop, so at every
+edge that takes a word of a packet the next one is already in the buffer, or
+is the CRC word: ``txN_valid`` stays high from the header to the CRC word,
+whatever ``txN_ready`` does. ``make check-egress-flow`` watches this at the
+top's pins in every run of the bench, on each release's RTL, and fails when
+the queue keeps two more places free than the words in flight need. After
 the last data word the CRC word follows with ``txN_last``. For an empty egress
 queue the header is written at T3, read at T4 and on the ``tx`` pins after
 T7.

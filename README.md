@@ -159,6 +159,7 @@ extracted parasitics and the kit update's raised rules.
 | Top's branch balance | the registers' mean arrival, bank-gated flops included, at the partitions' pins plus leaf latency | 1,772 register pins counted, no clock gate among them; spread 0.778 ns | 1,772, none (its bank gates are on `clk_fabric`); 0.120 ns | `check-clock-balance-3-0`, `check-clock-balance-cases-3-0` |
 | SRAM clock lead | at least 0.73 ns at the slow corner | 0.954 ns slow, 0.420 ns fast (least), hold into the SRAM pins +0.101 ns | 0.947 ns, 0.395 ns; +0.062 ns | `sram-lead-3-0` |
 | Stamp to write | at most 5 cycles, same on all ports | 4 cycles on all eight ports | | `check-latency` |
+| Egress words inside a packet | no gap from the header to the CRC word (interface note, "Top-level ports") | none in 12 of 12 bench runs on each release's RTL | | `check-egress-flow-releases`, `check-egress-flow-cases` (in `make ci`) |
 | Scan chains | at most 1,000 flops | partition 8 of 352 to 353, top 886, 886 and 362; 35 chains shift | | `check-scan` |
 | Control outputs known after reset | none unknown (four-state) | pass | | `check-reset-x` |
 | Reset from random starts | 300 of 300 | 300 of 300 | | `check-reset-starts` |
@@ -220,7 +221,8 @@ The test command is:
 
 It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and
 `mutants` on both levels of releases 1.0 and 1.1 and on release 1.2's top,
-and the counter bench on the 1.1 and 1.2 copies. Beside them it takes
+the counter bench on the 1.1 and 1.2 copies, and the egress flow check on
+every release's RTL with its bad input. Beside them it takes
 release 3.0's partition from synthesis to its routed views with the flow's
 own checks (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies, banned cells), proves the placed netlist equal to the
@@ -269,6 +271,7 @@ Other targets:
 | `make check-current-density-2-1`, `check-current-density-2-2`, `check-current-density-3-0`, `check-current-density-cases` | every cut and wire of the grid against the technology LEF's DC limits at full load, and the check on bad inputs |
 | `make synth-pair-3-0` ... `pair-3-0`, `make synth-top-3-0` ... `top-3-0`, `equiv-pair-3-0` | release 3.0's partition and top by stage, and the placed partition's equivalence |
 | `make signoff-checks-3-0`, `compare-3-0`, `sram-lead-3-0` | every own check of 2.2 on 3.0 under 3.0's names and 3.0's own (the floorplan figures judging the column and the partitions' PCS pins, and their bad inputs; idle-power bounds of 3.0 and their bad input; flat timing against the margins; `scan_en` at the `clk_core` pin into both levels; the top's balance sample; each reset alone from random starts; each with its bad input), the 2.2-to-3.0 table of sign-off's figures, and the routed SRAM lead |
+| `make check-egress-flow`, `check-egress-flow-releases`, `check-egress-flow-cases` | every bench run with a monitor at the `tx` pins, which fails on a gap inside a packet: on the 1.2 copy at 7.69 ns (`EGRESS_FLOW_SOURCE`, `EGRESS_FLOW_DESIGN` and `EGRESS_FLOW_PERIOD` choose another), on every release's RTL with its own runs and period, and on the bad input it must catch |
 | `make check-reset-alone`, `check-reset-alone-cases` | each reset alone from random two-state starts of the 1.2 copy at 7.69 ns (`RESET_ALONE_SEQUENCES` chooses the orders), and three mutants it must catch |
 | `make signoff-3-0` | release 3.0's builds, sign-off of both levels with the release bars, its hand-off views and every own check |
 | `make signoff` | every release to GDS, the sign-off command on all fifteen configurations (1.1's to 3.0's with the release bars) in slots bounded by the machine's cores and memory, every own check on every design, the wait-state check on every release's RTL, the listed misses reported apart, the hand-off views, and the peak load and memory of the run |
@@ -283,6 +286,12 @@ Open items
 
 What stays open, and the weaknesses we know of:
 
+- The egress flow check (`check-egress-flow-releases`) runs in `make ci`
+  on each release's RTL without delays. It is not among the releases' own
+  checks in `make signoff`, and no netlist is run through it. A gap inside
+  a packet also slows a loaded port, which sign-off's `goals` judge
+  (`bench_tx_cycles_per_packet` at most 20) in a whole sign-off run only,
+  since `make ci` leaves `goals` out.
 - Sign-off's gate-level runs can fail on a scan chain order. In the bench's
   `idle_spells` run the partition's chains shift while the top's sequencer
   is out of reset, and the sequencer's RTL assertions, which only `rst_n`
